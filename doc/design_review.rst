@@ -1,0 +1,159 @@
+========================
+Pequin-OVD design review
+========================
+
+1 Findings against the architecture
+===================================
+
+The architecture of ``ovd`` was reviewed before design work, against the
+requirements and the specification's limits alone. Each finding was worked
+through a concrete case and recomputed with the ASAP7 Liberty and LEF views
+and the sign-off rules, and the architecture was fixed before the RTL was
+started. Every fix below is part of doc/specification.rst and
+doc/interface.rst.
+
+The findings are listed in the following table, with the test or run that
+covers each of them. The results of these runs are recorded in ``runs/`` as
+they are made.
+
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
++======+==============================================+========+==============================================+==========================+
+| DR1  | ``clk_axi`` is one ``clk`` cycle late. With  | high   | ``axi_phase`` is high in the cycle that      | the clock edge assertion |
+|      | a register ahead of the divider gate, the    |        | begins at the NPU clock edge, the gate       | in every run,            |
+|      | gate passes the edge after each edge of the  |        | enable is ``enable <= axi_phase & !enable``, | ``test=axi_phase_stuck`` |
+|      | NPU's AXI4-Lite clock, so every AXI4-Lite    |        | and ``clk_axi`` is declared with             |                          |
+|      | transfer gets 0.938 ns. Static timing misses |        | ``-edges {1 2 5}``. Two adjacent pulses      |                          |
+|      | it, because the generated clock is declared  |        | cannot pass even with ``axi_phase`` stuck    |                          |
+|      | on the intended edges.                       |        | high.                                        |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR2  | Halo words contend for banks. Both incoming  | high   | Contention is removed instead of arbitrated. | halo-latency assertion   |
+|      | columns start at ``z`` = 0 and want the same |        | Each receiver takes eastbound words only at  | in the receiver,         |
+|      | bank, and under a fixed priority one gap in  |        | even edges and westbound words only at odd   | ``test=workload``,       |
+|      | the west stream delays the next east word to |        | edges, and a halo write takes its bank first | ``test=halo_gaps``       |
+|      | 5 and then 6 cycles, beyond the bound of 4.  |        | in its slot. Every word reaches its bank     |                          |
+|      |                                              |        | three cycles after it leaves the sender's    |                          |
+|      |                                              |        | port register.                               |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR3  | A sender that only registers ``tx_ready``    | medium | Every halo output comes straight from a      | ``test=halo_gaps``,      |
+|      | still offers the same word in the cycle      |        | register. ``*_tx_ready`` drives the load     | ``test=backpressure``    |
+|      | after a transfer, and the receiver takes it  |        | enable of the sender's port register and     |                          |
+|      | twice.                                       |        | ``*_rx_valid`` the capture enable of the     |                          |
+|      |                                              |        | receiver's, each through one gate. No logic  |                          |
+|      |                                              |        | lies between two instances.                  |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR4  | The handshake outputs are registers, so they | medium | Each reset enters through stages in its own  | ``test=reset_core``,     |
+|      | stay high in the cycle after the first edge  |        | domain. The port handshake registers clear   | ``test=reset_axi``       |
+|      | that samples a reset low, and a transfer in  |        | from the edge that samples the reset low,    |                          |
+|      | that cycle is dropped by logic already in    |        | the logic behind them one edge later, and    |                          |
+|      | reset. The AXI4-Lite readys lag further,     |        | the register file two edges after that. The  |                          |
+|      | since they see a core reset only at a        |        | AXI4-Lite side holds its readys low and      |                          |
+|      | ``clk_axi`` edge.                            |        | hands no request to the core while the core  |                          |
+|      |                                              |        | is in reset. The latencies are stated in the |                          |
+|      |                                              |        | specification.                               |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR5  | The compute band is overfull. At 55 um it    | high   | Band heights are derived from the            | floorplan record in      |
+|      | leaves 3,119 um2 beside the weight SRAM for  |        | synthesized area of each unit at no more     | ``runs/``                |
+|      | about 2,800 um2 of logic, a local density of |        | than 60% local density. The staging plane    |                          |
+|      | 90% before scan, clock and hold buffers,     |        | and the bank read selects move into the slab |                          |
+|      | while the slab strips stay below 10%.        |        | strips. The first cut is 20, 175, 75 and 30  |                          |
+|      |                                              |        | um from north to south.                      |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR6  | The halo budget does not close across the    | medium | Each side's own halo path is held to 0.330   | abutment check at SS and |
+|      | abutment. Each side may take 0.938 - 0.330 - |        | ns from the mean clock arrival. The          | FF, with its slack table |
+|      | 0.028 = 0.580 ns, and two copies that do so  |        | constraints set the halo external delays to  | in ``runs/``             |
+|      | need 1.160 ns against 0.910 ns.              |        | 0.580 ns, which the limits allow, so block   |                          |
+|      |                                              |        | sign-off guarantees the link.                |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR7  | Port registers fall outside sign-off's       | medium | The bank columns are 6 um apart for the      | clock report in          |
+|      | window of 47 ps about their mean arrival. A  |        | trunk and its buffers. The root is at        | ``runs/``, sign-off      |
+|      | tree fanned out from the compute band leaves |        | mid-height, and the port registers of all    | clock check              |
+|      | the south record registers about 50 ps       |        | four edges hang from balanced branches, with |                          |
+|      | early, and a trunk drawn between abutted     |        | a target of 25 ps about their mean at SS and |                          |
+|      | bank columns has no room for buffers.        |        | FF.                                          |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR8  | A write strobe from the ``clk_axi`` side is  | medium | The divider enable is given to the core,     | ``test=axi_regions``     |
+|      | stable for two ``clk`` edges, so a start, a  |        | which acts on a ``clk_axi`` signal only in   |                          |
+|      | write-one-to-clear or a weight               |        | the cycle after a ``clk_axi`` edge. Every    |                          |
+|      | read-modify-write acts twice. A one-cycle    |        | signal from ``clk`` to ``clk_axi`` is held   |                          |
+|      | pulse from the core can fall between two     |        | until a ``clk_axi`` edge has passed.         |                          |
+|      | ``clk_axi`` edges, and a response is never   |        |                                              |                          |
+|      | sent.                                        |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR9  | An AXI4-Lite read of the weight window       | medium | Weight window accesses and parameter writes  | ``test=axi_regions``     |
+|      | during a frame finds no free SRAM port. It   |        | while busy are answered with SLVERR and have |                          |
+|      | either corrupts a MAC step or holds the bus  |        | no effect. BUSY lasts until the last record  |                          |
+|      | for up to a frame.                           |        | is in the output FIFO and the last halo word |                          |
+|      |                                              |        | has been sent. A start while busy is also    |                          |
+|      |                                              |        | answered with SLVERR.                        |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR10 | Record backpressure has no path back to the  | medium | The sequencer starts a voxel only while the  | ``test=backpressure``    |
+|      | array. With ``rec_ready`` low the 8-entry    |        | FIFO has room for every voxel in flight, so  |                          |
+|      | FIFO covers only 8 voxels, and the pipeline  |        | the array stops at a voxel boundary.         |                          |
+|      | has no stall.                                |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| DR11 | An absent neighbour blocks transmission.     | medium | A side whose PRESENT bit is clear neither    | ``test=west_edge``,      |
+|      | With its ready tied low, a sender that must  |        | sends nor receives, and its halo column      | ``test=east_edge``       |
+|      | send its edge column stalls, and an instance |        | reads as zero.                               |                          |
+|      | that frees a slot only after sending         |        |                                              |                          |
+|      | deadlocks after three rows.                  |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+
+2 Further cases
+===============
+
+Two further cases were found by reading the architecture against the
+requirements. Nothing was run to find them. They are listed in the following
+table.
+
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
++======+==============================================+========+==============================================+==========================+
+| R1   | A core reset arrives while an AXI4-Lite      | high   | Every access that is accepted and not        | ``test=reset_core``      |
+|      | access is accepted but not yet answered. The |        | answered when the AXI4-Lite side first sees  |                          |
+|      | core drops the access, no response is ever   |        | the core in reset is answered with SLVERR,   |                          |
+|      | sent, and the bus hangs.                     |        | and a late reply from the core is discarded. |                          |
+|      |                                              |        | A write answered in this way may or may not  |                          |
+|      |                                              |        | have taken effect.                           |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| R2   | A neighbour starts earlier and sends halo    | high   | The receive readys and ``feat_ready`` are    | ``test=early_neighbour`` |
+|      | words before this instance has started. The  |        | low while idle. A start initializes the slab |                          |
+|      | words land in a slab whose row slots and     |        | state before any of them rises, so the early |                          |
+|      | counters are not yet set, or are lost.       |        | neighbour waits with its valid high.         |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+
+3 Smaller points taken into the design
+======================================
+
+The following points were taken into the specification without a failing case
+of their own.
+
+* The record carries the global column, ``COL_BASE`` plus the strip column
+  0 to 39.
+* The requantize multiply is 32 by 17 bits signed, with the unsigned scale
+  zero-extended.
+* The register-to-register budget between distant clock branches is about
+  0.75 ns, and the AXI4-Lite port paths are budgeted on the 1.876 ns period.
+* Both SRAM views are typical only (218 ps clock to output, 50 ps setup and
+  hold), and sign-off derates them by 10%. Figures that rest on them are
+  estimates. The hold repair that they need at about 870 macro inputs is
+  counted in the cell estimate and given room along the macro pin edges.
+* The 3.5:1 aspect applies to the die outline.
+* The zero planes at heights -1 and 16 come from the operand select and are
+  not held in registers.
+* The throughput allowance is 220 / 216 - 1 = 1.85% over the channel steps.
+
+4 Findings not taken
+====================
+
+Two findings were not taken, for the reasons below.
+
+The ceiling of 100,000 cells in the limits stays. The figure of 50,000 is an
+estimate, and synthesis settings alone move the count by up to half. The size
+is set by choosing the ``ARRAY_WIDTH`` whose placed cell count lies nearest
+50,000, and that count is reported.
+
+Clock insertion, skew and the SLVT share stay out of the limits. The sign-off
+clock figures count only registers, and the SLVT share is not one of its
+figures. The project's own scripts measure all three against the targets of
+the specification.

@@ -1,0 +1,170 @@
+============================
+Pequin-OVD integration notes
+============================
+
+1 Array
+=======
+
+Five ``ovd`` instances form one row across the 200 columns of the BEV grid.
+They abut on their long edges, with instance 0 at the west and instance 4 at
+the east. The settings of each position are given in the following table.
+
+========  ============  ================  ================  ======================
+Instance  ``COL_BASE``  ``WEST_PRESENT``  ``EAST_PRESENT``  Unused inputs tied low
+========  ============  ================  ================  ======================
+0         0             0                 1                 ``west_rx_valid``, ``west_rx_data``, ``west_tx_ready``
+1         40            1                 1                 none
+2         80            1                 1                 none
+3         120           1                 1                 none
+4         160           1                 0                 ``east_rx_valid``, ``east_rx_data``, ``east_tx_ready``
+========  ============  ================  ================  ======================
+
+The outer halo outputs of the edge instances stay low and can be left open.
+All five instances run the same frame with the same ``ROW_COUNT``, and each
+sends its own records on its south edge.
+
+1.1 Abutment
+------------
+
+The halo pins of the two long edges mirror each other, so that two instances
+join pin to pin. The pairs are given in the following table.
+
+=========================  ===========================  ====================
+Instance k, east edge      Instance k+1, west edge      Direction
+=========================  ===========================  ====================
+``east_tx_valid``          ``west_rx_valid``            k to k+1
+``east_tx_data[i]``        ``west_rx_data[i]``          k to k+1
+``east_tx_ready``          ``west_rx_ready``            k+1 to k
+``east_rx_valid``          ``west_tx_valid``            k+1 to k
+``east_rx_data[i]``        ``west_tx_data[i]``          k+1 to k
+``east_rx_ready``          ``west_tx_ready``            k to k+1
+=========================  ===========================  ====================
+
+No logic, buffer or repeater may sit between two instances. Every halo output
+is a register output, and every halo input reaches a register through at
+most one gate. Each instance keeps its own half of a link within 0.330 ns from
+its mean clock arrival, which leaves 0.250 ns of the 0.910 ns cycle for the
+difference in clock arrival between the two neighbours. The derivation is in
+doc/specification.rst, section 12.3.
+
+The two-instance abutment check joins two timing models west to east and
+times the halo links at SS and FF with the uncertainties of the specification.
+Its slack table in ``runs/`` bounds the clock arrival difference that the
+chip may allow between neighbours.
+
+2 Clocks
+========
+
+Every instance takes the same ``clk`` at 1.066 GHz. The clock tree inside the
+block adds at most 350 ps of insertion delay at SS, which the timing models
+include, and the chip's tree should reach the five ``clk`` pins with equal
+arrival.
+
+The AXI4-Lite master of each instance must run on the NPU's 533 MHz clock,
+whose rising edges must fall on rising edges of ``clk``. ``axi_phase`` must be
+high in exactly every second ``clk`` cycle, namely the one that begins at each
+rising edge of that 533 MHz clock. The block then builds ``clk_axi`` with the
+same edges, and its AXI4-Lite ports are timed against them with 0.940 ns of
+external delay. All instances receive the same ``axi_phase``. It is a
+``clk`` input with a budget of 0.470 ns.
+
+``axi_phase`` must run whenever the AXI4-Lite port is used or reset, because
+``clk_axi`` does not pulse without it. After power-up the divider settles in
+the first cycle in which ``axi_phase`` is low.
+
+``test_mode`` and ``scan_en`` are held low in functional operation. In scan
+shift both are high, ``clk`` runs at up to 200 MHz, and ``clk_axi`` follows
+every ``clk`` pulse.
+
+3 Resets and restart
+====================
+
+``rst_n`` is synchronous to ``clk`` and ``s_axi_aresetn`` to the NPU's
+533 MHz clock. Both are active low, and a pulse of one cycle of the reset's
+own clock is enough. ``axi_phase`` must be running during either reset,
+because the AXI4-Lite side samples both resets on ``clk_axi``.
+
+A core reset of one instance aborts its frame, while its neighbours go on
+waiting for halo words. After a core reset of any instance, the chip must
+therefore reset all five instances and start them again. The parameter
+registers and the weight SRAM keep their contents through a core reset, so a
+restart needs only the start written to each instance (CTRL.START). The starts
+may be written in any order, because an instance that starts early waits for
+its neighbours with its halo valids high. An AXI4-Lite reset alone does not
+touch the frame and needs no restart.
+
+The outcome of each reset at the ports is specified in doc/interface.rst,
+section 7.
+
+4 Power
+=======
+
+The block's supply pins are its M7 straps for VDD and VSS, which run north to
+south across the whole block. The chip's M8 straps cross them and join them
+through vias at every crossing. M8 and M9 are free for the chip above the
+block, because no signal or strap of the block uses them.
+
+The block keeps its static IR drop within 3% of the supply on each rail at
+SS, measured from its M7 pins. That is 18.9 mV at 0.63 V. It counts 2 mW for
+each of the eight slab banks and 4 mW for the weight SRAM. The drop of the
+chip's grid down to those pins adds to the block's own, so the chip must
+budget its grid so that the two together stay within the chip's limit. The
+power of the block at the workload is to be measured from the activity of the
+testbench's workload run.
+
+5 Views
+=======
+
+The Makefile builds the views below from the signed-off routed database.
+
+==========  ==================================================================
+View        Content
+==========  ==================================================================
+GDS         full layout with the SRAM macros merged
+LEF         abstract with pins on M4 to M7, obstructions up to M7, M7 supply
+Liberty     timing models at SS, TT and FF
+netlist     final Verilog netlist with the scan chains stitched
+SPEF        extracted parasitics of the routed block
+SDC         the constraints of the ``func`` and ``shift`` modes
+==========  ==================================================================
+
+The port setup, hold and clock-to-output of the Liberty models lie within
+10 ps of extracted block timing. Both SRAMs have typical views only, so the
+timing of every view that depends on them is an estimate. A short
+implementation report comes with the views.
+
+6 Figures still to be measured
+==============================
+
+The figures below are still to be measured by the runs named. These
+documents give none of them until the runs have been made.
+
++--------------------------------------------------------------+------------------------------------------------+
+| Figure                                                       | Run                                            |
++==============================================================+================================================+
+| ``ARRAY_WIDTH`` and placed cell count                        | first synthesis and global placement           |
++--------------------------------------------------------------+------------------------------------------------+
+| outline and band heights (doc/specification.rst, 8.4)        | first synthesis                                |
++--------------------------------------------------------------+------------------------------------------------+
+| band densities and congestion                                | floorplan record in ``runs/``                  |
++--------------------------------------------------------------+------------------------------------------------+
+| setup and hold slack in ``func`` and ``shift`` at SS and FF  | sign-off timing                                |
++--------------------------------------------------------------+------------------------------------------------+
+| clock insertion, skew and port register spread               | clock report on the routed database            |
++--------------------------------------------------------------+------------------------------------------------+
+| SLVT share                                                   | SLVT script on the routed database             |
++--------------------------------------------------------------+------------------------------------------------+
+| static IR drop of each rail                                  | sign-off IR-drop check                         |
++--------------------------------------------------------------+------------------------------------------------+
+| power at the workload                                        | workload run activity and sign-off power       |
++--------------------------------------------------------------+------------------------------------------------+
+| halo link slack and the allowed clock arrival difference     | abutment check at SS and FF                    |
+| between neighbours                                           |                                                |
++--------------------------------------------------------------+------------------------------------------------+
+| Liberty against extracted block timing                       | view comparison after sign-off                 |
++--------------------------------------------------------------+------------------------------------------------+
+| ``cycles_per_voxel * ARRAY_WIDTH``                           | ``test=workload``                              |
++--------------------------------------------------------------+------------------------------------------------+
+| exact AXI4-Lite response latency (bound 16 ``clk_axi``       | testbench on the RTL                           |
+| cycles)                                                      |                                                |
++--------------------------------------------------------------+------------------------------------------------+

@@ -1,0 +1,816 @@
+==============================
+Pequin-OVD block specification
+==============================
+
+1 Design
+========
+
+The occupancy flow voxel decoder (``ovd``) turns bird's-eye-view (BEV)
+features into occupancy and flow records. Five instances sit side by side in
+an occupancy-perception NPU. Each instance owns a strip of 40 columns of the
+200 x 200 BEV grid, whose cells carry 128 INT8 channels and arrive row by row.
+Every cell is lifted into 16 height voxels of 8 channels. The voxels pass
+through a 3x3x3 convolution from 8 to 8 channels, a requantizer and two 1x1x1
+heads, which give 18 class logits and a two-component flow vector. A 64-bit
+record is sent for every voxel whose class is not free.
+
+The block is an ASAP7 hard macro with the top module ``ovd``. It runs its core
+at 1.066 GHz, the LPDDR5X-8533 command clock, and its AXI4-Lite port at
+533 MHz on a clock divided from the core clock. It contains nine SRAM macros
+and is hardened as a single level. The RTL is SystemVerilog and every record
+is bit-exact against the reference model in ``model/``.
+
+The ports and registers are specified in doc/interface.rst, and the rules for
+building the array of five instances in doc/integration.rst.
+
+1.1 Targets
+-----------
+
+The block is signed off against the targets below. Timing holds at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, and hold is also met at FF.
+
+================================  ==============================================
+Item                              Target
+================================  ==============================================
+Core clock ``clk``                1.066 GHz (0.938 ns)
+AXI4-Lite clock ``clk_axi``       533 MHz (1.876 ns), divided from ``clk``
+Clock uncertainty                 setup 28 ps, hold 8 ps
+External delay, halo links        0.330 ns
+External delay, feature stream    0.470 ns
+External delay, records           0.420 ns
+External delay, AXI4-Lite         0.940 ns
+External delay, other ports       0.470 ns
+Scan shift                        200 MHz (5.0 ns), 2.0 ns on every port
+Clock insertion delay             350 ps at SS, 420 ps behind the divider
+Clock skew                        80 ps
+Outline                           rectangle 3.5:1, long edges west and east
+Starting utilization              53%
+Signal layers                     M2 to M7
+SLVT share                        35% of cells at most
+Static IR drop                    3% of the supply a rail
+Placed cells                      about 50,000 (estimate), ceiling 100,000
+Throughput                        ``cycles_per_voxel * ARRAY_WIDTH`` <= 220
+Timing views                      within 10 ps of extracted block timing
+================================  ==============================================
+
+The IR-drop target counts 2 mW for each slab bank and 4 mW for the weight
+SRAM. The outline is fixed at RTL freeze.
+
+2 Function and arithmetic
+=========================
+
+This section defines the arithmetic exactly. The reference model and the RTL
+must agree on every bit.
+
+2.1 Coordinates
+---------------
+
+A voxel is addressed by its grid row ``r``, its global column ``g`` and its
+height ``z``. The strip of an instance starts at the global column
+``COL_BASE``, so strip column ``s = g - COL_BASE`` runs from 0 to 39. Rows
+run from 0 to ``ROW_COUNT - 1`` in arrival order and heights from 0 to 15.
+Input channels are ``ci`` (or ``j`` within a voxel), output channels ``co``
+and head outputs ``k``.
+
+2.2 Lift
+--------
+
+Cell channel ``c`` (0 to 127) becomes channel ``j = c mod 8`` of voxel
+``z = c div 8``. The beat layout on the feature stream is given in
+doc/interface.rst, section 3.
+
+2.3 Convolution
+---------------
+
+For every voxel and output channel the block forms an exact INT32 sum of
+INT8 products with no bias::
+
+   acc[r][g][z][co] = sum over dr, dc, dz in {-1, 0, 1} and ci in 0..7 of
+                      W[tap][ci][co] * x[r+dr][g+dc][z+dz][ci]
+
+   tap = 9 * (dr + 1) + 3 * (dc + 1) + (dz + 1)
+
+Taps are thus ordered by row offset, then column offset, then height offset.
+An offset of -1 means the previous row, the western column and the voxel
+below. The input ``x`` is zero at rows -1 and ``ROW_COUNT``, at heights -1
+and 16, and across the whole halo column of a side whose PRESENT bit is clear.
+The edge instances of the array clear that bit on their outer side, which
+gives the zero columns -1 and 200.
+
+The sum cannot leave the INT32 range, because its magnitude is at most
+216 x 128 x 128 = 3,538,944. The order of the channel steps within a voxel
+therefore has no effect on the result.
+
+2.4 Weight word layout
+----------------------
+
+The weight SRAM holds the 1,728 weight bytes in 54 words of 256 bits. One word
+holds one tap and one group of four input channels for all eight output
+channels. The word address and the byte position are::
+
+   address = 2 * tap + ci div 4                       (0 to 53)
+   byte    = 4 * co + ci mod 4                        bits [8*byte+7 : 8*byte]
+
+Words 54 to 63 are not read by the engine. At ``ARRAY_WIDTH`` = 2 each word
+serves two cycles, the first for ``ci mod 4`` of 0 and 1 and the second for
+2 and 3.
+
+2.5 Requantize
+--------------
+
+Each output channel has an unsigned 16-bit scale ``s`` and a 5-bit shift
+``n``. The accumulator is scaled, rounded half to even, saturated and
+clipped::
+
+   p = acc * s                                        exact, signed
+   if n = 0:  q = p
+   else:      f = floor(p / 2^n),  e = p - f * 2^n
+              q = f + 1            if e > 2^(n-1)
+              q = f + (f mod 2)    if e = 2^(n-1)
+              q = f                if e < 2^(n-1)
+   q = min(max(q, -128), 127)
+   a = max(q, 0)                                      0 to 127
+
+The tie cases are shown by example in the following table.
+
+===========  =====  ========  =====  ===================
+``p``        ``n``  p / 2^n   ``q``  Reason
+===========  =====  ========  =====  ===================
+5            1      2.5       2      tie, floor even
+7            1      3.5       4      tie, floor odd
+6            2      1.5       2      tie, floor odd
+9            2      2.25      2      below half
+-5           1      -2.5      -2     tie, floor odd
+===========  =====  ========  =====  ===================
+
+Negative values are rounded by the same rule but never reach the heads,
+because the ReLU clips them to zero.
+
+2.6 Heads
+---------
+
+Twenty 1x1x1 projections read the eight activations ``a[j]`` of the voxel.
+Each has an INT8 weight per channel and an INT16 bias::
+
+   h[k]   = bias[k] + sum over j in 0..7 of HW[k][j] * a[j]      k = 0..19
+   class  = lowest k in 0..17 at which h[k] is largest
+   flow_x = sat16(h[18])
+   flow_y = sat16(h[19])
+
+``h`` is exact and fits in 19 signed bits. ``sat16`` clamps to the range
+-32,768 to 32,767. Ties between class logits go to the lowest index, so a
+tie between class 17 and a lower class yields the lower class.
+
+2.7 Records
+-----------
+
+Class 17 means free. A record is sent for every voxel of another class and
+holds its row, global column, height, class and flow. Records leave in
+compute order (row, then strip column, then height). The record format is
+given in doc/interface.rst, section 5.
+
+3 Units and pipeline
+====================
+
+3.1 Array width
+---------------
+
+The parameter ``ARRAY_WIDTH`` is the number of input channels that the
+multiply-accumulate array takes each cycle. It divides 8 and lies between 2
+and 4, so it is 2 or 4. A voxel needs 27 taps x 8 channels = 216 channel
+steps, which sets the cycle counts in the following table.
+
+===============  ===========  ==================  ==========================
+``ARRAY_WIDTH``  Multipliers  Cycles per voxel    Weight SRAM reads
+===============  ===========  ==================  ==========================
+2                16           108                 every second cycle
+4 (default)      32           54                  every cycle
+===============  ===========  ==================  ==========================
+
+The width is fixed by trial synthesis at the value whose placed cell count
+lies nearest 50,000, and the build reports it in the INFO register. A full
+frame of 200 rows holds 128,000 voxels an instance and takes 6.9 million
+cycles (6.5 ms) at a width of 4.
+
+3.2 Units
+---------
+
+The units are listed below in the order of the data flow. Each is one module
+in one file, and the band column refers to section 8.
+
+===================  ====================================================  ============
+Module               Function                                              Band
+===================  ====================================================  ============
+``ovd_axi_slave``    AXI4-Lite channels, on ``clk_axi``                    north
+``ovd_regs``         control, status and parameter registers               north, south
+``ovd_lift``         four 256-bit beats into two 512-bit slab words        north
+``ovd_halo_rx`` (2)  halo words from a neighbour into the slab             slab
+``ovd_halo_tx`` (2)  edge-column voxels read from the slab and sent        slab
+``ovd_slab``         eight banks, bank arbitration and addressing          slab
+``ovd_window``       3x3x3 window, staging plane and operand select        slab, compute
+``ovd_weight_ram``   weight SRAM wrapper and read sequencing               compute
+``ovd_mac_array``    multipliers, adder trees and INT32 accumulators       compute
+``ovd_sequencer``    row, column, height, tap and channel counters         compute
+``ovd_requant``      scale, shift, rounding, saturation and ReLU           south
+``ovd_heads``        20 dot products, argmax and flow saturation           south
+``ovd_emit``         record format and 8-entry output FIFO                 south
+===================  ====================================================  ============
+
+SRAMs, clock gates, reset stages and the clock divider are reached only
+through wrappers (``ovd_slab_bank``, ``ovd_weight_ram``, ``ovd_clock_gate``,
+``ovd_reset_stages`` and ``ovd_clock_divider``).
+
+3.3 Multiply-accumulate pipeline
+--------------------------------
+
+The array has ``ARRAY_WIDTH`` x 8 INT8 multipliers. Its stages at a width of 4
+are given in the following table.
+
+=====  ===================================================================
+Stage  Registers loaded at the end of the stage
+=====  ===================================================================
+1      weight word (256 bits) beside the SRAM, one tap of 4 activations
+2      32 INT16 products
+3      8 sums of 4 products, one for each output channel
+4      8 INT32 accumulators (``acc <= first ? sum : acc + sum``)
+=====  ===================================================================
+
+The accumulate is one cycle, an INT32 add and a select, so voxels follow one
+another with no bubble. At the end of a voxel the eight accumulators are
+copied to a holding register. The requantizer then takes one channel a cycle
+(8 cycles) through a pipelined 32 x 17 signed multiplier, with the unsigned
+scale zero-extended. The heads give one output a cycle (20 cycles). Both
+finish well within the 54 cycles of the next voxel.
+
+3.4 Window
+----------
+
+The window slides up the column of heights. For output voxel ``(r, g, z)`` it
+holds planes ``z-1``, ``z`` and ``z+1`` of the 3 x 3 neighbourhood of
+columns, 27 voxels in all. While a voxel is computed, the staging plane loads
+the 9 voxels of plane ``z+2`` from bank ``(z+2) mod 8``, and all planes shift
+at the voxel boundary. Each staging register can load from any of the eight
+banks.
+
+Zero planes (heights -1 and 16, rows -1 and ``ROW_COUNT``, and an absent
+neighbour's column) are produced in the operand select and are never read
+from a bank or held in registers. At ``z`` = 15 the next cell needs two fresh
+planes, which are prefetched to meet the throughput goal of section 14.
+
+3.5 Flow control
+----------------
+
+The sequencer starts a voxel only while the output FIFO has room for every
+voxel in flight behind it, which it tracks with a credit count. A full FIFO
+therefore stops the array at a voxel boundary and no record is lost.
+
+Row ``r + 2`` reuses the slab slot of row ``r - 1``, which the convolution no
+longer reads once row ``r`` is complete. The lift and the halo receivers hold
+their ready low until the slot of the row that they write is free.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The block uses nine SRAM macros of the ASAP7 platform, listed below. Each has
+one read-write port, a read latency of one cycle and no write mask.
+
+=====================  ===================  ==========  ================
+Instance               Macro                Words       Footprint (um)
+=====================  ===================  ==========  ================
+``u_slab/bank[0..7]``  ``fakeram_256x64``   256 x 64    16.72 x 42.00
+``u_weights``          ``fakeram7_64x256``  64 x 256    33.25 x 46.80
+=====================  ===================  ==========  ================
+
+The platform's behavioural model of ``fakeram_256x64`` ORs written data into
+the old word, and the one of ``fakeram7_64x256`` is an empty stub. The
+project therefore has its own models of both in ``macros/``. Both SRAMs have
+typical views only, so every figure that depends on their timing is an
+estimate.
+
+4.2 Slab addressing
+-------------------
+
+The slab holds three rows of 42 columns. Column 0 is the west halo, columns 1
+to 40 are strip columns 0 to 39, and column 41 is the east halo. Voxel ``z``
+of a cell lies in bank ``z mod 8`` at the word address::
+
+   address = (slot * 42 + column) * 2 + half
+   slot    = r mod 3
+   half    = z div 8
+
+The highest address is 251. A cell is therefore two 512-bit words, each made
+of one 64-bit voxel in every bank, and the lift writes a word to all eight
+banks at once.
+
+4.3 Bank access
+---------------
+
+Four users share each bank. The priority in the following table holds in
+every cycle.
+
+========  ===================  ==================================================
+Priority  User                 Access
+========  ===================  ==================================================
+1         halo write           in its own parity slot only (doc/interface.rst, 4)
+2         lift write           all eight banks at the same address
+3         window read          staging plane
+4         halo transmit read   edge column for a neighbour
+========  ===================  ==================================================
+
+The two halo receivers write on opposite clock parities, so two halo writes
+never meet in one cycle. A halo word reaches its bank three cycles after it
+leaves the sender's port register, which lies within the bound of four.
+
+4.4 Weight memory
+-----------------
+
+The sequencer reads the weight SRAM every cycle of a frame at a width of 4 and
+every second cycle at a width of 2. The AXI4-Lite port reaches the SRAM only
+while the engine is idle. Because the macro has no write mask, a 32-bit write
+is a read-modify-write of one 256-bit word.
+
+5 Clocks
+========
+
+The block has the two clocks below. Their names are fixed, because the
+sign-off limits use them.
+
+===========  =====================================  ========  ======================
+Clock        Source                                 Period    Domain
+===========  =====================================  ========  ======================
+``clk``      input port ``clk``                     0.938 ns  all but AXI4-Lite
+``clk_axi``  output of the divider clock gate       1.876 ns  ``ovd_axi_slave``
+===========  =====================================  ========  ======================
+
+5.1 Clock divider
+-----------------
+
+The NPU's clock controller drives ``axi_phase`` high in the ``clk`` cycle that
+begins at each rising edge of its own 533 MHz clock (doc/interface.rst,
+section 2). ``ovd_clock_divider`` holds one flop::
+
+   enable <= axi_phase & !enable
+
+This flop has no reset. It settles in the first cycle in which ``axi_phase``
+is low. It drives the enable of an ASAP7 integrated clock gate (instance
+``u_clock_divider/u_gate/u_cell``), whose test enable is ``test_mode``. The
+gate latches its enable while ``clk`` is low. With the NPU clock rising at
+edges e0 and e2, ``enable`` is high in the cycle from e1 to e2 and the gate
+passes the pulse that begins at e2. ``clk_axi`` therefore rises on the same
+``clk`` edges as the NPU's AXI4-Lite clock. It is declared as a generated
+clock with ``-edges {1 2 5}``, which gives a 25% duty cycle.
+
+The edges at which ``clk_axi`` rises end a cycle in which ``enable`` is 1,
+and they are the even edges of doc/interface.rst, section 2. If
+``axi_phase`` sticks high, ``enable`` still alternates, so ``clk_axi`` never
+pulses in two adjacent cycles.
+
+5.2 Crossings
+-------------
+
+The two clocks are synchronous. Paths between them are timed as ordinary
+synchronous paths with no synchronizer, and the tightest of them has one
+``clk`` period.
+The divider exports ``enable`` to the core as ``axi_enable``, and two rules
+keep every transfer single:
+
+* The core acts on a signal from the ``clk_axi`` domain only at the ``clk``
+  edge that ends the cycle after a ``clk_axi`` edge. A strobe that is stable
+  for two ``clk`` edges then acts once.
+* Every signal from the ``clk`` domain to the ``clk_axi`` domain is held until
+  a ``clk_axi`` edge has passed, so no pulse is lost.
+
+6 Resets
+========
+
+Both resets are synchronous and active low, and the block has no asynchronous
+input. Each reset enters through a chain of reset stages in its own domain.
+This section states what a reset of each domain alone does. The edges are
+counted as in the following table.
+
+======  ===================================================================
+Symbol  Edge
+======  ===================================================================
+E0      the first ``clk`` edge that samples ``rst_n`` low
+R0      the first ``clk`` edge that samples ``rst_n`` high again
+A0      the first ``clk_axi`` edge that samples ``s_axi_aresetn`` low
+AR0     the first ``clk_axi`` edge that samples ``s_axi_aresetn`` high again
+======  ===================================================================
+
+An expression such as E0+1 means the next edge of the same clock.
+
+6.1 Core reset
+--------------
+
+``rst_n`` passes three stages clocked by ``clk`` (``stage[0]`` to
+``stage[2]``). Each group of logic in the ``clk`` domain clears and restarts
+at the edges in the following table.
+
+=============================================  ===============================  ==========  =========
+Logic                                          Cleared while                    Cleared at  Runs from
+=============================================  ===============================  ==========  =========
+port handshake registers                       ``rst_n`` or ``stage[0]`` low    E0          R0+1
+all other core logic                           ``stage[0]`` low                 E0+1        R0+1
+control and status (CTRL, STATUS)              ``stage[2]`` low                 E0+3        R0+3
+parameter registers and SRAM contents          never                            kept        kept
+=============================================  ===============================  ==========  =========
+
+The port handshake registers are ``feat_ready``, ``west_rx_ready``,
+``east_rx_ready``, ``west_tx_valid``, ``east_tx_valid`` and ``rec_valid``. The
+other core logic comprises the sequencer, the slab state, the lift, the halo
+units, the window, the pipelines and the output FIFO.
+
+A transfer that completes at E0 is accepted and then lost, because the logic
+behind the port is cleared at E0+1. No transfer completes on a core port from
+E0+1 until the port is enabled again. After reset the engine is idle, so the
+feature and halo ports stay closed until the next start (section 6.3). The
+records in the output FIFO and the frame in progress are lost. The parameter
+registers have no reset and are undefined until written.
+
+The AXI4-Lite slave sees the core through the ``clk`` register
+``core_active``, which falls at E0+1 and rises again at R0+3, once the
+register file has left reset. A single-cycle reset pulse still keeps it low for
+three cycles, so that a ``clk_axi`` edge always samples it. While the slave
+samples ``core_active`` low, its three ready outputs are low and no request is
+handed to the register file. The readys are therefore low from E0+2 or E0+3,
+whichever is the first ``clk_axi`` edge after E0+1, and may rise again from
+the first ``clk_axi`` edge after R0+3. Every access that has been accepted but
+not answered at the edge that first samples ``core_active`` low is answered
+with SLVERR, and any later reply from the core for it is discarded. A write
+answered in this way may or may not have taken effect.
+
+6.2 AXI4-Lite reset
+-------------------
+
+``s_axi_aresetn`` passes one reset stage (``stage[0]``) clocked by
+``clk_axi`` inside ``ovd_axi_slave``. Its effects are listed below.
+
+=============================================  ===============================  ==========  =========
+Logic                                          Cleared while                    Cleared at  Runs from
+=============================================  ===============================  ==========  =========
+AXI4-Lite readys, ``bvalid`` and ``rvalid``    ``s_axi_aresetn`` or             A0          AR0+1
+                                               ``stage[0]`` low
+AXI4-Lite channel state                        ``stage[0]`` low                 A0+1        AR0+1
+everything in the ``clk`` domain               never                            kept        kept
+=============================================  ===============================  ==========  =========
+
+An access already handed to the core when the AXI4-Lite reset arrives is
+completed there, so a write takes effect, and its reply is discarded. The
+frame in progress continues unaffected.
+
+6.3 Start and idle
+------------------
+
+While the engine is idle, the feature and halo receive readys and both halo
+transmit valids are low. A start initializes the slab state (row slots and
+halo word counters) before any of them may rise, so a neighbour that starts
+earlier waits. A core reset of one instance aborts its frame, so the array
+must be reset and started again as a whole (doc/integration.rst, section 3).
+
+7 Modes and scan
+================
+
+The block has two timing modes, given in the following table.
+
+=========  =============  ===========  ==========  ===============================
+Mode       ``test_mode``  ``scan_en``  ``clk``     ``clk_axi``
+=========  =============  ===========  ==========  ===============================
+``func``   0              0            0.938 ns    divided from ``clk``
+``shift``  1              1            5.0 ns      every ``clk`` pulse passes
+=========  =============  ===========  ==========  ===============================
+
+In ``shift`` the test enable of the divider gate lets every ``clk`` pulse
+through, so all flops shift on one clock. Every flop is an ASAP7 scan flop of
+the ``SDFH`` family, whose output ``QN`` inverts, so a chain inverts its data
+once for every flop. The flops form 16 chains of about 500 flops each, from
+``scan_in[15:0]`` on the north edge to ``scan_out[15:0]`` on the south edge.
+The chains are stitched in layout, so ``scan_in`` is unread and ``scan_out``
+is tied to zero in the RTL.
+
+Functional clock gates use ``ovd_clock_gate``, a wrapper around an ASAP7
+``ICG`` cell, with the test enable tied to ``scan_en``. They serve the large
+register groups that are rarely written, such as the parameter registers.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is derived from the first synthesis and frozen at RTL freeze. The
+core area follows from the standard-cell area and the macro footprint at a
+starting utilization of 53%::
+
+   A_macro = 8 x 16.72 x 42.00 + 33.25 x 46.80 = 5,617.9 + 1,556.1
+           = 7,174 um2
+   A_core  = (A_cells + A_macro) / 0.53
+
+The die is a rectangle of aspect 3.5:1 with its long edges west and east. With
+a core margin ``m`` on every side, its width ``W`` follows from::
+
+   (W - 2m) * (3.5 W - 2m) = A_core
+   H = 3.5 W
+
+The floorplan script uses a core margin ``m`` of 1.08 um. The first cut takes
+about 6,500 um2 of standard cells, which gives ``A_core`` = 13,674 / 0.53 =
+25,800 um2, a core of about 85 x 303 um and a die of about 87 x 305 um. The
+first cut is an estimate and is replaced by the figures of section 8.4.
+
+8.2 Bands
+---------
+
+The floorplan follows the data flow from north to south in four bands. The
+height of band ``b`` is the smallest one at which its standard cells stay at or
+below 60% local density::
+
+   h_b = (A_cells,b / 0.60 + A_macro,b) / W_core
+
+``A_cells,b`` is the synthesized area of the units placed in the band
+(section 3.2). ``ovd_regs`` is split between the north band (control, status
+and geometry) and the south band (requantize and head parameters). The first
+cut of the bands is given in the following table.
+
++----------+--------------+----------------------------------------------------------+
+| Band     | Height (um)  | Contents                                                 |
++==========+==============+==========================================================+
+| North    | 20           | AXI4-Lite slave, control registers, clock divider, lift, |
+|          |              | and the feature, AXI4-Lite, core and clock pins          |
++----------+--------------+----------------------------------------------------------+
+| Slab     | 175          | eight banks in two columns of four, 6 um apart, with 22  |
+|          |              | um strips on the west and east sides holding the halo    |
+|          |              | units, bank selects, staging plane and bank read selects |
+|          |              | beside the halo pins                                     |
++----------+--------------+----------------------------------------------------------+
+| Compute  | 75           | window planes and operand select, MAC array, sequencer,  |
+|          |              | and the weight SRAM against the east edge                |
++----------+--------------+----------------------------------------------------------+
+| South    | 30           | requantize, heads and their parameters, output FIFO,     |
+|          |              | record and scan-out pins                                 |
++----------+--------------+----------------------------------------------------------+
+
+The first cut is checked as follows. Four banks stack to 4 x 42.00 = 168 um
+within the slab band's 175 um. The slab band is 2 x 16.72 + 6 + 2 x 22 =
+83.4 um wide within the 85 um core. The compute band has 85 x 75 - 1,556 =
+4,819 um2 free beside the weight SRAM, which holds 2,891 um2 of cells at 60%
+against an estimate of about 2,800 um2 of compute logic.
+
+8.3 Macro placement
+-------------------
+
+The banks are placed in two columns of four in the middle of the slab band.
+The west column is placed R0 and the east column MY, so that the pins of each
+bank face its own long edge and strip. The 6 um channel between the columns
+carries the clock trunk and its buffers. The weight SRAM is placed R0 against
+the east edge of the compute band, with its pins facing west into the array.
+
+Both SRAM views need 50 ps of hold at every corner, so about 870 macro inputs
+need hold delay. Room for these buffers is left along the pin edges of the
+macros. Signals cross the macros on M5 to M7.
+
+8.4 Figures from the first synthesis
+------------------------------------
+
+The following table is filled in from the first synthesis at the chosen
+``ARRAY_WIDTH``, using the formulas of sections 8.1 and 8.2. Until then it
+holds no figures.
+
+.. Filled in from the first synthesis. Keep the formulas above unchanged.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+``ARRAY_WIDTH``                        filled in from the first synthesis
+Standard-cell area ``A_cells`` (um2)   filled in from the first synthesis
+Core area ``A_core`` (um2)             filled in from the first synthesis
+Core width x height (um)               filled in from the first synthesis
+Die width x height (um)                filled in from the first synthesis
+North band cells (um2) and height      filled in from the first synthesis
+Slab band cells (um2) and height       filled in from the first synthesis
+Compute band cells (um2) and height    filled in from the first synthesis
+South band cells (um2) and height      filled in from the first synthesis
+=====================================  =====================================
+
+.. End of the table filled in from the first synthesis.
+
+9 Pins and layers
+=================
+
+Signal routing uses M2 to M7, and M8 and M9 are left to the chip. The pins
+lie on the edges listed in the following table.
+
+==============================================  ======  =====  =========
+Ports                                           Edge    Pins   Layers
+==============================================  ======  =====  =========
+``clk``, ``rst_n``, ``axi_phase``               north   3      M5, M7
+feature stream                                  north   258    M5, M7
+AXI4-Lite                                       north   107    M5, M7
+``test_mode``, ``scan_en``, ``scan_in[15:0]``   north   18     M5, M7
+west halo, receive and transmit                 west    132    M4, M6
+east halo, receive and transmit                 east    132    M4, M6
+records                                         south   66     M5, M7
+``scan_out[15:0]``                              south   16     M5, M7
+==============================================  ======  =====  =========
+
+The halo pins lie within the height of the slab band. Each west pin is placed
+at the height and on the layer of its east counterpart (``west_rx_data[i]``
+with ``east_tx_data[i]``), so that two instances abut pin to pin. The 386
+north pins need far fewer than the 1,770 M5 tracks of an 85 um edge.
+
+10 Power grid
+=============
+
+The grid is built from the M1 and M2 rails and from straps on M5, M6 and M7.
+The M7 straps are the block's supply pins, and the chip's M8 straps join them
+from above. The M4 supply pins of each SRAM are crossed by M5 straps in a grid
+of their own over the macro. The static IR drop stays within 3% of the supply
+on each rail at SS, with 2 mW for each slab bank and 4 mW for the weight SRAM.
+That is 18.9 mV at 0.63 V, measured from the M7 pins.
+
+11 Clock tree
+=============
+
+The clock enters at the middle of the north edge. A trunk on M7 with SLVT
+buffers runs south through the channel between the bank columns to the root
+of the tree at mid-height, and balanced branches run north and south from
+there. The port registers of all four edges hang from branches of equal depth.
+
+The targets of the tree are given in the following table.
+
+================================  =========  =================================
+Figure                            Target     Bound
+================================  =========  =================================
+Insertion delay, ``clk``          300 ps     350 ps at SS
+Insertion delay, ``clk_axi``      none       420 ps at SS
+Skew                              none       80 ps
+Port register spread              25 ps      47 ps about the mean, every corner
+================================  =========  =================================
+
+The insertion delay of 300 ps is an estimate. The port register spread is
+the distance of any register on a port path from the mean clock arrival of
+those registers. Its bound of 47 ps is 5% of the ``clk`` period.
+
+12 Budgets
+==========
+
+The budgets below follow from the targets. External delays count from the
+mean clock arrival at the port registers.
+
+12.1 Register to register
+-------------------------
+
+A path between two registers of ``clk`` has the period less the setup
+uncertainty, less the skew between its clock pins, and less the 5% derate on
+data and on the part of the clock path that the two registers do not have in
+common. The derivation is given in the following table, in nanoseconds.
+
+=========================================  ===========  ==================
+Term                                       One branch   Distant branches
+=========================================  ===========  ==================
+Period                                     0.938        0.938
+Setup uncertainty                          -0.028       -0.028
+Skew                                       0            -0.080
+Derate on the separate clock paths         -0.015       -0.030
+Remaining                                  0.895        0.800
+Divided by 1.05 for the data derate        0.852        0.762
+Budget (clock to output, logic, setup)     0.85         0.75
+=========================================  ===========  ==================
+
+The clock derate is 5% of about 0.15 ns of separate clock path for each of the
+two registers on one branch, and of about 0.30 ns for each of two registers on
+distant branches.
+
+12.2 Port paths
+---------------
+
+The internal part of a port path (pin to setup, or clock to pin) gets the
+port clock period less the external delay in the constraints and less the
+setup uncertainty. The figures are derived in the following table, in
+nanoseconds.
+
+=====================================  ======  ==============  ========
+Ports                                  Period  External delay  Internal
+=====================================  ======  ==============  ========
+halo links                             0.938   0.580           0.330
+feature stream                         0.938   0.470           0.440
+records                                0.938   0.420           0.490
+core and test inputs in ``func``       0.938   0.470           0.440
+AXI4-Lite                              1.876   0.940           0.908
+every port in ``shift``                5.000   2.000           2.972
+=====================================  ======  ==============  ========
+
+The spread of the port registers about their mean arrival (section 11) comes
+out of the internal figure.
+
+12.3 Halo link
+--------------
+
+A halo link joins two instances with no logic between them. The whole cycle
+is 0.938 - 0.028 = 0.910 ns. The 0.330 ns halo delay of the targets is the
+neighbour's share, so each side keeps its own half of the link (clock to pin
+at the sender, pin to setup at the receiver) within 0.330 ns::
+
+   external delay = 0.938 - 0.330 - 0.028 = 0.580 ns
+   two sides      = 0.330 + 0.330         = 0.660 ns  <  0.910 ns
+
+The constraints set the halo external delays to 0.580 ns. The limits accept
+it, because a larger external delay is stricter. Block sign-off then holds
+each side to its share, and the 0.250 ns left over covers the difference in
+clock arrival between two neighbours. Two copies that each used 0.330 ns as an
+external delay could take 0.580 ns each, which needs 1.160 ns across the link.
+The two-instance abutment check confirms the link with the timing models.
+
+12.4 Cells
+----------
+
+The estimate of about 50,000 placed cells includes about 4,000 hold buffers at
+the SRAM inputs. Clock insertion, skew, the port register spread and the SLVT
+share are measured by the project's own scripts (section 13), and the static
+IR drop by sign-off.
+
+13 Sign-off configuration
+=========================
+
+The sign-off level is ``ovd``, configured in ``signoff/ovd.toml``. It includes
+the specification's limits in ``signoff/ovd.limits.toml``, which hold the
+clocks, port budgets, routing layers, IR drop, the cell ceiling and the
+throughput goal. The level is timed in the modes ``func`` and ``shift``, with
+the clocks ``clk`` and ``clk_axi``, at the ASAP7 corners SS, TT and FF. The
+macros are ``fakeram_256x64`` and ``fakeram7_64x256``. The throughput goal is
+the figure ``bench_cycles_per_voxel * bench_array_width``, at most 220.
+
+The SRAM views are typical only (218 ps clock to output, 50 ps setup and
+hold), and sign-off times them with a 10% derate. Every timing figure that
+depends on them is an estimate.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation through all 16 chains
+* a four-state simulation in which no control output is unknown after reset
+* clock insertion, skew and the port register spread at SS and FF
+* the SLVT share
+* utilization and the floorplan rules (outline, keep-outs, pin sides, macro
+  orientation, chains and routing layers)
+* the Liberty models against extracted block timing, within 10 ps
+* the two-instance abutment check, which joins two ``ovd`` models west to east
+  and times the halo links at SS and FF
+
+Flat timing across a hierarchy does not apply, because ``ovd`` is one level
+with no block hardened inside it. Its sign-off timing is already flat.
+
+14 Verification
+===============
+
+This specification and the bit-exact reference model come before the RTL. The
+model is written in Python with NumPy and also writes the test inputs and
+expected outputs into ``tests/cases/``. The cases are ``workload`` (instance 2
+of 5, ``COL_BASE`` 80, four rows), ``west_edge`` (instance 0),
+``east_edge`` (instance 4), ``limits`` and ``small`` (one row).
+
+The self-checking top-level testbench is written from this specification,
+independently of the RTL. It models both neighbours, the NPU clock and the
+AXI4-Lite master, and it checks every record and every halo word. Its runs are
+listed below.
+
+===========================  ==============================================================
+Run                          Purpose
+===========================  ==============================================================
+``test=workload``            sustained frame, throughput figures and activity for power
+``test=backpressure``        long random stalls on ``rec_ready`` and feature stream gaps
+``test=halo_gaps``           random gaps and readys on both halo links
+``test=west_edge``           instance 0, ``WEST_PRESENT`` clear, west readys tied low
+``test=east_edge``           instance 4, ``EAST_PRESENT`` clear, east readys tied low
+``test=reset_core``          ``rst_n`` alone in mid-traffic, then an access at once
+``test=reset_axi``           ``s_axi_aresetn`` alone in mid-traffic, then an access at once
+``test=axi_regions``         every region idle and busy, SLVERR cases, ordering rules
+``test=axi_phase_stuck``     ``axi_phase`` held high
+``test=limits``              rounding ties, saturation, ReLU, extreme shifts and scales, ties
+``test=early_neighbour``     halo words offered before the start
+===========================  ==============================================================
+
+The testbench checks every record and halo word that a run produces, and the
+reset runs check the latencies of section 6.
+
+An assertion in each halo receiver checks that every word is written to its
+bank two edges after it is taken from the link. In every run the AXI4-Lite
+master is clocked from the testbench's own model of the NPU clock, and the
+testbench asserts that each rising edge of ``clk_axi`` meets it. All runs
+together take less than 40 seconds.
+
+The workload run prints ``FIGURE cycles_per_voxel`` and ``FIGURE
+array_width``. ``cycles_per_voxel`` is the number of ``clk`` cycles from the
+first accepted feature beat to the last record of the frame, divided by
+``ROW_COUNT * 640``. The goal is::
+
+   cycles_per_voxel * ARRAY_WIDTH <= 220
+
+This allows 216 channel steps a voxel and 1.85% for row changes and pipeline
+fill (220 / 216 - 1).
+
+Sign-off repeats the runs on the synthesized and the final netlists, measures
+line and branch coverage, and injects mutants. The equivalence checker proves
+the netlist equal to the RTL. Their results are recorded in ``runs/``. Every
+figure in this document that is not derived from the targets is either an
+estimate, marked as such, or still to be measured.
