@@ -1,6 +1,6 @@
 // ============================================================================
 // ovd_tb_pkg.sv
-// Shared constants and helpers of the testbench
+// Constants and functions of the testbench
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -39,7 +39,7 @@ package ovd_tb_pkg;
   localparam logic [1:0]  RESP_SLVERR         = 2'b10;
 
   // --------------------------------------------------------------------------
-  // Run state shared by every part of the bench
+  // Run state of every part of the bench
   // --------------------------------------------------------------------------
 
   // Index of the latest rising edge of clk. Even edges are the ones at which
