@@ -1,0 +1,35 @@
+# ==========================================================================
+# route.tcl    Global and detailed routing
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage cts 1
+
+set_routing_layers -signal $signal_layers -clock M5-M7
+set report_dir $layout_dir/reports
+
+# --------------------------------------------------------------------------
+# Global routing and repair
+# --------------------------------------------------------------------------
+
+global_route -verbose -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+
+# Sign-off reads input hold at FF about 10 ps tighter than these wire
+# estimates, so hold is repaired with 20 ps in hand.
+repair_timing -hold -hold_margin 20
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+report_wns
+report_tns
+
+# --------------------------------------------------------------------------
+# Detailed routing
+# --------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/route_drc.rpt
+check_supplies
+
+save_stage route

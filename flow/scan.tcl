@@ -1,0 +1,197 @@
+# ==========================================================================
+# scan.tcl    Scan flop swap, chain stitching and enable tree
+# ==========================================================================
+
+set chain_count 16
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { fail "net $name not found" }
+    return $net
+}
+
+# --------------------------------------------------------------------------
+# Flop swap
+# --------------------------------------------------------------------------
+
+# Every plain DFFHQN flop becomes the SDFH of the same drive. The two
+# share D, CLK and QN, and SDFH with SE low behaves exactly as DFFHQN.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set scan_enable [find_net scan_en]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} continue
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+        if {$scan_master eq "NULL"} { fail "no scan flop for $master_name" }
+
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+        }
+        [$scan_flop findITerm SE] connect $scan_enable
+        incr swapped
+    }
+
+    set plain 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} continue
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            puts "  flop without scan: [$inst getName] ([$master getName])"
+            incr plain
+        }
+    }
+    puts "Scan swap: $swapped flops, $plain sequential cells left without scan"
+    if {$plain > 0} { fail "$plain flops cannot be scanned" }
+    return $swapped
+}
+
+# --------------------------------------------------------------------------
+# Chain stitching
+# --------------------------------------------------------------------------
+
+# Flops are split by x into 16 stripes of equal count, and each chain
+# runs north to south through its stripe. SDFH shifts the inverse of SI,
+# so every stage inverts.
+proc stitch_scan_chains {order_file} {
+    global chain_count
+    set block [ord::get_db_block]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+    set total [llength $flops]
+    if {$total < $chain_count} { fail "only $total scan flops" }
+    set flops [lsort -integer -index 1 $flops]
+
+    set out [open $order_file w]
+    puts $out "# Position 1 is next to scan_in. A flop at position p holds the bit"
+    puts $out "# shifted in at scan_in inverted p times, and scan_out sees the last"
+    puts $out "# flop's QN through a buffer, so a chain of odd length inverts."
+    puts $out "# chain position instance"
+    set first 0
+    set lengths {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set last [expr {($chain + 1) * $total / $chain_count}]
+        set stripe [lsort -integer -decreasing -index 2 [lrange $flops $first [expr {$last - 1}]]]
+        set first $last
+
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set position 0
+        foreach entry $stripe {
+            set inst [lindex $entry 0]
+            set scan_input [$inst findITerm SI]
+            if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+            $scan_input connect $previous
+
+            # A flop whose QN drives nothing gets a net of its own.
+            set output [$inst findITerm QN]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_chain_${chain}_$position"]
+                $output connect $net
+            }
+            set previous $net
+            incr position
+            puts $out "$chain $position [$inst getName]"
+        }
+        lappend lengths $position
+        lappend parities [expr {$position % 2 ? "inverting" : "true"}]
+
+        # The scan output port is tied low in the netlist. Its tie cell
+        # goes, and a buffer drives the port from the last flop.
+        set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        foreach iterm [$port_net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set tie [$iterm getInst]
+            $iterm disconnect
+            set used 0
+            foreach other [$tie getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
+            }
+            if {!$used} { odb::dbInst_destroy $tie }
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::signal_buffer] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
+        $buffer setLocation {*}[[lindex $stripe end 0] getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        puts $out "# chain $chain length [lindex $lengths $chain] [lindex $parities $chain]"
+    }
+    close $out
+    puts "Scan chains: $total flops in $chain_count chains, lengths $lengths"
+    return $lengths
+}
+
+# --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+
+# Leaf buffers drive about 32 enable pins each, taken in stripe order,
+# and one buffer a stripe drives the leaves.
+proc build_scan_enable_tree {} {
+    global chain_count
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set net   [find_net scan_en]
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
+    }
+    set loads [lsort -integer -index 2 $loads]
+    set total [llength $loads]
+
+    set leaf 0
+    set first 0
+    for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+        set last [expr {($stripe + 1) * $total / $chain_count}]
+        set group [lsort -integer -decreasing -index 3 [lrange $loads $first [expr {$last - 1}]]]
+        set first $last
+        set leaf_inputs {}
+        set leaf_x 0.0
+        set leaf_y 0.0
+        for {set start 0} {$start < [llength $group]} {incr start 32} {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load [lrange $group $start [expr {$start + 31}]] {
+                lassign $load inst pin x y
+                lappend pins [get_pins "[$inst getName]/$pin"]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength $pins]
+            set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+            set buffer [insert_buffer -buffer_cell $::signal_buffer -load_pins $pins -location $location \
+                -buffer_name scan_enable_leaf_$leaf -net_name scan_enable_leaf_$leaf]
+            lappend leaf_inputs [get_pins "[get_full_name $buffer]/A"]
+            set leaf_x [expr {$leaf_x + [lindex $location 0]}]
+            set leaf_y [expr {$leaf_y + [lindex $location 1]}]
+            incr leaf
+        }
+        set count [llength $leaf_inputs]
+        if {$count > 0} {
+            set location [list [expr {$leaf_x / $count}] [expr {$leaf_y / $count}]]
+            insert_buffer -buffer_cell $::signal_buffer -load_pins $leaf_inputs -location $location \
+                -buffer_name scan_enable_stripe_$stripe -net_name scan_enable_stripe_$stripe
+        }
+    }
+    puts "Scan enable tree: $total loads, $leaf leaf buffers, $chain_count stripe buffers"
+}

@@ -1,0 +1,176 @@
+# ==========================================================================
+# setup.tcl    Libraries, corners and parasitics for every stage
+# ==========================================================================
+
+set design_top ovd
+set flow_dir   [file dirname [file normalize [info script]]]
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set layout_dir   [setting LAYOUT_DIR [pwd]/layout]
+set netlist_file [setting NETLIST ""]
+set sdc_file     [setting SDC ""]
+set thread_count [setting LAYOUT_THREADS 8]
+file mkdir $layout_dir $layout_dir/reports
+
+set_thread_count $thread_count
+
+# --------------------------------------------------------------------------
+# Physical views
+# --------------------------------------------------------------------------
+
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set bank_master   fakeram_256x64
+set weight_master fakeram7_64x256
+set macro_lefs [list $lef_dir/$bank_master.lef $lef_dir/$weight_master.lef]
+
+# --------------------------------------------------------------------------
+# Timing corners
+# --------------------------------------------------------------------------
+
+# The SRAM views are typical only, so both corners read the same macro
+# Liberty and the SDC derates it.
+set lib_dir $platform_dir/lib/NLDM
+set threshold_flavors {RVT LVT SLVT}
+proc corner_libraries {process} {
+    global lib_dir threshold_flavors bank_master weight_master
+    set files {}
+    foreach flavor $threshold_flavors {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_2*.lib.gz]] 0]
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
+    }
+    lappend files $lib_dir/$bank_master.lib $lib_dir/$weight_master.lib
+    return $files
+}
+
+define_corners ss ff
+foreach file [corner_libraries SS] { read_liberty -corner ss $file }
+foreach file [corner_libraries FF] { read_liberty -corner ff $file }
+
+# --------------------------------------------------------------------------
+# Cell choices
+# --------------------------------------------------------------------------
+
+set site_name      asap7sc7p5t
+set tap_master     TAPCELL_ASAP7_75t_R
+set tree_buffer    BUFx12f_ASAP7_75t_SL
+set signal_buffer  BUFx4f_ASAP7_75t_R
+set fill_masters   {}
+foreach flavor {R L SL} {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${fill}_ASAP7_75t_$flavor
+    }
+}
+
+# Flops without a scan twin are barred, so repair never brings one back.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* SDF*}
+
+# --------------------------------------------------------------------------
+# Routing layers and parasitics
+# --------------------------------------------------------------------------
+
+set signal_layers M2-M7
+
+proc set_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+
+    # The platform's clock wire value is a mixed-layer average of 51 ohm/um.
+    # The tree is routed on the upper layers, so M5 values are used.
+    set_wire_rc -clock -layer M5
+
+    # M8 and M9 carry the chip's supply above the block and have no
+    # resistance in the platform, which stops grid analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# --------------------------------------------------------------------------
+# Stage databases
+# --------------------------------------------------------------------------
+
+proc stage_file {stage kind} {
+    return $::layout_dir/$stage.$kind
+}
+
+# Behind the clock tree the port budgets count from the registers' mean
+# clock arrival, which the constraints find once clock_tree_built is set.
+proc load_stage {stage {tree_built 0}} {
+    read_db [stage_file $stage odb]
+    set_parasitics
+    set_dont_use $::dont_use_cells
+    read_constraints $tree_built
+}
+
+proc read_constraints {tree_built} {
+    set ::clock_tree_built $tree_built
+    read_sdc $::sdc_file
+    if {$tree_built} { set_propagated_clock [all_clocks] }
+}
+
+proc save_stage {stage} {
+    write_db  [stage_file $stage odb]
+    write_def [stage_file $stage def]
+}
+
+# --------------------------------------------------------------------------
+# Bands
+# --------------------------------------------------------------------------
+
+# First-cut heights north to south in um for a 300 um core, scaled to the
+# real core height.
+set band_plan {north 20 slab 175 compute 75 south 30}
+
+proc band_bounds {core_y0 core_y1} {
+    set plan_height 0.0
+    foreach {band height} $::band_plan { set plan_height [expr {$plan_height + $height}] }
+    set scale [expr {($core_y1 - $core_y0) / $plan_height}]
+    set top $core_y1
+    set bounds {}
+    foreach {band height} $::band_plan {
+        set bottom [expr {$top - $height * $scale}]
+        dict set bounds $band [list $bottom $top]
+        set top $bottom
+    }
+    return $bounds
+}
+
+# --------------------------------------------------------------------------
+# Supply checks
+# --------------------------------------------------------------------------
+
+proc check_supplies {} {
+    global_connect
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                puts "  [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+                incr open
+            }
+        }
+    }
+    if {$open > 0} { fail "$open supply pins unconnected" }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} { fail "grid of $net: $message" }
+    }
+}
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
