@@ -1,0 +1,91 @@
+# ==========================================================================
+# layout.mk    Layout stages run with laypnr
+# ==========================================================================
+
+LAYOUT_THREADS ?= 8
+PYTHON_EXE     ?= python3
+PLACE_DENSITY  ?= 0.60
+DIE_WIDTH      ?=
+DIE_HEIGHT     ?=
+
+LAYOUT_STAGES  := floorplan pins power place cts route finish
+PLACED_DEF     := $(LAYOUT_DIR)/place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/place.v
+FINAL_GDS      := $(LAYOUT_DIR)/ovd.gds
+
+LAYPNR = env LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) \
+    PLACE_DENSITY=$(PLACE_DENSITY) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+    laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
+
+# --------------------------------------------------------------------------
+# Stage inputs
+# --------------------------------------------------------------------------
+
+# Each stage reads the database of the one before it, so that database is
+# an input of its stamp, next to the scripts and constraints.
+STAMP_layout_floorplan := flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
+STAMP_layout_pins      := flow/setup.tcl flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
+STAMP_layout_power     := flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
+STAMP_layout_place     := flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
+STAMP_layout_cts       := flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(LAYOUT_DIR)/place.odb
+STAMP_layout_route     := flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(LAYOUT_DIR)/cts.odb
+STAMP_layout_finish    := flow/setup.tcl flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/route.odb
+
+STAMP_TEXT_layout_floorplan := DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+STAMP_TEXT_layout_place     := PLACE_DENSITY=$(PLACE_DENSITY)
+
+$(STAMPS)/layout_floorplan.sha: $(NETLIST)
+$(STAMPS)/layout_pins.sha:      $(LAYOUT_DIR)/floorplan.odb
+$(STAMPS)/layout_power.sha:     $(LAYOUT_DIR)/pins.odb
+$(STAMPS)/layout_place.sha:     $(LAYOUT_DIR)/power.odb
+$(STAMPS)/layout_cts.sha:       $(LAYOUT_DIR)/place.odb
+$(STAMPS)/layout_route.sha:     $(LAYOUT_DIR)/cts.odb
+$(STAMPS)/layout_finish.sha:    $(LAYOUT_DIR)/route.odb
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+# A stage writes its database and DEF, and its log is then searched for
+# constraints that matched nothing.
+$(LAYOUT_DIR)/%.odb: $(STAMPS)/layout_%.sha
+	mkdir -p $(LAYOUT_DIR)/logs
+	start=$$(date +%s); status=0; \
+	$(LAYPNR) -log $(LAYOUT_DIR)/logs/$*.log flow/$*.tcl > $(LAYOUT_DIR)/logs/$*.out 2>&1 || status=$$?; \
+	echo "$* $$(( $$(date +%s) - start )) s exit $$status" >> $(LAYOUT_DIR)/logs/times.txt; \
+	if [[ $$status -ne 0 ]]; then tail -n 30 $(LAYOUT_DIR)/logs/$*.out; rm -f $@; exit 1; fi
+	tools/layout/check_log.sh $(LAYOUT_DIR)/logs/$*.log || { rm -f $@; exit 1; }
+
+$(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
+
+.PRECIOUS: $(LAYOUT_DIR)/%.odb
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+.PHONY: $(addprefix layout-,$(LAYOUT_STAGES)) floorplan-check shift-timing layout-picture
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval layout-$(stage): $(LAYOUT_DIR)/$(stage).odb))
+layout-finish: $(FINAL_GDS)
+
+floorplan-check: $(PLACED_DEF)
+	python3 flow/checks/check_floorplan.py --def $(PLACED_DEF) --outline $(LAYOUT_DIR)/outline.txt \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt --setup flow/setup.tcl
+
+# Placed timing in scan shift
+shift-timing: $(LAYOUT_DIR)/place.odb
+	STAGE=place MODE_SDC=$(SHIFT_SDC) $(LAYPNR) -log $(LAYOUT_DIR)/logs/shift_timing.log flow/timing.tcl \
+	    > $(LAYOUT_DIR)/logs/shift_timing.out 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/shift_timing.out; exit 1; }
+
+# Picture of a stage's DEF, drawn by OpenROAD
+PICTURE_STAGE ?= place
+layout-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) STAGE=$(PICTURE_STAGE) \
+	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.out 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture.out; exit 1; }
+
+# GDS of the finished layout, merged by KLayout
+$(FINAL_GDS): $(LAYOUT_DIR)/finish.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(LAYOUT_DIR)/finish.def --gds $@ \
+	    --platform $(FLOW_HOME)/platforms/asap7

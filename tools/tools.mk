@@ -1,0 +1,91 @@
+# ==========================================================================
+# tools.mk    Synthesis, simulator and equivalence rules
+# ==========================================================================
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow corner libraries of every flavour, the SRAM views last
+SLOW_LIBS := $(foreach flavor,LVT RVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# --------------------------------------------------------------------------
+# Synthesis: gatesyn
+# --------------------------------------------------------------------------
+
+STAMP_synth      := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(SYNTH_DIR)/time.txt \
+	    gatesyn tools/synth.tcl $(SYNTH_DIR) $(ARRAY_WIDTH) $(FUNC_SDC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/time.txt
+
+# --------------------------------------------------------------------------
+# Simulator: Poppy, four-state
+# --------------------------------------------------------------------------
+
+SIM_DIR := $(BUILD)/sim
+
+STAMP_sim := $(RTL_FILES) $(MACRO_MODELS) $(TB_FILES) $(CASE_FILES) design.json
+
+$(SIM_DIR)/workload.pass: $(STAMPS)/sim.sha
+	rm -rf $(SIM_DIR)
+	mkdir -p $(SIM_DIR)
+	poppy sim --top $(TB_TOP) --seed 1 --threads $(THREADS) --cache $(SIM_DIR)/cache \
+	    -v $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(TB_FILES) \
+	    +test=workload +period_ns=$(shell scripts/design_field clocks.0.period_ns) \
+	    > $(SIM_DIR)/workload.log 2>&1 \
+	    || { tail -n 20 $(SIM_DIR)/workload.log; exit 1; }
+	tail -n 1 $(SIM_DIR)/workload.log | grep -qx 'BENCH PASS' \
+	    || { tail -n 20 $(SIM_DIR)/workload.log; exit 1; }
+	touch $@
+
+bench-sim: $(SIM_DIR)/workload.pass
+
+# --------------------------------------------------------------------------
+# Equivalence: eqcheck, last netlist of the CI flow against the RTL
+# --------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with the inputs one level below.
+EQCHECK_DIR  := $(BUILD)/eqcheck
+EQUIVALENCE_PASS := $(EQCHECK_DIR)/pass
+SCAN_OUTPUTS := scan_out
+
+comma        := ,
+space        := $(subst ,, )
+LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))
+
+STAMP_eqcheck      := $(RTL_FILES) $(PLACED_NETLIST) tools/eqcheck.yaml tools/strip_outputs.py
+STAMP_TEXT_eqcheck := ARRAY_WIDTH=$(ARRAY_WIDTH)
+
+$(STAMPS)/eqcheck.sha: $(PLACED_NETLIST) $(NETLIST)
+
+$(EQUIVALENCE_PASS): $(STAMPS)/eqcheck.sha
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top $(TOP) -G ARRAY_WIDTH=$(ARRAY_WIDTH) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --remove-port $(SCAN_OUTPUTS) --findings $(EQCHECK_DIR)/in/ref.findings \
+	    -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	    || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 tools/strip_outputs.py $(TOP) $(SCAN_OUTPUTS) < $(PLACED_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	    || { tail -n 30 eqcheck.out; exit 1; }
+	tail -n 3 $(EQCHECK_DIR)/eqcheck.out
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: equivalence
