@@ -1,0 +1,142 @@
+# ==========================================================================
+# Makefile    Build, check and sign-off of the ovd block
+# ==========================================================================
+
+BUILD       ?= build
+THREADS     ?= 4
+ARRAY_WIDTH ?= 4
+
+TOP := ovd
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+LAYOUT_THREADS ?= $(THREADS)
+export THREADS LAYOUT_THREADS
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# --------------------------------------------------------------------------
+# Sources, read from design.json
+# --------------------------------------------------------------------------
+
+RTL_FILES    := $(shell scripts/design_field files)
+TB_FILES     := $(shell scripts/design_field bench.files)
+TB_TOP       := $(shell scripts/design_field bench.top)
+MACRO_MODELS := macros/fakeram_256x64.sv macros/fakeram7_64x256.sv
+CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CASE_FILES    = $(wildcard tests/cases/*/*.hex)
+
+FUNC_SDC  := constraints/ovd_func.sdc
+SHIFT_SDC := constraints/ovd_shift.sdc
+
+# --------------------------------------------------------------------------
+# Stage folders and results
+# --------------------------------------------------------------------------
+
+STAMPS     := $(BUILD)/stamps
+SYNTH_DIR  := $(BUILD)/synth
+NETLIST    := $(SYNTH_DIR)/$(TOP).synth.v
+LAYOUT_DIR := $(BUILD)/layout
+BENCH_DIR  := $(BUILD)/bench
+SIGNOFF    := signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS)
+
+# A stamp holds the hash of its stage's inputs and changes only with them.
+# Each stage lists its inputs as STAMP_<stage> and depends on the stamp.
+$(STAMPS)/%.sha: FORCE
+	@STAMP_TEXT='$(STAMP_TEXT_$*)' scripts/content_stamp $@ $(STAMP_$*)
+
+FORCE:
+
+.PHONY: all synth bench bench-verilator bench-sim layout equivalence early \
+        signoff-ci ci signoff clean FORCE
+
+all: synth
+
+# --------------------------------------------------------------------------
+# Tool rules: synthesis, the simulator, the equivalence checker, the router
+# --------------------------------------------------------------------------
+
+include $(sort $(wildcard tools/*.mk))
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+# --------------------------------------------------------------------------
+# Testbench
+# --------------------------------------------------------------------------
+
+# Every run of design.json in Verilator, then the workload in the simulator.
+bench: bench-verilator bench-sim
+
+STAMP_bench := $(RTL_FILES) $(MACRO_MODELS) $(TB_FILES) design.json
+
+$(BENCH_DIR)/verilator/V$(TB_TOP): $(STAMPS)/bench.sha
+	rm -rf $(BENCH_DIR)/verilator
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal \
+	    --top-module $(TB_TOP) -Mdir $(BENCH_DIR)/verilator -v $(CELL_MODELS) \
+	    $(MACRO_MODELS) $(RTL_FILES) $(TB_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
+	    || { tail -n 40 $(BENCH_DIR)/verilator.log; exit 1; }
+
+STAMP_bench_runs := $(BENCH_DIR)/verilator/V$(TB_TOP) $(CASE_FILES)
+
+$(BENCH_DIR)/runs.pass: $(STAMPS)/bench_runs.sha
+	scripts/bench_runs $(BENCH_DIR)/verilator/V$(TB_TOP) $(BENCH_DIR)/runs
+	touch $@
+
+$(STAMPS)/bench_runs.sha: $(BENCH_DIR)/verilator/V$(TB_TOP)
+
+bench-verilator: $(BENCH_DIR)/runs.pass
+
+# --------------------------------------------------------------------------
+# Layout through global placement, then its checks
+# --------------------------------------------------------------------------
+
+layout: $(PLACED_DEF)
+
+# The placed netlist, scan chains stitched, against the RTL
+equivalence: $(EQUIVALENCE_PASS)
+
+# Constraints and taps of the placed design, at every mode and corner
+early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# --------------------------------------------------------------------------
+# Continuous integration and sign-off
+# --------------------------------------------------------------------------
+
+CI_STEPS := signoff-ci synth layout equivalence early floorplan-check
+
+signoff-ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+# Each step runs on after a failure, as far as its own inputs allow, so that
+# one run shows every stage that broke.
+ci:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        echo "--- PASS $$step ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "--- FAIL $$step ($$((SECONDS - start)) s)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
+	[[ $$failed -eq 0 ]]
+
+# Every check on the routed layout, outside CI
+signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS)
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
+
+clean:
+	rm -rf $(BUILD)/*

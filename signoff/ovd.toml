@@ -1,0 +1,66 @@
+# ==========================================================================
+# ovd.toml    Sign-off configuration of the ovd block
+# ==========================================================================
+
+include = "signoff/ovd.limits.toml"
+design  = "design.json"
+
+# clk_axi is generated from clk by the divider's clock gate, so the two
+# clocks keep a fixed phase.
+related_clocks = [["clk", "clk_axi"]]
+
+# The Makefile passes its build folder as -D build=...
+[vars]
+build = "build"
+
+# --------------------------------------------------------------------------
+# Files
+# --------------------------------------------------------------------------
+
+[files]
+synth = "$build/synth/ovd.synth.v"
+def   = "$build/layout/finish.def"
+gds   = "$build/layout/ovd.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ovd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ovd_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# The kit's fakeram_256x64 model ORs written data into the old word and
+# fakeram7_64x256 ships an empty stub, so both use the project's models.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement, so scan_in is unread and scan_out tied low in the RTL"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
