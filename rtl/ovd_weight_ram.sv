@@ -43,11 +43,15 @@ module ovd_weight_ram (
   assign host_write = (host_state == HOST_READ) && weight_host_write;
   assign lane_data  = ram_read_data[32*weight_host_lane +: 32];
 
+  // Lane merge with constant part-selects only, because a write to a part-select
+  // with a variable start is read differently by the mutation front end.
   always_comb begin
     merged_word = ram_read_data;
-    for (int i = 0; i < 4; i++) begin
-      if (weight_host_wstrb[i]) begin
-        merged_word[32*weight_host_lane + 8*i +: 8] = weight_host_wdata[8*i +: 8];
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (weight_host_lane == 3'(lane) && weight_host_wstrb[i]) begin
+          merged_word[32*lane + 8*i +: 8] = weight_host_wdata[8*i +: 8];
+        end
       end
     end
   end
