@@ -979,6 +979,44 @@ module ovd_tb;
     check_register(STATUS_ADDRESS, 32'h0);
   endtask
 
+  // A reset of a single cycle, swept over one voxel period of the engine.
+  // Every pulse must drop the frame with all the work in flight, so that no
+  // record, halo word or ready follows it.
+  task automatic core_reset_pulses();
+    int     period;
+    longint pulse_edge;
+
+    period = 216 / array_width;
+    load_case("small");
+    restart_models();
+    write_config();
+    halo_paced = 1'b0;
+    for (int offset = 0; offset < period; offset++) begin
+      enable_models();
+      start_frame();
+
+      // Phase taken from the third record
+      while (sink_received < 3) begin
+        @(posedge clk);
+      end
+      pulse_edge = sink_last_edge + offset;
+      while (edge_index < pulse_edge) begin
+        @(posedge clk);
+      end
+
+      // Pulse, then idle with STATUS cleared
+      assert_core_reset();
+      @(posedge clk);
+      release_core_reset();
+      wait_edges(12);
+      core_reset_active = 1'b0;
+      frame_open = 1'b0;
+      start_edge = -1;
+      check_register(STATUS_ADDRESS, 32'h0);
+      restart_models();
+    end
+  endtask
+
   task automatic run_reset_core();
     read_array_width();
     for (int phase = 0; phase < 2; phase++) begin
@@ -991,6 +1029,8 @@ module ovd_tb;
       core_reset_in_flight(phase == 1);
       run_frame("small");
     end
+    core_reset_pulses();
+    run_frame("small");
   endtask
 
   task automatic axi_reset_in_flight(input bit write_in_flight);
@@ -1105,6 +1145,15 @@ module ovd_tb;
       check_register(parameters[i], register_shadow[parameters[i][10:2]][31:0]);
       write_parameter(parameters[i], second, strobe);
       check_register(parameters[i], register_shadow[parameters[i][10:2]][31:0]);
+    end
+
+    // Lanes outside the strobe kept
+    foreach (parameters[i]) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        write_parameter(parameters[i], 32'hFFFF_FFFF, 4'hF);
+        write_parameter(parameters[i], 32'h0, ~(4'h1 << lane));
+        check_register(parameters[i], register_shadow[parameters[i][10:2]][31:0]);
+      end
     end
 
     // Address bits 1:0 are ignored
