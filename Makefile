@@ -51,7 +51,7 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth bench bench-verilator bench-sim layout equivalence early \
+.PHONY: all synth bench bench-verilator bench-sim layout equivalence early views \
         signoff-ci ci signoff clean FORCE
 
 all: synth
@@ -115,7 +115,7 @@ early: $(PLACED_DEF)
 CI_STEPS := signoff-ci synth layout equivalence early floorplan-check
 
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # Each step runs on after a failure, as far as its own inputs allow, so that
 # one run shows every stage that broke.
@@ -134,9 +134,32 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	[[ $$failed -eq 0 ]]
 
-# Every check on the routed layout, outside CI
-signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS)
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
+# Every check on the routed layout, outside CI: the sign-off command, then
+# the project's own checks on the routed layout and its views. Each runs
+# after a failure of another, and the rule fails if any did.
+SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
+SIGNOFF_FLAGS  ?=
+OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment floorplan-check
+SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
+
+signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png views
+	@status=0; \
+	start=$$SECONDS; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff run $$((SECONDS - start)) s" > $(BUILD)/signoff_summary.txt; \
+	spef_ss=$(SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
+	spef_ff=$(SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
+	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff; then \
+	        echo "PASS $$check" >> $(BUILD)/signoff_summary.txt; \
+	    else \
+	        echo "FAIL $$check" >> $(BUILD)/signoff_summary.txt; status=1; \
+	    fi; \
+	done; \
+	cat $(BUILD)/signoff_summary.txt; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
