@@ -13,9 +13,11 @@ PLACED_DEF     := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 FINAL_GDS      := $(LAYOUT_DIR)/ovd.gds
 
-LAYPNR = env LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) \
-    PLACE_DENSITY=$(PLACE_DENSITY) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
-    laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
+LAYOUT_HOOKS   := tools/layout
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(NETLIST) \
+    SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+    PLACE_DENSITY=$(PLACE_DENSITY) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # --------------------------------------------------------------------------
 # Stage inputs
@@ -27,8 +29,9 @@ STAMP_layout_floorplan := flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FUNC_SD
 STAMP_layout_pins      := flow/setup.tcl flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
 STAMP_layout_power     := flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
 STAMP_layout_place     := flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
-STAMP_layout_cts       := flow/setup.tcl flow/cts.tcl $(FUNC_SDC) $(LAYOUT_DIR)/place.odb
-STAMP_layout_route     := flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(LAYOUT_DIR)/cts.odb
+STAMP_layout_cts       := flow/setup.tcl flow/cts.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                          $(LAYOUT_DIR)/place.odb
+STAMP_layout_route     := flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
 STAMP_layout_finish    := flow/setup.tcl flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/route.odb
 
 STAMP_TEXT_layout_floorplan := DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
@@ -64,7 +67,7 @@ $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: $(addprefix layout-,$(LAYOUT_STAGES)) floorplan-check shift-timing layout-picture
+.PHONY: $(addprefix layout-,$(LAYOUT_STAGES)) floorplan-check shift-timing layout-picture views
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval layout-$(stage): $(LAYOUT_DIR)/$(stage).odb))
 layout-finish: $(FINAL_GDS)
@@ -80,12 +83,52 @@ shift-timing: $(LAYOUT_DIR)/place.odb
 
 # Picture of a stage's DEF, drawn by OpenROAD
 PICTURE_STAGE ?= place
-layout-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) STAGE=$(PICTURE_STAGE) \
-	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.out 2>&1 \
-	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture.out; exit 1; }
+layout-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).png
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) STAGE=$* \
+	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.out 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_$*.out; exit 1; }
 
 # GDS of the finished layout, merged by KLayout
 $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def $(LAYOUT_DIR)/finish.def --gds $@ \
 	    --platform $(FLOW_HOME)/platforms/asap7
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# Liberty at each corner and the LEF abstract come from the finished
+# database, each corner in a session of its own.
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/ovd_$(corner).lib)
+VIEW_LEF     := $(LAYOUT_DIR)/ovd.lef
+VIEW_SDC     := $(LAYOUT_DIR)/views.sdc
+
+views: $(VIEW_LIBS) $(VIEW_LEF)
+
+# The driving cell of the constraints would count into every arc of a
+# view, so the views are timed without it.
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(LAYOUT_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(foreach corner,$(VIEW_CORNERS),$(eval \
+    STAMP_view_$(corner) := flow/setup.tcl flow/views.tcl $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb))
+$(foreach corner,$(VIEW_CORNERS),$(eval \
+    $(STAMPS)/view_$(corner).sha: $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb))
+STAMP_view_lef := flow/setup.tcl flow/abstract.tcl $(LAYOUT_DIR)/finish.odb
+$(STAMPS)/view_lef.sha: $(LAYOUT_DIR)/finish.odb
+
+$(LAYOUT_DIR)/ovd_%.lib: $(STAMPS)/view_%.sha
+	env $(LAYOUT_ENV) SDC=$(VIEW_SDC) TIMING_CORNERS=$* laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
+	    -log $(LAYOUT_DIR)/logs/view_$*.log flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.out 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_$*.out; rm -f $@; exit 1; }
+	test -s $@
+
+$(VIEW_LEF): $(STAMPS)/view_lef.sha
+	env $(LAYOUT_ENV) TIMING_CORNERS=ss laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
+	    -log $(LAYOUT_DIR)/logs/view_lef.log flow/abstract.tcl > $(LAYOUT_DIR)/logs/view_lef.out 2>&1 \
+	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_lef.out; rm -f $@; exit 1; }
+	test -s $@
