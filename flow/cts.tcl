@@ -55,7 +55,8 @@ set trunk_net [get_nets -of_objects [get_pins [get_full_name $trunk]/Y]]
 set root [insert_buffer -buffer_cell $tree_buffer -net $trunk_net \
     -location [list $trunk_x $root_y] -buffer_name clock_root -net_name clock_root]
 set_dont_touch [list $trunk $root]
-set_net_routing -layers M7 [list [get_nets clk] $trunk_net]
+set trunk_nets [list [get_nets clk] $trunk_net]
+run_hook clock_trunk
 detailed_placement
 
 # --------------------------------------------------------------------------
@@ -70,8 +71,10 @@ clock_tree_synthesis \
     -max_skew 25 \
     -sink_clustering_size 24
 
-# Each SRAM clock pin joins the nearest leaf net of the register tree
-# that no clock gate drives.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+# buffer of the register tree that no clock gate drives, fed from that
+# leaf's input. The SRAM then sits at the depth of the registers, and its
+# pin does not load the leaf, whose slew at typical would exceed 60 ps.
 proc ungated {buffer} {
     while {1} {
         set driver [[[$buffer findITerm A] getNet] getFirstOutput]
@@ -88,11 +91,13 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     foreach sink [$net getITerms] {
         if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-            if {[ungated $inst]} { lappend leaves [list {*}[$inst getLocation] $net] }
+            if {[ungated $inst]} { lappend leaves [list {*}[$inst getLocation] $inst] }
             break
         }
     }
 }
+
+set sram_index 0
 foreach pin $sram_clock_pins {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -100,23 +105,36 @@ foreach pin $sram_clock_pins {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y net
+        lassign $leaf leaf_x leaf_y inst
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $inst
             set best_distance $distance
         }
     }
     if {$best eq ""} { fail "no clock leaf for [[$pin getInst] getName]" }
-    $pin connect $best
-    puts [format "  %s clk on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+
+    # Netlist readers refuse a cell and a net of one name.
+    set name clock_sram_buffer_$sram_index
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net [odb::dbNet_create $block clock_sram_$sram_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "  %s clk from %s beside %s, %.1f um away" [[$pin getInst] getName] $name [$best getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    incr sram_index
 }
+detailed_placement
 
 # --------------------------------------------------------------------------
 # Repair against the built tree
 # --------------------------------------------------------------------------
 
-read_constraints 1
+read_modes
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 10

@@ -23,6 +23,7 @@ save_stage finish
 # --------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/ovd.spef
 set report_dir $layout_dir/reports
 report_checks -path_delay max -corner ss -group_path_count 10 > $report_dir/final_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 > $report_dir/final_hold_ff.rpt

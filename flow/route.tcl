@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage cts 1
+load_stage_modes cts
 
 set_routing_layers -signal $signal_layers -clock M5-M7
 set report_dir $layout_dir/reports
@@ -31,5 +31,12 @@ report_tns
 
 detailed_route -output_drc $report_dir/route_drc.rpt
 check_supplies
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+
+set antenna_count [check_antennas -report_file $report_dir/antenna.rpt]
+if {$antenna_count > 0} { fail "$antenna_count antenna violations on the routed wires" }
 
 save_stage route

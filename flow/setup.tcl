@@ -16,6 +16,7 @@ set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set layout_dir   [setting LAYOUT_DIR [pwd]/layout]
 set netlist_file [setting NETLIST ""]
 set sdc_file     [setting SDC ""]
+set shift_sdc    [setting SHIFT_SDC ""]
 set thread_count [setting LAYOUT_THREADS 8]
 file mkdir $layout_dir $layout_dir/reports
 
@@ -56,9 +57,12 @@ proc corner_libraries {process} {
     return $files
 }
 
-define_corners ss ff
-foreach file [corner_libraries SS] { read_liberty -corner ss $file }
-foreach file [corner_libraries FF] { read_liberty -corner ff $file }
+# A view of the finished block is written with its one corner loaded.
+set timing_corners [setting TIMING_CORNERS {ss ff}]
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach file [corner_libraries [string toupper $corner]] { read_liberty -corner $corner $file }
+}
 
 # --------------------------------------------------------------------------
 # Cell choices
@@ -121,6 +125,28 @@ proc read_constraints {tree_built} {
     if {$tree_built} { set_propagated_clock [all_clocks] }
 }
 
+# Functional constraints hold scan_en at 0, and shift hold of the chains
+# and the enable tree must still be repaired. Behind the tree both modes
+# are loaded, each at both corners, so every repair sees the shift paths.
+proc read_modes {} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $::sdc_file
+    set_propagated_clock [all_clocks]
+    read_sdc -mode shift $::shift_sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $::timing_corners {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries [string toupper $corner]]
+    }
+    set_mode func
+}
+
+proc load_stage_modes {stage} {
+    read_db [stage_file $stage odb]
+    set_parasitics
+    set_dont_use $::dont_use_cells
+    read_modes
+}
+
 proc save_stage {stage} {
     write_db  [stage_file $stage odb]
     write_def [stage_file $stage def]
@@ -167,6 +193,19 @@ proc check_supplies {} {
     if {$open > 0} { fail "$open supply pins unconnected" }
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net} message]} { fail "grid of $net: $message" }
+    }
+}
+
+# --------------------------------------------------------------------------
+# Router hooks
+# --------------------------------------------------------------------------
+
+# Settings that only one router understands live with its make rules, in
+# the folder that LAYOUT_HOOKS names. A stage without its hook runs as is.
+proc run_hook {name} {
+    set hook_dir [setting LAYOUT_HOOKS ""]
+    if {$hook_dir ne "" && [file exists $hook_dir/$name.tcl]} {
+        uplevel #0 [list source $hook_dir/$name.tcl]
     }
 }
 

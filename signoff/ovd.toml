@@ -49,6 +49,15 @@ name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
 # --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and the interface ignores address bits [1:0]"
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 

@@ -1,0 +1,16 @@
+# ==========================================================================
+# views.tcl    Liberty view of the finished block at one corner
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The session loads one corner only, because a second one would lend its
+# clock-to-output delays to this view.
+if {[llength $timing_corners] != 1} { fail "one corner a view, not $timing_corners" }
+set corner [lindex $timing_corners 0]
+
+read_db [stage_file finish odb]
+read_constraints 1
+read_spef $layout_dir/ovd.spef
+
+write_timing_model -corner $corner -library_name ovd_$corner $layout_dir/ovd_$corner.lib
