@@ -5,7 +5,7 @@ ovd floorplan record
 1 Run
 =====
 
-The figures below come from the run in ``/var/cache/ovd/closure/run1``,
+The figures below come from the run in ``build folder run1``,
 made on 2026-12-22 from commit 2996599 with ``ARRAY_WIDTH`` 4. It is the
 first synthesis of the frozen RTL, and its outline is the one that every
 later run keeps.

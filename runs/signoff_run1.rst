@@ -6,7 +6,7 @@ First whole sign-off of the routed ovd
 =====
 
 The layout was built to GDS from commit 2996599 in
-``/var/cache/ovd/closure/run1`` on 2026-12-22, and ``signoff run
+``build folder run1`` on 2026-12-22, and ``signoff run
 signoff/ovd.toml -j 4`` judged it. The run took 2,264 s, and its main
 process peaked at 6.6 GB. The verdict was::
 
