@@ -18,9 +18,11 @@ The picture shows the placed block (die 83.6 x 292.6 um, north up): the eight
 slab banks in two columns with the clock channel between them, the weight SRAM
 against the east edge, and the halo pins on both long edges.
 
-**Status: not signed off.** The design is placed on its floorplan and meets
-placed timing. Routing, the whole sign-off run and RTL freeze are open (see
-Open items).
+**Status: not signed off.** The last whole sign-off run (run4, routed layout
+of the RTL at `2996599` with the flow of `9df5516`) gave SIGNOFF FAIL on one
+item: the slew of the scan enable at its 16 stripe buffers. Every other check
+that applies passed, and so did the project's own checks. RTL freeze is not
+declared yet.
 
 ## Targets and results
 
@@ -41,10 +43,14 @@ uses ideal clocks and estimated wires, so it is not a sign-off figure.
 | Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540 | CI floorplan check, `2996599` |
 | Equivalence | placed netlist equal to the RTL | proved | CI, `2996599` |
 | Constraints | every endpoint constrained, budgets no easier than the specification's | sdc, constrained, exceptions pass | sign-off `--early`, `2996599` |
-| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | not measured on this commit | open |
+| Routed timing | setup and hold in func and shift at SS and FF, extracted | setup +14.5 ps, hold +10.2 ps (SRAM paths are estimates: typical-only views) | sign-off run4 |
+| Electrical | slew, capacitance, fanout | FAIL: scan_en 0.5485 ns at SS against 0.32 ns at the stripe buffers | sign-off run4 |
+| Routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off run4 |
+| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | pass (own clock check on the sign-off SPEF) | check-clocks, run4 |
 | SLVT share | 35% of cells at most | 4.6% of synthesized cells | synthesis, `2996599` |
-| Static IR drop | 3% a rail | not measured | open |
-| Liberty and LEF views, abutment | within 10 ps; halo links met at SS and FF | not built | open |
+| Static IR drop | 3% a rail | 0.59% (59.0 mW workload power) | sign-off run1 |
+| Liberty and LEF views, abutment | within 10 ps; halo links met at SS and FF | views built; abutment check passes at SS and FF; the 10 ps comparison is not run | check-abutment, run4 |
+| Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 28 of 30, 19 of 20; 100% and 100% | sign-off `--only`, `8ebe774` |
 
 `ARRAY_WIDTH` was chosen by trial synthesis: 35,887 cells at width 4 and 33,760
 at width 2. Width 4 lies nearer the 50,000-cell estimate once the clock tree,
@@ -52,12 +58,20 @@ hold and port buffers are added.
 
 ## Open items
 
-- Mutants: with no mutant on, the workload run fails on the RTL as the sign-off
-  command's Yosys front end reads it, while it passes in Verilator, in the
-  simulator and on the synthesized netlist. The cause is being traced.
-- Routing, views, the whole sign-off run, clock and IR figures, RTL freeze.
-- `signoff/pending` lists every sign-off item that is not met yet, with its
-  reason.
+- Electrical: scan_en reaches the stripe buffers with 0.5485 ns of slew at SS,
+  because the port drives them with no buffer of its own. A root buffer in
+  `flow/scan.tcl` is the fix, followed by a whole sign-off run.
+- The routed layout is from the RTL before `8ebe774` (a weight-merge rewrite
+  for the mutation front end, logically equal); it must be rebuilt and signed
+  off again.
+- Mutant survivors, listed as weaknesses of the bench: a flop inversion of
+  `u_regs.weight_host_wdata[1]` and of bit 21 of the MAC holding register
+  (both read a fixed number of cycles after loading, so the error cancels at
+  the ports), and bit 7 of the record row counter (needs a frame of 129 rows).
+- RTL freeze, the Liberty-against-extracted-timing comparison (10 ps), and the
+  port-register spread target of 25 ps (30.2 ps at SS with estimated wires,
+  inside sign-off's 47 ps window) are open.
+- `signoff/pending` lists every sign-off item that is not met, with its reason.
 
 ## Building and testing
 
