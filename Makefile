@@ -14,6 +14,13 @@ export FLOW_HOME
 LAYOUT_THREADS ?= $(THREADS)
 export THREADS LAYOUT_THREADS
 
+# The die outline is frozen with the RTL. flow/floorplan.tcl derives it
+# from the synthesized area at 53% starting utilization and aspect 3.5:1
+# (doc/specification.rst, section 8.4); these are the figures it gave at
+# the freeze, so that later netlists keep the outline the neighbours abut.
+DIE_WIDTH  ?= 83.592
+DIE_HEIGHT ?= 292.572
+
 SHELL := bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:

@@ -160,6 +160,9 @@ proc build_scan_enable_tree {} {
 
     set leaf 0
     set first 0
+    set stripe_inputs {}
+    set stripe_x 0.0
+    set stripe_y 0.0
     for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
         set last [expr {($stripe + 1) * $total / $chain_count}]
         set group [lsort -integer -decreasing -index 3 [lrange $loads $first [expr {$last - 1}]]]
@@ -189,9 +192,22 @@ proc build_scan_enable_tree {} {
         set count [llength $leaf_inputs]
         if {$count > 0} {
             set location [list [expr {$leaf_x / $count}] [expr {$leaf_y / $count}]]
-            insert_buffer -buffer_cell $::signal_buffer -load_pins $leaf_inputs -location $location \
-                -buffer_name scan_enable_stripe_$stripe -net_name scan_enable_stripe_$stripe
+            set buffer [insert_buffer -buffer_cell $::signal_buffer -load_pins $leaf_inputs -location $location \
+                -buffer_name scan_enable_stripe_$stripe -net_name scan_enable_stripe_$stripe]
+            lappend stripe_inputs [get_pins "[get_full_name $buffer]/A"]
+            set stripe_x [expr {$stripe_x + [lindex $location 0]}]
+            set stripe_y [expr {$stripe_y + [lindex $location 1]}]
         }
     }
-    puts "Scan enable tree: $total loads, $leaf leaf buffers, $chain_count stripe buffers"
+
+    # The port drives one root buffer at the middle of the stripe buffers.
+    # buffer_ports leaves an input under case analysis unbuffered, and the
+    # port alone gave the stripe buffers a slow-corner slew of 0.55 ns
+    # against the limit of 0.32 ns.
+    set count [llength $stripe_inputs]
+    if {$count != $chain_count} { fail "scan enable tree has $count stripe buffers, not $chain_count" }
+    set location [list [expr {$stripe_x / $count}] [expr {$stripe_y / $count}]]
+    insert_buffer -buffer_cell $::scan_enable_root_buffer -load_pins $stripe_inputs -location $location \
+        -buffer_name scan_enable_root -net_name scan_enable_root
+    puts "Scan enable tree: $total loads, $leaf leaf buffers, $chain_count stripe buffers, one root buffer"
 }

@@ -72,6 +72,7 @@ set site_name      asap7sc7p5t
 set tap_master     TAPCELL_ASAP7_75t_R
 set tree_buffer    BUFx12f_ASAP7_75t_SL
 set signal_buffer  BUFx4f_ASAP7_75t_R
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_R
 set fill_masters   {}
 foreach flavor {R L SL} {
     foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
