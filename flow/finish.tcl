@@ -22,6 +22,7 @@ save_stage finish
 # Extracted timing
 # --------------------------------------------------------------------------
 
+set_cut_resistances
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/ovd.spef
 set report_dir $layout_dir/reports

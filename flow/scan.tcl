@@ -141,13 +141,21 @@ proc stitch_scan_chains {order_file} {
 # Scan enable tree
 # --------------------------------------------------------------------------
 
-# Leaf buffers drive about 32 enable pins each, taken in stripe order,
-# and one buffer a stripe drives the leaves.
+# The enable is a constant in both modes, so its tree is built for slew
+# alone. Each stripe is split at mid-height into a north and a south half.
+# Leaf buffers drive about 32 enable pins each, taken in stripe order; one
+# buffer in each half-stripe drives its leaves; one buffer in each half of
+# the die drives its 16 half-stripe buffers; and a root buffer at the
+# middle drives the two. With one buffer a stripe over the full height and
+# the port driving the stripes, the slow-corner slew reached 0.55 ns at the
+# stripe buffers and 0.50 ns at the leaves, against 0.32 ns.
 proc build_scan_enable_tree {} {
     global chain_count
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set net   [find_net scan_en]
+    set core  [$block getCoreArea]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
     set loads {}
     foreach iterm [$net getITerms] {
@@ -157,57 +165,71 @@ proc build_scan_enable_tree {} {
     }
     set loads [lsort -integer -index 2 $loads]
     set total [llength $loads]
+    if {$total == 0} { fail "scan_en has no loads" }
 
     set leaf 0
     set first 0
-    set stripe_inputs {}
-    set stripe_x 0.0
-    set stripe_y 0.0
+    set half_inputs [dict create north {} south {}]
     for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
         set last [expr {($stripe + 1) * $total / $chain_count}]
         set group [lsort -integer -decreasing -index 3 [lrange $loads $first [expr {$last - 1}]]]
         set first $last
-        set leaf_inputs {}
-        set leaf_x 0.0
-        set leaf_y 0.0
-        for {set start 0} {$start < [llength $group]} {incr start 32} {
-            set pins {}
-            set sum_x 0
-            set sum_y 0
-            foreach load [lrange $group $start [expr {$start + 31}]] {
-                lassign $load inst pin x y
-                lappend pins [get_pins "[$inst getName]/$pin"]
-                incr sum_x $x
-                incr sum_y $y
+        foreach half {north south} {
+            set members {}
+            foreach load $group {
+                set in_north [expr {[lindex $load 3] >= $middle_y}]
+                if {($half eq "north") == $in_north} { lappend members $load }
             }
-            set count [llength $pins]
-            set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-            set buffer [insert_buffer -buffer_cell $::signal_buffer -load_pins $pins -location $location \
-                -buffer_name scan_enable_leaf_$leaf -net_name scan_enable_leaf_$leaf]
-            lappend leaf_inputs [get_pins "[get_full_name $buffer]/A"]
-            set leaf_x [expr {$leaf_x + [lindex $location 0]}]
-            set leaf_y [expr {$leaf_y + [lindex $location 1]}]
-            incr leaf
-        }
-        set count [llength $leaf_inputs]
-        if {$count > 0} {
-            set location [list [expr {$leaf_x / $count}] [expr {$leaf_y / $count}]]
-            set buffer [insert_buffer -buffer_cell $::signal_buffer -load_pins $leaf_inputs -location $location \
-                -buffer_name scan_enable_stripe_$stripe -net_name scan_enable_stripe_$stripe]
-            lappend stripe_inputs [get_pins "[get_full_name $buffer]/A"]
-            set stripe_x [expr {$stripe_x + [lindex $location 0]}]
-            set stripe_y [expr {$stripe_y + [lindex $location 1]}]
+            if {[llength $members] == 0} continue
+            set leaf_inputs {}
+            for {set start 0} {$start < [llength $members]} {incr start 32} {
+                set pins {}
+                foreach load [lrange $members $start [expr {$start + 31}]] {
+                    lassign $load inst pin
+                    lappend pins [get_pins "[$inst getName]/$pin"]
+                }
+                set buffer [insert_buffer -buffer_cell $::signal_buffer -load_pins $pins \
+                    -location [pin_centroid $pins] -buffer_name scan_enable_leaf_$leaf -net_name scan_enable_leaf_$leaf]
+                lappend leaf_inputs [get_pins "[get_full_name $buffer]/A"]
+                incr leaf
+            }
+            set buffer [insert_buffer -buffer_cell $::signal_buffer -load_pins $leaf_inputs \
+                -location [pin_centroid $leaf_inputs] \
+                -buffer_name scan_enable_stripe_${stripe}_$half -net_name scan_enable_stripe_${stripe}_$half]
+            dict lappend half_inputs $half [get_pins "[get_full_name $buffer]/A"]
         }
     }
 
-    # The port drives one root buffer at the middle of the stripe buffers.
-    # buffer_ports leaves an input under case analysis unbuffered, and the
-    # port alone gave the stripe buffers a slow-corner slew of 0.55 ns
-    # against the limit of 0.32 ns.
-    set count [llength $stripe_inputs]
-    if {$count != $chain_count} { fail "scan enable tree has $count stripe buffers, not $chain_count" }
-    set location [list [expr {$stripe_x / $count}] [expr {$stripe_y / $count}]]
-    insert_buffer -buffer_cell $::scan_enable_root_buffer -load_pins $stripe_inputs -location $location \
-        -buffer_name scan_enable_root -net_name scan_enable_root
-    puts "Scan enable tree: $total loads, $leaf leaf buffers, $chain_count stripe buffers, one root buffer"
+    set root_inputs {}
+    foreach half {north south} {
+        set inputs [dict get $half_inputs $half]
+        if {[llength $inputs] != $chain_count} {
+            fail "scan enable tree has [llength $inputs] $half half-stripe buffers, not $chain_count"
+        }
+        set buffer [insert_buffer -buffer_cell $::scan_enable_root_buffer -load_pins $inputs \
+            -location [pin_centroid $inputs] -buffer_name scan_enable_$half -net_name scan_enable_$half]
+        lappend root_inputs [get_pins "[get_full_name $buffer]/A"]
+    }
+    # buffer_ports leaves an input under case analysis alone, so the root
+    # buffer at the port is placed here.
+    insert_buffer -buffer_cell $::scan_enable_root_buffer -load_pins $root_inputs \
+        -location [pin_centroid $root_inputs] -buffer_name scan_enable_root -net_name scan_enable_root
+    puts "Scan enable tree: $total loads, $leaf leaf buffers, [expr {2 * $chain_count}] half-stripe buffers,\
+        two half buffers and one root buffer"
+}
+
+# Mean location in um of the instances that own the given pins
+proc pin_centroid {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL"} { fail "no instance for pin [get_full_name $pin]" }
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }

@@ -103,6 +103,26 @@ proc set_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# The technology LEF gives the cut layers no resistance, so extraction
+# would count every via as a short. The platform's via values (in kohm, in
+# its set_layer_rc lines) go onto the cut layers in ohms before extraction.
+proc set_cut_resistances {} {
+    global platform_dir
+    set handle [open $platform_dir/setRC.tcl]
+    set count 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer eq "NULL"} { fail "setRC.tcl names cut layer $layer, which the technology lacks" }
+            $tech_layer setResistance [expr {1000.0 * $kohm}]
+            incr count
+        }
+    }
+    close $handle
+    if {$count == 0} { fail "no via resistance found in $platform_dir/setRC.tcl" }
+    puts "Cut layer resistances set on $count layers"
+}
+
 # --------------------------------------------------------------------------
 # Stage databases
 # --------------------------------------------------------------------------

@@ -9,8 +9,12 @@ source [file join [file dirname [info script]] setup.tcl]
 if {[llength $timing_corners] != 1} { fail "one corner a view, not $timing_corners" }
 set corner [lindex $timing_corners 0]
 
+# VIEW_SPEF and VIEW_LIB name another extraction and another output.
+set spef_file [setting VIEW_SPEF $layout_dir/ovd.spef]
+set lib_file  [setting VIEW_LIB $layout_dir/ovd_$corner.lib]
+
 read_db [stage_file finish odb]
 read_constraints 1
-read_spef $layout_dir/ovd.spef
+read_spef $spef_file
 
-write_timing_model -corner $corner -library_name ovd_$corner $layout_dir/ovd_$corner.lib
+write_timing_model -corner $corner -library_name ovd_$corner $lib_file
