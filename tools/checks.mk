@@ -13,7 +13,7 @@ OPENROAD_RUN := timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit
 STA_RUN      := timeout $(CHECK_TIMEOUT) sta -no_init -exit
 POPPY_RUN     = timeout $(CHECK_TIMEOUT) poppy sim --seed 1 --threads $(CHECK_THREADS)
 
-.PHONY: check-clocks check-vt check-xprop check-scan check-abutment
+.PHONY: check-clocks check-vt check-xprop check-scan check-abutment check-views
 
 # --------------------------------------------------------------------------
 # Clock insertion and skew: OpenROAD, one corner a session
@@ -106,5 +106,38 @@ check-abutment:
 	        $(STA_RUN) checks/abutment.tcl > $$log 2>&1 || status=1; \
 	    if grep -q '^Halo links' $$log; then sed -n '/^Halo links/,$$p' $$log; else tail -n 8 $$log; fi; \
 	    grep -q '^check-abutment: PASS' $$log || status=1; \
+	done; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Liberty views against extracted block timing: OpenSTA, one side and one
+# corner a session
+# --------------------------------------------------------------------------
+
+VIEW_NETLIST  ?= $(CHECKS_LAYOUT)/ovd.v
+VIEW_SPEF_SS  ?= $(CHECKS_LAYOUT)/ovd.spef
+VIEW_SPEF_TT  ?= $(CHECKS_LAYOUT)/ovd.spef
+VIEW_SPEF_FF  ?= $(CHECKS_LAYOUT)/ovd.spef
+VIEW_LIMIT    ?= 10
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@python3 checks/view_compare.py wrapper --netlist $(VIEW_NETLIST) --out $(CHECKS_DIR)/views/wrapper.v
+	@status=0; dir=$(CHECKS_DIR)/views; \
+	for corner in ss tt ff; do \
+	    case $$corner in ss) spef=$(VIEW_SPEF_SS);; tt) spef=$(VIEW_SPEF_TT);; ff) spef=$(VIEW_SPEF_FF);; esac; \
+	    VIEW_SIDE=block VIEW_CORNER=$$corner VIEW_OUT=$$dir/block_$$corner.txt VIEW_NETLIST=$(VIEW_NETLIST) \
+	        VIEW_SPEF=$$spef $(STA_RUN) checks/view_compare.tcl > $$dir/block_$$corner.log 2>&1 & \
+	    VIEW_SIDE=model VIEW_CORNER=$$corner VIEW_OUT=$$dir/model_$$corner.txt \
+	        VIEW_LIB=$(CHECKS_LAYOUT)/ovd_$$corner.lib VIEW_WRAPPER=$$dir/wrapper.v \
+	        $(STA_RUN) checks/view_compare.tcl > $$dir/model_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in ss tt ff; do \
+	    for side in block model; do \
+	        grep -q '^view-compare: wrote' $$dir/$${side}_$$corner.log || { tail -n 5 $$dir/$${side}_$$corner.log; status=1; }; \
+	    done; \
+	    python3 checks/view_compare.py compare --block $$dir/block_$$corner.txt --model $$dir/model_$$corner.txt \
+	        --corner $$corner --limit $(VIEW_LIMIT) || status=1; \
 	done; \
 	exit $$status
