@@ -146,7 +146,7 @@ ci:
 # after a failure of another, and the rule fails if any did.
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS  ?=
-OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment floorplan-check
+OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment check-views floorplan-check
 SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
 
 signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png views
@@ -156,10 +156,13 @@ signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.p
 	echo "signoff run $$((SECONDS - start)) s" > $(BUILD)/signoff_summary.txt; \
 	spef_ss=$(SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
 	spef_ff=$(SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
+	spef_tt=$(SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
 	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
-	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff; then \
+	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff \
+	            $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} \
+	            $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}; then \
 	        echo "PASS $$check" >> $(BUILD)/signoff_summary.txt; \
 	    else \
 	        echo "FAIL $$check" >> $(BUILD)/signoff_summary.txt; status=1; \
