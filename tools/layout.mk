@@ -114,15 +114,18 @@ $(VIEW_SDC): $(FUNC_SDC)
 	mkdir -p $(LAYOUT_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
+# Each view reads an extraction of the finished layout: the flow's own by
+# default, or sign-off's, which make signoff passes as VIEW_SPEF_<corner>.
+$(foreach corner,$(VIEW_CORNERS),$(eval VIEW_SPEF_$(corner) ?= $(LAYOUT_DIR)/ovd.spef))
 $(foreach corner,$(VIEW_CORNERS),$(eval \
-    STAMP_view_$(corner) := flow/setup.tcl flow/views.tcl $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb))
+    STAMP_view_$(corner) := flow/setup.tcl flow/views.tcl $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb $(VIEW_SPEF_$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval \
     $(STAMPS)/view_$(corner).sha: $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb))
 STAMP_view_lef := flow/setup.tcl flow/abstract.tcl $(LAYOUT_DIR)/finish.odb
 $(STAMPS)/view_lef.sha: $(LAYOUT_DIR)/finish.odb
 
 $(LAYOUT_DIR)/ovd_%.lib: $(STAMPS)/view_%.sha
-	env $(LAYOUT_ENV) SDC=$(VIEW_SDC) TIMING_CORNERS=$* laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
+	env $(LAYOUT_ENV) SDC=$(VIEW_SDC) TIMING_CORNERS=$* VIEW_SPEF=$(VIEW_SPEF_$*) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
 	    -log $(LAYOUT_DIR)/logs/view_$*.log flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_$*.out; rm -f $@; exit 1; }
 	test -s $@
