@@ -157,3 +157,37 @@ Clock insertion, skew and the SLVT share stay out of the limits. The sign-off
 clock figures count only registers, and the SLVT share is not one of its
 figures. The project's own scripts measure all three against the targets of
 the specification.
+
+5 Status of the tests and runs
+==============================
+
+The following table gives the result of the test or run named for each
+finding, as of the whole sign-off run6 (``runs/signoff_run6.rst``, build from
+commit ``3db472a``, RTL frozen at ``8ebe774``). The testbench runs were read
+from the sign-off bench and gate-level checks of that run, which repeat every
+run on the RTL, the synthesized netlist and the final netlist.
+
+======  ==========================================  ======  ===========================================
+ID      Test or run                                 Result  Checked
+======  ==========================================  ======  ===========================================
+DR1     clock edge assertion, ``axi_phase_stuck``   pass    every ``clk_axi`` edge met the model's
+                                                            NPU clock in all 11 runs
+DR2     halo-latency assertion, ``workload``,       pass    no assertion fired
+        ``halo_gaps``
+DR3     ``halo_gaps``, ``backpressure``             pass    every halo word and record checked
+DR4     ``reset_core``, ``reset_axi``               pass    latencies of doc/interface.rst, section 7
+DR5     floorplan record, floorplan check           pass    compute band 50.4% after global
+                                                            placement (bound 60%)
+DR6     abutment check at SS and FF                 pass    worst halo link setup +488.1 ps, hold
+                                                            +81.7 ps
+DR7     own clock report, sign-off clocks check     pass    port registers 8.3 ps (SS) and 9.4 ps (FF)
+                                                            about their mean, target 25 ps; sign-off
+                                                            port skew 7.6 ps against 46.9 ps
+DR8     ``axi_regions``                             pass    each strobe acted once
+DR9     ``axi_regions``                             pass    SLVERR for every busy access
+DR10    ``backpressure``                            pass    no record lost or reordered
+DR11    ``west_edge``, ``east_edge``                pass    edge columns read as zero
+R1      ``reset_core``                              pass    SLVERR for the access cut by the reset
+R2      ``early_neighbour``                         pass    early words waited and were taken after
+                                                            the start
+======  ==========================================  ======  ===========================================

@@ -573,27 +573,44 @@ macros. Signals cross the macros on M5 to M7.
 8.4 Figures from the first synthesis
 ------------------------------------
 
-The following table is filled in from the first synthesis at the chosen
-``ARRAY_WIDTH``, using the formulas of sections 8.1 and 8.2. Until then it
-holds no figures.
+The following table is filled in from synthesis at the chosen
+``ARRAY_WIDTH``, using the formulas of sections 8.1 and 8.2. The first
+synthesis (RTL of commit ``2996599``) gave 5,350.8 um2 of standard cells, and
+the frozen RTL (commit ``8ebe774``) gives 5,351.1 um2; both round to the same
+die. The band figures are those of the frozen RTL: the synthesized area of
+the cells whose centres lie in the band after global placement, as
+``flow/checks/band_report.py`` counts it.
 
-.. Filled in from the first synthesis. Keep the formulas above unchanged.
+.. Filled in from synthesis (make synth, then flow/floorplan.tcl and
+.. flow/checks/band_report.py). Keep the formulas above unchanged.
 
 =====================================  =====================================
 Figure                                 Value
 =====================================  =====================================
-``ARRAY_WIDTH``                        filled in from the first synthesis
-Standard-cell area ``A_cells`` (um2)   filled in from the first synthesis
-Core area ``A_core`` (um2)             filled in from the first synthesis
-Core width x height (um)               filled in from the first synthesis
-Die width x height (um)                filled in from the first synthesis
-North band cells (um2) and height      filled in from the first synthesis
-Slab band cells (um2) and height       filled in from the first synthesis
-Compute band cells (um2) and height    filled in from the first synthesis
-South band cells (um2) and height      filled in from the first synthesis
+``ARRAY_WIDTH``                        4
+Standard-cell area ``A_cells`` (um2)   5,351.1 (5,350.8 at the first
+                                       synthesis)
+Core area ``A_core`` (um2)             (5,351.1 + 7,174.0) / 0.53 = 23,632.2
+Core width x height (um)               81.432 x 290.250 (23,635.6 um2 on
+                                       whole rows, 53.0%)
+Die width x height (um)                83.592 x 292.572, die area 24,456.7
+                                       um2 (``W`` = 83.563 rounded to two
+                                       sites, ``H`` = 3.5 ``W``)
+North band cells (um2) and height      141; 19.4 um (formula minimum 2.9)
+Slab band cells (um2) and height       2,485 beside 5,618 of banks; 169.3 um
+                                       (formula minimum 119.9)
+Compute band cells (um2) and height    1,946 beside 1,556 of weight SRAM;
+                                       72.6 um (formula minimum 58.9)
+South band cells (um2) and height      772; 29.0 um (formula minimum 15.8)
 =====================================  =====================================
 
-.. End of the table filled in from the first synthesis.
+.. End of the table filled in from synthesis.
+
+Each band keeps its first-cut height of section 8.2 scaled to the core
+(20, 175, 75 and 30 of 300 um), which is at least the height that the
+formula of section 8.2 asks for. The outline is frozen with the RTL: the
+Makefile sets ``DIE_WIDTH`` and ``DIE_HEIGHT`` to the die above, and a later
+netlist keeps it.
 
 9 Pins and layers
 =================

@@ -1,0 +1,165 @@
+===========================================
+Signed-off ovd: whole sign-off runs 5 and 6
+===========================================
+
+1 Runs
+======
+
+Both runs rebuilt the block from the RTL of commit ``8ebe774`` (the frozen
+RTL, see ``runs/freeze.rst``) with ``make signoff THREADS=10
+LAYOUT_THREADS=8 SIGNOFF_FLAGS=--record``, on 2026-12-22. ``make signoff``
+builds synthesis, layout to GDS and the views, runs ``signoff run
+signoff/ovd.toml`` on them and then the project's own checks.
+
+=====  ========  ==========================  =====================================
+Run    Flow      Build folder                Sign-off verdict
+=====  ========  ==========================  =====================================
+run5   0e769e8   build folder run5           SIGNOFF OPEN, 27 passed, open:
+                                             electrical (on its pending row)
+run6   3db472a   build folder run6           SIGNOFF PASS, 28 passed
+=====  ========  ==========================  =====================================
+
+The sign-off command took 590 s in run5 and 660 s in run6. Not applicable in
+both: frozen (no ECO), antenna (the kit has no antenna rules), rebuilt,
+levels (one level, no hardened block inside), faults, record (figures
+written to ``runs/signoff.csv``).
+
+2 Run 5: the scan enable tree
+=============================
+
+Run 4 had failed on the slew of ``scan_en`` at its 16 stripe buffers
+(0.5485 ns at SS against 0.32 ns), since the port drove them without a
+buffer of its own. Run 5 had one root buffer (BUFx12f) ahead of the stripe
+buffers. Its electrical check still failed, one level down::
+
+    fail slew/func/SS: 197 pins over; worst scan_enable_leaf_1873343/A
+    0.4967 ns (at most 0.32)
+    fail slew/func/TT: 7 pins over; worst scan_enable_leaf_1873343/A
+    0.3456 ns (at most 0.32)
+
+Each stripe buffer (BUFx4f) sat at mid-height and drove its 17 leaf buffers
+over the full 292 um height of the die, so the wire alone was about 290 um
+of M2 to M4 per stripe. The enable tree in ``flow/scan.tcl`` now splits each
+stripe at mid-height: a buffer for each half-stripe drives its 8 or 9 leaves
+over at most 146 um, one BUFx12f for each half of the die drives its 16
+half-stripe buffers across the 83 um width, and the root BUFx12f at the
+middle drives the two. ``signoff run --only electrical`` on that layout
+passed before run 6 was started.
+
+The own checks of run 5 ran after its layout folder had been rebuilt up to
+placement for that change, so only its sign-off verdict is kept.
+
+3 Run 6: figures
+================
+
+The table gives the main figures of run 6, from ``report.json`` and the own
+checks in ``make signoff``.
+
+===================================  ================================================
+Figure                               run6
+===================================  ================================================
+Setup slack, func SS                 +25.7 ps (``u_mac_array.product[5][0][0]`` to
+                                     ``u_mac_array.sum[5][16]``)
+Output setup slack, func SS          +101.2 ps (``east_tx_valid``)
+Hold slack, func FF                  +8.2 ps (``east_rx_data[60]`` to
+                                     ``u_east_rx.port_data[60]``)
+Hold slack, shift FF                 +8.0 ps (same path)
+Setup slack, shift SS                +2,465 ps
+Port register skew about the mean    7.6 ps SS, 7.9 ps TT, 8.2 ps FF for ``clk``
+                                     (894 registers, window 46.9 ps); 4.2 ps for
+                                     ``clk_axi`` (114 registers, window 93.8 ps)
+Clock slew at TT                     23.8 ps (limit 60)
+Slew, capacitance                    worst 0.2114 ns (limit 0.32), 12.06 fF
+                                     (limit 23.04); 0 pins over in either mode
+Synthesized cells                    36,055 (sign-off count 36,038, buffers and
+                                     ties aside)
+Cell area                            6,539.2 um2
+Die, core                            24,456.7 um2, 23,635.6 um2
+Wire length                          368,130 um
+Routing                              0 opens of 45,970 nets, 0 shorts, 0 rule
+                                     violations, nothing above M7
+DRC                                  258 rules run on 54 of 270 windows; 25,802
+                                     markers in 12 rules that stock blocks break
+                                     too, not judged by the command
+LVS                                  0 opens, 0 shorts, 734 port labels
+Power (``test=workload``, SS)        59.4 mW (estimate: SRAM power from the
+                                     typical views only)
+Static IR drop, SS                   0.518% on VDD (3.27 mV), 0.428% on VSS
+                                     (2.69 mV), limit 3%
+Coverage                             100% of 760 lines, 100% of 332 branches
+Mutants                              28 of 30 (bar 85%), 19 of 20 control (bar 70%)
+Throughput                           54.35 cycles a voxel x 4 = 217.39 (goal 220)
+===================================  ================================================
+
+Both SRAM views are typical only, so every slack that touches an SRAM is an
+estimate; the command says so in its note on the slack check.
+
+The mutant survivors are those of earlier runs: the flop of
+``u_regs.weight_host_wdata[1]`` and bit 21 of the MAC holding register,
+each inverted, and bit 7 of the record row counter stuck at 0, which only a
+frame of 129 rows or more can show.
+
+4 Run 6: own checks
+===================
+
+==================  ======  ===================================================
+Check               Result  Figures
+==================  ======  ===================================================
+check-clocks        pass    ``clk`` insertion 233.3 to 248.9 ps at SS (limit
+                            350), skew 15.6 ps (limit 80), port registers
+                            8.3 ps about their mean (target 25); FF 146.4 to
+                            164.0 ps, skew 17.6, spread 9.4 ps. ``clk_axi``
+                            242.7 to 251.4 ps at SS (limit 420), spread 4.5 ps
+check-vt            pass    2,069 SLVT of 42,700 cells, 4.85% (limit 35%)
+check-xprop         pass    11 control outputs known in all 200 cycles after
+                            reset
+check-scan          pass    16 chains of 539 to 540 flops, 96 bits shifted
+                            through each on the final netlist
+check-abutment      pass    worst halo link at SS: setup +488.1 ps, hold
+                            +152.4 ps; at FF +685.9 ps and +81.7 ps
+check-views         FAIL    see section 5
+floorplan-check     pass    every rule; 57.0% placed, bands 13.1 to 50.4%
+==================  ======  ===================================================
+
+The clock figures are read from the sign-off extraction at SS and FF. The
+port-register spread of 8.3 ps at SS meets the target of 25 ps; run 4's
+30.2 ps had been read with estimated wires before routing.
+
+5 Views against extracted timing
+================================
+
+``check-views`` compares, port by port, the setup and hold of every input
+and the longest and shortest clock-to-output of every output, between the
+Liberty view and the routed netlist with sign-off's extraction at each
+corner. The limit is 10 ps. Run 6 gave::
+
+    ss  setup 19.1 (s_axi_awvalid)  hold 19.6 (s_axi_wstrb[2])
+        output_max -7.2 (east_tx_valid)  output_min -6.9 (east_tx_valid)
+        15 port figures over 10 ps
+    tt  setup 12.6  hold 13.1  output_max -6.3  output_min -5.6
+        7 port figures over 10 ps
+    ff  setup 9.3  hold 8.8  output_max -6.3  output_min -6.1   pass
+
+A positive figure is a view more pessimistic than the block. Every figure
+over 10 ps is pessimistic. Two causes were separated:
+
+* The flow's extraction and sign-off's differ. Views written from the flow's
+  extraction before it counted via resistance were up to 20 ps off at every
+  output. With the platform's via resistances on the cut layers
+  (``set_cut_resistances`` in ``flow/setup.tcl``), a view written from
+  sign-off's own SS extraction of run 5's layout agreed within 1.5 ps at
+  every output and within 10 ps at every input of ``clk``; the remaining
+  output differences of about 7 ps in run 6 come from the two extractions.
+* Seven inputs of the AXI4-Lite port (``s_axi_awvalid``,
+  ``s_axi_arvalid``, ``s_axi_wdata[17]``, ``[18]``, ``[21]``, ``[23]``,
+  ``s_axi_wstrb[2]``) read 12 to 18 ps pessimistic even against the view
+  from sign-off's extraction. All are captured behind the divided clock
+  ``clk_axi``; the mean difference over the 62 AXI4-Lite inputs is -2 ps,
+  so this is no shift of the whole clock. Defining ``clk_axi`` as a
+  combinational clock of the gate for the views changed nothing. The cause
+  is not found.
+
+The check was seen to fail on a bad input: the SS view against the FF
+block's figures fails with 204 ps at ``s_axi_rdata[26]``, and a figure file
+with a line that is no number stops it. The item stays in ``signoff/pending``
+under ``check-views``.

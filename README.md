@@ -12,66 +12,71 @@ AXI4-Lite port at 533 MHz on a clock divided from it. The block holds nine SRAM
 macros (eight `fakeram_256x64` slab banks and one `fakeram7_64x256` weight
 memory) and is built at `ARRAY_WIDTH` = 4 (32 multipliers, 54 cycles a voxel).
 
-<img src="doc/images/ovd_placed.png" alt="Placed ovd: slab banks in two columns, weight SRAM at the east edge" width="120">
+<img src="doc/images/ovd_routed.png" alt="Routed ovd: slab banks in two columns, weight SRAM at the east edge" width="120">
 
-The picture shows the placed block (die 83.6 x 292.6 um, north up): the eight
+The picture shows the routed block (die 83.6 x 292.6 um, north up): the eight
 slab banks in two columns with the clock channel between them, the weight SRAM
-against the east edge, and the halo pins on both long edges.
+against the east edge of the compute band, and the halo pins on both long
+edges.
 
-**Status: not signed off.** The last whole sign-off run (run4, routed layout
-of the RTL at `2996599` with the flow of `9df5516`) gave SIGNOFF FAIL on one
-item: the slew of the scan enable at its 16 stripe buffers. Every other check
-that applies passed, and so did the project's own checks. RTL freeze is not
-declared yet.
+**Status: signed off by the sign-off command, one own target open.** The
+whole sign-off run6 (`make signoff` on commit `3db472a`, RTL frozen at
+`8ebe774`) gave SIGNOFF PASS with 28 checks passed in both modes, `func` and
+`shift`, at SS, TT and FF. Of the project's own checks, six pass and one
+misses its target: the Liberty views agree with extracted timing within 10 ps
+at every port but seven AXI4-Lite inputs (up to 18.4 ps, see Open items). The
+RTL is frozen (`runs/freeze.rst`).
 
 ## Targets and results
 
-All figures below come from the CI flow run on a clean checkout of commit
-`2996599` (synthesis, layout through global placement and scan stitching,
-testbench under sign-off), unless a row names another run. Timing at placement
-uses ideal clocks and estimated wires, so it is not a sign-off figure.
+Figures come from the whole sign-off run6 (`runs/signoff_run6.rst`, build
+from commit `3db472a`) unless a row names another run. Its sign-off report
+and the own checks' output are excerpted there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS, 5% OCV, 28 ps setup uncertainty | placed WNS +3.7 ps (func, SS) | CI, `2996599`, placement |
-| Hold | met at FF, 8 ps uncertainty | placed −0.04 ps before the clock tree and hold repair | CI, `2996599`, placement |
-| Throughput | `cycles_per_voxel * array_width` <= 220 | 54.35 x 4 = 217.39 | sign-off bench, `test=workload`, `2996599` |
-| Results | bit-exact against the reference model | 11 of 11 testbench runs pass | sign-off bench, `2996599` |
-| Size | about 50,000 placed cells (estimate) | 35,887 synthesized (8,634 registers); 38,783 placed before the clock tree | CI, `2996599` |
-| Outline | 3.5:1, long edges west and east, 53% starting utilization | 83.592 x 292.572 um, 53.0% start, 57.0% placed | CI floorplan check, `2996599` |
-| Pins | halo on the long edges, mirrored; feature and AXI4-Lite north, records south | 132 halo pairs mirrored, 0 pins misplaced | CI floorplan check, `2996599` |
-| Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540 | CI floorplan check, `2996599` |
-| Equivalence | placed netlist equal to the RTL | proved | CI, `2996599` |
-| Constraints | every endpoint constrained, budgets no easier than the specification's | sdc, constrained, exceptions pass | sign-off `--early`, `2996599` |
-| Routed timing | setup and hold in func and shift at SS and FF, extracted | setup +14.5 ps, hold +10.2 ps (SRAM paths are estimates: typical-only views) | sign-off run4 |
-| Electrical | slew, capacitance, fanout | FAIL: scan_en 0.5485 ns at SS against 0.32 ns at the stripe buffers | sign-off run4 |
-| Routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | sign-off run4 |
-| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | pass (own clock check on the sign-off SPEF) | check-clocks, run4 |
-| SLVT share | 35% of cells at most | 4.6% of synthesized cells | synthesis, `2996599` |
-| Static IR drop | 3% a rail | 0.59% (59.0 mW workload power) | sign-off run1 |
-| Liberty and LEF views, abutment | within 10 ps; halo links met at SS and FF | views built; abutment check passes at SS and FF; the 10 ps comparison is not run | check-abutment, run4 |
-| Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 28 of 30, 19 of 20; 100% and 100% | sign-off `--only`, `8ebe774` |
+| Core clock | 1.066 GHz (0.938 ns) at SS, 5% OCV, 28 ps setup uncertainty | setup +25.7 ps (func, SS, extracted); shift +2,465 ps | run6 |
+| Hold | met at FF, 8 ps uncertainty | +8.2 ps func, +8.0 ps shift (FF) | run6 |
+| Throughput | `cycles_per_voxel * array_width` <= 220 | 54.35 x 4 = 217.39 | run6, bench `test=workload` |
+| Results | bit-exact against the reference model | 11 of 11 testbench runs pass on RTL, synthesized and final netlists | run6 bench, gatesim |
+| Size | about 50,000 placed cells (estimate) | 36,064 synthesized (8,634 registers); 42,700 placed cells besides fill and taps | run6, check-vt |
+| Outline | 3.5:1, long edges west and east, 53% starting utilization, frozen at RTL freeze | 83.592 x 292.572 um (24,456.7 um2), 53.0% start, 57.0% placed | run6 floorplan-check, `runs/freeze.rst` |
+| Pins | halo on the long edges, mirrored; feature and AXI4-Lite north, records south | 132 halo pairs mirrored, 0 of 732 pins misplaced | run6 floorplan-check |
+| Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540, each shifted on the final netlist | run6 check-scan |
+| Equivalence | netlists equal to the RTL | pass (715 of 27,006 compare points on 20,000 random cycles, as the command notes) | run6 equiv, rtl |
+| Port budgets and skew | port registers within 5% of the period about their mean | 7.6 ps (clk, SS), 4.2 ps (clk_axi) | run6 clocks |
+| Electrical | slew 0.32 ns, capacitance | worst 0.2114 ns, 12.06 fF; 0 pins over in either mode | run6 |
+| Routing, DRC, LVS | M2 to M7, no marker | 0 opens, shorts or rule violations; DRC and LVS pass | run6 |
+| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | clk 248.9 ps, skew 15.6 ps; clk_axi 251.4 ps (SS) | run6 check-clocks |
+| Port register spread | 25 ps about the mean at SS and FF | 8.3 ps SS, 9.4 ps FF | run6 check-clocks |
+| SLVT share | 35% of cells at most | 4.85% | run6 check-vt |
+| Power and IR drop | 3% static drop a rail at SS | 59.4 mW (workload, SS, estimate); 0.518% VDD, 0.428% VSS | run6 |
+| Liberty and LEF views | SS, TT, FF within 10 ps of extracted timing | outputs within 1.5 ps, clk inputs within 10 ps; 7 AXI4-Lite inputs up to 18.4 ps (SS) | check-views, views rewritten from run6's sign-off extraction as `make signoff` now does |
+| Abutment | halo links met at SS and FF between two views | worst setup +488.1 ps, hold +81.7 ps | run6 check-abutment |
+| Four-state reset | no control output unknown after reset | 11 outputs known in all 200 cycles | run6 check-xprop |
+| Coverage | 90% lines and branches | 100% of 760 lines, 100% of 332 branches | run6 |
+| Mutants | 85% caught, 70% of control | 28 of 30, 19 of 20 | run6 |
 
 `ARRAY_WIDTH` was chosen by trial synthesis: 35,887 cells at width 4 and 33,760
 at width 2. Width 4 lies nearer the 50,000-cell estimate once the clock tree,
-hold and port buffers are added.
+hold and port buffers are added. Every figure that touches an SRAM is an
+estimate, because both SRAM views are typical only.
 
 ## Open items
 
-- Electrical: scan_en reaches the stripe buffers with 0.5485 ns of slew at SS,
-  because the port drives them with no buffer of its own. A root buffer in
-  `flow/scan.tcl` is the fix, followed by a whole sign-off run.
-- The routed layout is from the RTL before `8ebe774` (a weight-merge rewrite
-  for the mutation front end, logically equal); it must be rebuilt and signed
-  off again.
+- Views against extracted timing (`signoff/pending`, `check-views`): seven
+  AXI4-Lite inputs (`s_axi_awvalid`, `s_axi_arvalid`, `s_axi_wdata[17]`,
+  `[18]`, `[21]`, `[23]`, `s_axi_wstrb[2]`) read up to 18.4 ps pessimistic
+  in the views at SS, 13.5 ps at TT and 10.2 ps at FF, against 10 ps. The
+  views come from the router's own timer, which times the AO32x1 capture mux
+  of these inputs 18 ps faster than OpenSTA, sign-off's timer, on the same
+  netlist and extraction. Every output agrees within 1.5 ps.
 - Mutant survivors, listed as weaknesses of the bench: a flop inversion of
-  `u_regs.weight_host_wdata[1]` and of bit 21 of the MAC holding register
-  (both read a fixed number of cycles after loading, so the error cancels at
-  the ports), and bit 7 of the record row counter (needs a frame of 129 rows).
-- RTL freeze, the Liberty-against-extracted-timing comparison (10 ps), and the
-  port-register spread target of 25 ps (30.2 ps at SS with estimated wires,
-  inside sign-off's 47 ps window) are open.
-- `signoff/pending` lists every sign-off item that is not met, with its reason.
+  `u_regs.weight_host_wdata[1]` and of bit 21 of the MAC holding register,
+  and bit 7 of the record row counter stuck at 0, which only a frame of 129
+  rows or more shows (about 4.5 million cycles, beyond the bench's time).
+- The SRAM timing and power figures rest on typical-only views and are
+  estimates.
 
 ## Building and testing
 
@@ -79,12 +84,20 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks,
-synthesis, the layout through global placement and scan stitching, the
+It runs the sign-off command's lock, design, bench, coverage and mutants
+checks, synthesis, the layout through global placement and scan stitching, the
 equivalence proof of the placed netlist against the RTL, the early sign-off on
 the placed DEF, and the floorplan check. `.ci/run` installs what it needs and
-calls it. `make signoff` rebuilds the block to GDS and runs the whole sign-off
-and the project's own checks.
+calls it.
+
+`make signoff` rebuilds the block to GDS, runs the whole sign-off, writes the
+Liberty views at SS, TT and FF from the sign-off run's extraction, and runs the
+project's own checks (clocks, SLVT share, four-state reset, scan shift, two
+abutted instances, views against extracted timing, floorplan). The hand-off
+views lie in `build/layout`: `ovd.gds`, `ovd.lef`, `ovd_ss.lib`, `ovd_tt.lib`,
+`ovd_ff.lib`, the netlist `ovd.v`, the flow's extraction `ovd.spef` and the
+constraints `ovd.sdc`. `make readme-picture` redraws the picture above from
+the routed DEF.
 
 The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence tools
