@@ -130,8 +130,10 @@ port-register spread of 8.3 ps at SS meets the target of 25 ps; run 4's
 
 ``check-views`` compares, port by port, the setup and hold of every input
 and the longest and shortest clock-to-output of every output, between the
-Liberty view and the routed netlist with sign-off's extraction at each
-corner. The limit is 10 ps. Run 6 gave::
+Liberty view and the routed netlist with sign-off's extraction, timed in
+OpenSTA at each corner. The limit is 10 ps. A positive figure is a view more
+pessimistic than the block. In run 6 the views were still written from the
+flow's extraction, and the check gave::
 
     ss  setup 19.1 (s_axi_awvalid)  hold 19.6 (s_axi_wstrb[2])
         output_max -7.2 (east_tx_valid)  output_min -6.9 (east_tx_valid)
@@ -140,26 +142,40 @@ corner. The limit is 10 ps. Run 6 gave::
         7 port figures over 10 ps
     ff  setup 9.3  hold 8.8  output_max -6.3  output_min -6.1   pass
 
-A positive figure is a view more pessimistic than the block. Every figure
-over 10 ps is pessimistic. Two causes were separated:
+Three attempts were made on the misses, each on run 6's layout (run 5's for
+the first):
 
-* The flow's extraction and sign-off's differ. Views written from the flow's
-  extraction before it counted via resistance were up to 20 ps off at every
-  output. With the platform's via resistances on the cut layers
-  (``set_cut_resistances`` in ``flow/setup.tcl``), a view written from
-  sign-off's own SS extraction of run 5's layout agreed within 1.5 ps at
-  every output and within 10 ps at every input of ``clk``; the remaining
-  output differences of about 7 ps in run 6 come from the two extractions.
-* Seven inputs of the AXI4-Lite port (``s_axi_awvalid``,
-  ``s_axi_arvalid``, ``s_axi_wdata[17]``, ``[18]``, ``[21]``, ``[23]``,
-  ``s_axi_wstrb[2]``) read 12 to 18 ps pessimistic even against the view
-  from sign-off's extraction. All are captured behind the divided clock
-  ``clk_axi``; the mean difference over the 62 AXI4-Lite inputs is -2 ps,
-  so this is no shift of the whole clock. Defining ``clk_axi`` as a
-  combinational clock of the gate for the views changed nothing. The cause
-  is not found.
+1. The flow's extraction counted vias as shorts. With the platform's via
+   resistances on the cut layers (``set_cut_resistances`` in
+   ``flow/setup.tcl``), outputs came within 7.4 ps; the rest is the
+   difference between the router's extraction and sign-off's, which the
+   block alone shows with both (7.4 ps at ``east_tx_valid``, 10.2 ps at
+   ``feat_data[149]``).
+2. The views written from sign-off's own extraction, as ``make signoff``
+   now does::
+
+       ss  setup 13.2 (s_axi_awvalid)  hold 18.4 (s_axi_wdata[23])
+           output_max 0.6  output_min -1.5   11 port figures over 10 ps
+       tt  setup 8.5  hold 13.5  output_max 0.4  output_min -1.2   5 over
+       ff  setup 5.9  hold 10.2  output_max 0.3  output_min -1.0   1 over
+
+   Every output and every input of ``clk`` is then within 10 ps. The misses
+   are seven AXI4-Lite inputs (``s_axi_awvalid``, ``s_axi_arvalid``,
+   ``s_axi_wdata[17]``, ``[18]``, ``[21]``, ``[23]``, ``s_axi_wstrb[2]``).
+   The router writes the views with its own timer, and that timer, run on
+   the block with the same netlist and extraction, agrees with the views
+   within 9.7 ps at every port. Against OpenSTA it differs at these inputs:
+   on the hold path of ``s_axi_wdata[23]`` it gives the AO32x1 capture mux
+   ``_46558_`` 52.2 ps where OpenSTA gives 70.1 ps.
+3. The SS view written by OpenSTA's ``write_timing_model`` from the same
+   database, extraction and constraints had no arcs for the AXI4-Lite ports
+   (62 inputs, 41 outputs) and read 17 to 24 ps off at the inputs of
+   ``clk``, since it leaves the 5% derates out of its arcs.
+
+A combinational definition of ``clk_axi`` for the views changed nothing.
+The target stays open in ``signoff/pending`` under ``check-views`` with its
+best figure, 18.4 ps at SS, from the second attempt.
 
 The check was seen to fail on a bad input: the SS view against the FF
 block's figures fails with 204 ps at ``s_axi_rdata[26]``, and a figure file
-with a line that is no number stops it. The item stays in ``signoff/pending``
-under ``check-views``.
+with a line that is no number stops it.
