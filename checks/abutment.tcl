@@ -78,9 +78,16 @@ link_design abutment
 # Clock
 # --------------------------------------------------------------------------
 
-# The views carry each block's own insertion delay in their arcs, so the
-# common clock is ideal at the block pins.
+# The views carry each block's own insertion delay in their arcs, and the
+# chip's clock reaches both clock pins together. The clock is propagated:
+# with an ideal clock the timer would take each view's own tree delay back
+# out of its arcs ("macro clock tree delay"), which reads 25 to 35 ps better
+# than the arcs as written. The chip's 5% derate applies to the views' delay
+# arcs as to any cell.
 create_clock -name clk -period $clock_period [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_timing_derate -early [setting ABUTMENT_DERATE_EARLY 0.95]
+set_timing_derate -late  [setting ABUTMENT_DERATE_LATE 1.05]
 set_clock_uncertainty -setup $setup_margin [get_clocks clk]
 set_clock_uncertainty -hold  $hold_margin  [get_clocks clk]
 

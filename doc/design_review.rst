@@ -178,8 +178,8 @@ DR3     ``halo_gaps``, ``backpressure``             pass    every halo word and 
 DR4     ``reset_core``, ``reset_axi``               pass    latencies of doc/interface.rst, section 7
 DR5     floorplan record, floorplan check           pass    compute band 50.4% after global
                                                             placement (bound 60%)
-DR6     abutment check at SS and FF                 pass    worst halo link setup +488.1 ps, hold
-                                                            +81.7 ps
+DR6     abutment check at SS and FF                 pass    worst halo link setup +435.2 ps (SS),
+                                                            hold +49.8 ps (FF)
 DR7     own clock report, sign-off clocks check     pass    port registers 8.3 ps (SS) and 9.4 ps (FF)
                                                             about their mean, target 25 ps; sign-off
                                                             port skew 7.6 ps against 46.9 ps

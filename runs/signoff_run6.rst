@@ -121,6 +121,14 @@ check-views         FAIL    see section 5
 floorplan-check     pass    every rule; 57.0% placed, bands 13.1 to 50.4%
 ==================  ======  ===================================================
 
+After run 6 the abutment check was changed to time the views with a
+propagated clock and the 5% derate. With an ideal clock, OpenSTA takes each
+view's own tree delay back out of its arcs, which had read 25 to 35 ps
+better than the arcs as written. On the views that ``make signoff`` now
+writes from sign-off's extraction it gives a worst setup slack of
++435.2 ps at SS and a worst hold slack of +49.8 ps at FF
+(``westbound``/``eastbound_data``), and it fails at a period of 300 ps.
+
 The clock figures are read from the sign-off extraction at SS and FF. The
 port-register spread of 8.3 ps at SS meets the target of 25 ps; run 4's
 30.2 ps had been read with estimated wires before routing.

@@ -52,7 +52,7 @@ and the own checks' output are excerpted there.
 | SLVT share | 35% of cells at most | 4.85% | run6 check-vt |
 | Power and IR drop | 3% static drop a rail at SS | 59.4 mW (workload, SS, estimate); 0.518% VDD, 0.428% VSS | run6 |
 | Liberty and LEF views | SS, TT, FF within 10 ps of extracted timing | outputs within 1.5 ps, clk inputs within 10 ps; 7 AXI4-Lite inputs up to 18.4 ps (SS) | check-views, views rewritten from run6's sign-off extraction as `make signoff` now does |
-| Abutment | halo links met at SS and FF between two views | worst setup +488.1 ps, hold +81.7 ps | run6 check-abutment |
+| Abutment | halo links met at SS and FF between two views | worst setup +435.2 ps (SS), hold +49.8 ps (FF), propagated clock, 5% derate | check-abutment on run6's views from sign-off's extraction |
 | Four-state reset | no control output unknown after reset | 11 outputs known in all 200 cycles | run6 check-xprop |
 | Coverage | 90% lines and branches | 100% of 760 lines, 100% of 332 branches | run6 |
 | Mutants | 85% caught, 70% of control | 28 of 30, 19 of 20 | run6 |
