@@ -108,14 +108,17 @@ The block keeps its static IR drop within 3% of the supply on each rail at
 SS, measured from its M7 pins. That is 18.9 mV at 0.63 V. It counts 2 mW for
 each of the eight slab banks and 4 mW for the weight SRAM. The drop of the
 chip's grid down to those pins adds to the block's own, so the chip must
-budget its grid so that the two together stay within the chip's limit. The
-power of the block at the workload is to be measured from the activity of the
-testbench's workload run.
+budget its grid so that the two together stay within the chip's limit. At
+the workload (activity of the testbench's workload run, SS) the block draws
+59.4 mW, and its own static drop is 0.518% on VDD and 0.428% on VSS (run6);
+both are estimates, since the SRAM power comes from typical views.
 
 5 Views
 =======
 
-The Makefile builds the views below from the signed-off routed database.
+``make signoff`` builds the views below from the signed-off routed database.
+The Liberty views are written after the sign-off run, from its extraction at
+each corner, one corner a session.
 
 ==========  ==================================================================
 View        Content
@@ -128,43 +131,60 @@ SPEF        extracted parasitics of the routed block
 SDC         the constraints of the ``func`` and ``shift`` modes
 ==========  ==================================================================
 
-The port setup, hold and clock-to-output of the Liberty models lie within
-10 ps of extracted block timing. Both SRAMs have typical views only, so the
-timing of every view that depends on them is an estimate. A short
-implementation report comes with the views.
+Each Liberty view holds the block's clock insertion delay in its arcs, which
+all relate to the pin ``clk``. A chip timing them should propagate its clock
+to that pin: with an ideal clock, OpenSTA takes the view's own tree delay
+back out of every arc and reads the block 25 to 35 ps better than the arcs
+as written. The AXI4-Lite ports are captured and launched on the divided
+clock, whose rising edges are the even ``clk`` edges (doc/interface.rst,
+section 2), so a chip times them against a clock of period 1.876 ns with
+those edges at ``clk``, and not against ``clk`` itself. The views carry no
+derate: the chip's own derate applies to their delay arcs as to any cell.
 
-6 Figures still to be measured
-==============================
+The port setup, hold and clock-to-output of the views were compared with
+extracted block timing in OpenSTA (``check-views``). Every output agrees
+within 1.5 ps and every input of ``clk`` within 10 ps. Seven AXI4-Lite
+inputs (``s_axi_awvalid``, ``s_axi_arvalid``, ``s_axi_wdata[17]``,
+``[18]``, ``[21]``, ``[23]``, ``s_axi_wstrb[2]``) read up to 18.4 ps
+pessimistic at SS, 13.5 ps at TT and 10.2 ps at FF, against the 10 ps
+target; the cause and the attempts are in ``runs/signoff_run6.rst``. Both
+SRAMs have typical views only, so the timing of every view that depends on
+them is an estimate. ``runs/signoff_run6.rst`` is the implementation report
+that comes with the views.
 
-The figures below are still to be measured by the runs named. These
-documents give none of them until the runs have been made.
+6 Measured figures
+==================
+
+The figures below come from the whole sign-off run6 and the own checks on
+its layout (``runs/signoff_run6.rst``).
 
 +--------------------------------------------------------------+------------------------------------------------+
-| Figure                                                       | Run                                            |
+| Figure                                                       | Value                                          |
 +==============================================================+================================================+
-| ``ARRAY_WIDTH`` and placed cell count                        | first synthesis and global placement           |
+| ``ARRAY_WIDTH`` and cell count                               | 4; 36,064 synthesized, 42,700 placed besides   |
+|                                                              | fill and taps                                  |
 +--------------------------------------------------------------+------------------------------------------------+
-| outline and band heights (doc/specification.rst, 8.4)        | first synthesis                                |
+| outline and band heights (doc/specification.rst, 8.4)        | 83.592 x 292.572 um; bands 19.4, 169.3, 72.6   |
+|                                                              | and 29.0 um                                    |
 +--------------------------------------------------------------+------------------------------------------------+
-| band densities and congestion                                | floorplan record in ``runs/``                  |
+| setup and hold slack in ``func`` and ``shift`` at SS and FF  | setup +25.7 ps (func, SS), hold +8.0 ps        |
+|                                                              | (shift, FF)                                    |
 +--------------------------------------------------------------+------------------------------------------------+
-| setup and hold slack in ``func`` and ``shift`` at SS and FF  | sign-off timing                                |
+| clock insertion, skew and port register spread               | 248.9 ps, 15.6 ps, 8.3 ps at SS                |
 +--------------------------------------------------------------+------------------------------------------------+
-| clock insertion, skew and port register spread               | clock report on the routed database            |
+| SLVT share                                                   | 4.85%                                          |
 +--------------------------------------------------------------+------------------------------------------------+
-| SLVT share                                                   | SLVT script on the routed database             |
+| static IR drop of each rail                                  | 0.518% VDD, 0.428% VSS (estimate)              |
 +--------------------------------------------------------------+------------------------------------------------+
-| static IR drop of each rail                                  | sign-off IR-drop check                         |
+| power at the workload                                        | 59.4 mW at SS (estimate)                       |
 +--------------------------------------------------------------+------------------------------------------------+
-| power at the workload                                        | workload run activity and sign-off power       |
+| halo link slack between two abutted views                    | setup +435.2 ps (SS), hold +49.8 ps (FF)       |
 +--------------------------------------------------------------+------------------------------------------------+
-| halo link slack and the allowed clock arrival difference     | abutment check at SS and FF                    |
-| between neighbours                                           |                                                |
+| Liberty against extracted block timing                       | within 10 ps but at seven AXI4-Lite inputs,    |
+|                                                              | 18.4 ps at SS (open)                           |
 +--------------------------------------------------------------+------------------------------------------------+
-| Liberty against extracted block timing                       | view comparison after sign-off                 |
+| ``cycles_per_voxel * ARRAY_WIDTH``                           | 54.35 x 4 = 217.39                             |
 +--------------------------------------------------------------+------------------------------------------------+
-| ``cycles_per_voxel * ARRAY_WIDTH``                           | ``test=workload``                              |
-+--------------------------------------------------------------+------------------------------------------------+
-| exact AXI4-Lite response latency (bound 16 ``clk_axi``       | testbench on the RTL                           |
-| cycles)                                                      |                                                |
+| exact AXI4-Lite response latency                             | not measured; the testbench checks the bound   |
+|                                                              | of 16 ``clk_axi`` cycles in every run          |
 +--------------------------------------------------------------+------------------------------------------------+
