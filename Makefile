@@ -58,7 +58,7 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth bench bench-verilator bench-sim layout equivalence early views \
+.PHONY: all synth bench bench-verilator bench-tall bench-sim layout equivalence early views \
         signoff-ci ci signoff readme-picture clean FORCE
 
 all: synth
@@ -102,6 +102,18 @@ $(STAMPS)/bench_runs.sha: $(BENCH_DIR)/verilator/V$(TB_TOP)
 
 bench-verilator: $(BENCH_DIR)/runs.pass
 
+# The run 'tall' takes a frame of 130 rows, so that the row numbers reach
+# bit 7. At about 4.5 million cycles it is too long for the sign-off bench
+# and its repeats on the netlists, so its case is generated into the build
+# folder and it runs here, in Verilator on the RTL.
+TALL_CASES := $(BUILD)/cases
+
+$(TALL_CASES)/tall/meta.hex: model/gen_cases.py model/ovd_model.py
+	python3 model/gen_cases.py --tall --output $(TALL_CASES) > $(BUILD)/cases_tall.log
+
+bench-tall: $(BENCH_DIR)/verilator/V$(TB_TOP) $(TALL_CASES)/tall/meta.hex
+	scripts/bench_runs $(BENCH_DIR)/verilator/V$(TB_TOP) $(BENCH_DIR)/tall "+test=tall +cases=$(TALL_CASES)/"
+
 # --------------------------------------------------------------------------
 # Layout through global placement, then its checks
 # --------------------------------------------------------------------------
@@ -119,7 +131,7 @@ early: $(PLACED_DEF)
 # Continuous integration and sign-off
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci synth layout equivalence early floorplan-check
+CI_STEPS := signoff-ci bench-tall synth layout equivalence early floorplan-check
 
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci

@@ -805,6 +805,7 @@ Run                          Purpose
 ``test=axi_phase_stuck``     ``axi_phase`` held high
 ``test=limits``              rounding ties, saturation, ReLU, extreme shifts and scales, ties
 ``test=early_neighbour``     halo words offered before the start
+``test=tall``                a frame of 130 rows, whose row numbers reach bit 7
 ===========================  ==============================================================
 
 The testbench checks every record and halo word that a run produces, and the
@@ -814,7 +815,10 @@ An assertion in each halo receiver checks that every word is written to its
 bank two edges after it is taken from the link. In every run the AXI4-Lite
 master is clocked from the testbench's own model of the NPU clock, and the
 testbench asserts that each rising edge of ``clk_axi`` meets it. All runs
-together take less than 40 seconds.
+together take less than 40 seconds, except ``test=tall``: its frame takes
+about 4.5 million cycles, so it is no part of the sign-off bench and its
+repeats on the netlists. ``make bench-tall`` writes its case into the build
+folder from the reference model and runs it in Verilator on the RTL, in CI.
 
 The workload run prints ``FIGURE cycles_per_voxel`` and ``FIGURE
 array_width``. ``cycles_per_voxel`` is the number of ``clk`` cycles from the

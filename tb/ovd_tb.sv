@@ -308,7 +308,7 @@ module ovd_tb;
     string base;
 
     case_name = name;
-    base = {"tests/cases/", name, "/"};
+    base = {case_root, name, "/"};
     for (int i = 0; i < 16; i++) begin
       meta[i] = '0;
     end
@@ -823,6 +823,13 @@ module ovd_tb;
     end
   endtask
 
+  // A frame of 130 rows, from a case that make bench-tall writes into the
+  // build folder: the row numbers of records and halo words reach bit 7.
+  task automatic run_tall();
+    read_array_width();
+    run_frame("tall");
+  endtask
+
   task automatic run_backpressure();
     read_array_width();
     source_gaps = 1'b1;
@@ -1322,12 +1329,17 @@ module ovd_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // Cases come from tests/cases/ unless +cases= names another folder,
+    // such as the build folder that holds the generated case 'tall'.
+    void'($value$plusargs("cases=%s", case_root));
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     // Watchdog at about three times the length of a passing run at array
     // width 4, scaled once INFO gives the width
     if (test_name == "workload") begin
       watchdog_limit = 500_000;
+    end else if (test_name == "tall") begin
+      watchdog_limit = 15_000_000;
     end else if (test_name == "reset_core") begin
       watchdog_limit = 900_000;
     end else if (test_name == "backpressure") begin
@@ -1359,6 +1371,8 @@ module ovd_tb;
       run_edge("limits");
     end else if (test_name == "early_neighbour") begin
       run_early_neighbour();
+    end else if (test_name == "tall") begin
+      run_tall();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end

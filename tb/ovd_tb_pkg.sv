@@ -11,7 +11,7 @@ package ovd_tb_pkg;
   // Capacities
   // --------------------------------------------------------------------------
 
-  localparam int MAX_ROWS          = 8;
+  localparam int MAX_ROWS          = 200;
   localparam int MAX_CONFIG_WORDS  = 1024;
   localparam int MAX_FEATURE_BEATS = MAX_ROWS * 160;
   localparam int MAX_HALO_WORDS    = MAX_ROWS * 16;
@@ -54,6 +54,7 @@ package ovd_tb_pkg;
   // the edge, so that no simulator can let the edge itself see the new value.
   realtime drive_delay = 0.2;
   string  test_name  = "workload";
+  string  case_root  = "tests/cases/";
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (test %s, clk edge %0d, %0t)", reason, test_name, edge_index, $realtime);

@@ -71,10 +71,18 @@ estimate, because both SRAM views are typical only.
   views come from the router's own timer, which times the AO32x1 capture mux
   of these inputs 18 ps faster than OpenSTA, sign-off's timer, on the same
   netlist and extraction. Every output agrees within 1.5 ps.
-- Mutant survivors, listed as weaknesses of the bench: a flop inversion of
+- Mutant survivors of the sign-off bench: a flop inversion of
   `u_regs.weight_host_wdata[1]` and of bit 21 of the MAC holding register,
   and bit 7 of the record row counter stuck at 0, which only a frame of 129
-  rows or more shows (about 4.5 million cycles, beyond the bench's time).
+  rows or more shows. Both flops have no reset and are read only after they
+  are loaded; an inversion of bit 1 at the output of
+  `u_regs.weight_host_wdata` alone, made by hand in a copy of the RTL, fails
+  all eleven runs, so the two flop survivors fit an inversion of store and
+  read together, which cancels. The command proved neither equivalent. The run `test=tall` (130 rows, 4.5
+  million cycles, `make bench-tall`, in CI) catches the third: with the
+  counter's bit 7 held at 0 in a copy of the RTL it fails at record 75,555
+  (row 0 where row 128 is expected). It is too long for the sign-off bench,
+  so the command's count still lists it.
 - The SRAM timing and power figures rest on typical-only views and are
   estimates.
 
@@ -85,7 +93,7 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, synthesis, the layout through global placement and scan stitching, the
+checks, the testbench run `test=tall` on a 130-row frame, synthesis, the layout through global placement and scan stitching, the
 equivalence proof of the placed netlist against the RTL, the early sign-off on
 the placed DEF, and the floorplan check. `.ci/run` installs what it needs and
 calls it.
