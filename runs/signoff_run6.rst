@@ -173,8 +173,12 @@ the first):
    The router writes the views with its own timer, and that timer, run on
    the block with the same netlist and extraction, agrees with the views
    within 9.7 ps at every port. Against OpenSTA it differs at these inputs:
-   on the hold path of ``s_axi_wdata[23]`` it gives the AO32x1 capture mux
-   ``_46558_`` 52.2 ps where OpenSTA gives 70.1 ps.
+   on the hold path of ``s_axi_wdata[23]`` in run 6's layout, both timers
+   see the AO32x1 capture mux ``_46558_`` with 97 ps of slew at its pin A2
+   and 0.48 fF of load, and the router's timer gives the falling arc from A2
+   to Y 34.2 ps where OpenSTA gives 52.1 ps. The load lies below the
+   smallest load of the cell's tables (0.72 fF), so both timers
+   extrapolate; why they then differ was not settled.
 3. The SS view written by OpenSTA's ``write_timing_model`` from the same
    database, extraction and constraints had no arcs for the AXI4-Lite ports
    (62 inputs, 41 outputs) and read 17 to 24 ps off at the inputs of

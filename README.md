@@ -69,8 +69,8 @@ estimate, because both SRAM views are typical only.
   `[18]`, `[21]`, `[23]`, `s_axi_wstrb[2]`) read up to 18.4 ps pessimistic
   in the views at SS, 13.5 ps at TT and 10.2 ps at FF, against 10 ps. The
   views come from the router's own timer, which times the AO32x1 capture mux
-  of these inputs 18 ps faster than OpenSTA, sign-off's timer, on the same
-  netlist and extraction. Every output agrees within 1.5 ps.
+  of these inputs up to 18 ps faster than OpenSTA, sign-off's timer, on the
+  same netlist, extraction, slew and load. Every output agrees within 1.5 ps.
 - Mutant survivors of the sign-off bench: a flop inversion of
   `u_regs.weight_host_wdata[1]` and of bit 21 of the MAC holding register,
   and bit 7 of the record row counter stuck at 0, which only a frame of 129
