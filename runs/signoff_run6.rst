@@ -191,3 +191,22 @@ best figure, 18.4 ps at SS, from the second attempt.
 The check was seen to fail on a bad input: the SS view against the FF
 block's figures fails with 204 ps at ``s_axi_rdata[26]``, and a figure file
 with a line that is no number stops it.
+
+6 Run 7: the final flow from an empty build folder
+==================================================
+
+Run 7 repeated ``make signoff THREADS=10 LAYOUT_THREADS=8
+SIGNOFF_FLAGS=--record`` on commit ``3b2c142`` in an empty build folder
+(``build folder run7``), with the views written after the sign-off run from
+its extraction, the abutment check on a propagated clock, and the testbench
+that takes up to 200 rows. The sign-off command took 637 s and gave::
+
+    SIGNOFF PASS ovd: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Its 19 recorded figures equal run 6's (``runs/signoff.csv`` is unchanged),
+so the flow rebuilds the same layout. The own checks gave the same results
+as above: views from sign-off's extraction written, check-clocks,
+check-vt, check-xprop, check-scan, check-abutment (setup +435.2 ps at SS,
+hold +49.8 ps at FF) and floorplan-check pass, and check-views fails with
+18.4 ps at SS, 13.5 ps at TT and 10.2 ps at FF, as in section 5, attempt 2.

@@ -22,7 +22,8 @@ edges.
 **Status: signed off by the sign-off command, one own target open.** The
 whole sign-off run6 (`make signoff` on commit `3db472a`, RTL frozen at
 `8ebe774`) gave SIGNOFF PASS with 28 checks passed in both modes, `func` and
-`shift`, at SS, TT and FF. Of the project's own checks, six pass and one
+`shift`, at SS, TT and FF, and run7 (`make signoff` on commit `3b2c142` from
+an empty build folder) repeated it with the same figures. Of the project's own checks, six pass and one
 misses its target: the Liberty views agree with extracted timing within 10 ps
 at every port but seven AXI4-Lite inputs (up to 18.4 ps, see Open items). The
 RTL is frozen (`runs/freeze.rst`).
