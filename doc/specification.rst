@@ -743,7 +743,9 @@ The two-instance abutment check confirms the link with the timing models.
 ----------
 
 The estimate of about 50,000 placed cells includes about 4,000 hold buffers at
-the SRAM inputs. Clock insertion, skew, the port register spread and the SLVT
+the SRAM inputs. The routed block of run 6 (``runs/signoff_run6.rst``) has
+42,700 cells besides fill, decap and taps, among them 3,025 hold buffers,
+2,635 timing repair buffers and 455 input port buffers. Clock insertion, skew, the port register spread and the SLVT
 share are measured by the project's own scripts (section 13), and the static
 IR drop by sign-off.
 
