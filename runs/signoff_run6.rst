@@ -176,9 +176,13 @@ the first):
    on the hold path of ``s_axi_wdata[23]`` in run 6's layout, both timers
    see the AO32x1 capture mux ``_46558_`` with 97 ps of slew at its pin A2
    and 0.48 fF of load, and the router's timer gives the falling arc from A2
-   to Y 34.2 ps where OpenSTA gives 52.1 ps. The load lies below the
-   smallest load of the cell's tables (0.72 fF), so both timers
-   extrapolate; why they then differ was not settled.
+   to Y 34.2 ps where OpenSTA gives 52.1 ps. Read from the SS Liberty, the
+   cell's fastest state-dependent arc (``A1 * A3 * !B1 * !B2``) gives
+   54.8 ps at that slew and load (below the tables' smallest load of
+   0.72 fF, so extrapolated), and 0.95 of it is OpenSTA's figure. The
+   router's 34.2 ps lies below every entry of the cell's tables at that
+   slew, so its timer does not take the arc at the slew it reports. Its
+   views are pessimistic there, which is the safe side for a chip.
 3. The SS view written by OpenSTA's ``write_timing_model`` from the same
    database, extraction and constraints had no arcs for the AXI4-Lite ports
    (62 inputs, 41 outputs) and read 17 to 24 ps off at the inputs of
