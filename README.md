@@ -23,16 +23,17 @@ edges.
 whole sign-off run6 (`make signoff` on commit `3db472a`, RTL frozen at
 `8ebe774`) gave SIGNOFF PASS with 28 checks passed in both modes, `func` and
 `shift`, at SS, TT and FF, and run7 (`make signoff` on commit `3b2c142` from
-an empty build folder) repeated it with the same figures. Of the project's own checks, six pass and one
-misses its target: the Liberty views agree with extracted timing within 10 ps
-at every port but seven AXI4-Lite inputs (up to 18.4 ps, see Open items). The
-RTL is frozen (`runs/freeze.rst`).
+an empty build folder) repeated it with the same figures. Of the project's own
+checks, six pass and one misses its target: the Liberty views agree with
+extracted timing within 10 ps at every port but seven AXI4-Lite inputs (up to
+18.4 ps, see Open items). The RTL is frozen (`runs/freeze.rst`).
 
 ## Targets and results
 
 Figures come from the whole sign-off run6 (`runs/signoff_run6.rst`, build
-from commit `3db472a`) unless a row names another run. Its sign-off report
-and the own checks' output are excerpted there.
+from commit `3db472a`) unless a row names another run; run7 (commit
+`3b2c142`) gave the same sign-off figures and own-check results. The sign-off
+report and the own checks' output are excerpted in that record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
