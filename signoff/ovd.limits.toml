@@ -96,3 +96,10 @@ load_ff = 10
 figure = "voxel_channel_cycles"
 value = "bench_cycles_per_voxel * bench_array_width"
 max = 220.0
+
+# Outline, fixed at RTL freeze: 83.592 x 292.572 um (aspect 3.5:1) from the
+# 53% starting utilization, so five instances abut on a known strip width
+[[goal]]
+figure = "die_area_um2"
+min = 24450.0
+max = 24460.0
