@@ -749,6 +749,32 @@ the SRAM inputs. The routed block of run 6 (``runs/signoff_run6.rst``) has
 share are measured by the project's own scripts (section 13), and the static
 IR drop by sign-off.
 
+12.5 ECO margins
+----------------
+
+The ECO stage (``flow/eco.tcl``) times the routed block on the router's own
+extraction with one corner loaded in each session, because the port budgets
+take their reference register over all loaded corners. It repairs the
+endpoints that fall short of the margins in the following table, first
+setup at SS, then hold at FF, then setup at SS again. ASAP7 has one set of
+extraction rules, so the maximum RC of SS and the minimum RC of FF are the
+same extraction.
+
+==============================  ======  ======  ==========================================
+Check                           Corner  Margin  Basis (routed database of run 7)
+==============================  ======  ======  ==========================================
+Setup                           SS      0 ps    router 20.8 ps, sign-off 25.7 ps
+Hold                            FF      10 ps   router 9.9 ps, sign-off 8.0 ps
+Slew and capacitance            SS, FF  0       limits of the Liberty and the SDC
+==============================  ======  ======  ==========================================
+
+The router reads setup 4.9 ps worse than sign-off, so no setup margin is
+kept. It reads hold 1.9 ps better, and flat timing of the chip reads hold
+inside a block a few picoseconds worse than the block alone, so 10 ps of
+hold is kept. Every cell that was placed before the stage stays in place,
+new and resized cells are legalized around them, and only the nets whose
+pins changed are routed again.
+
 13 Sign-off configuration
 =========================
 

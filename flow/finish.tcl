@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route 1
+load_stage eco 1
 
 filler_placement $fill_masters
 check_supplies

@@ -84,6 +84,15 @@ foreach flavor {R L SL} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* SDF*}
 
 # --------------------------------------------------------------------------
+# ECO margins
+# --------------------------------------------------------------------------
+
+# Slack in ps that the ECO stage keeps in hand on extracted timing, one
+# corner a session (doc/specification.rst, section 12.5).
+set eco_setup_margin [setting ECO_SETUP_MARGIN 0]
+set eco_hold_margin  [setting ECO_HOLD_MARGIN 10]
+
+# --------------------------------------------------------------------------
 # Routing layers and parasitics
 # --------------------------------------------------------------------------
 
