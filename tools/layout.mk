@@ -7,8 +7,12 @@ PYTHON_EXE     ?= python3
 PLACE_DENSITY  ?= 0.60
 DIE_WIDTH      ?=
 DIE_HEIGHT     ?=
+ECO_CHANGES      ?= flow/eco_changes.tcl
+ECO_SETUP_MARGIN ?=
+ECO_HOLD_MARGIN  ?=
+ECO_METAL_ONLY   ?=
 
-LAYOUT_STAGES  := floorplan pins power place cts route finish
+LAYOUT_STAGES  := floorplan pins power place cts route eco finish
 PLACED_DEF     := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 FINAL_GDS      := $(LAYOUT_DIR)/ovd.gds
@@ -16,7 +20,9 @@ FINAL_GDS      := $(LAYOUT_DIR)/ovd.gds
 LAYOUT_HOOKS   := tools/layout
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(NETLIST) \
     SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-    PLACE_DENSITY=$(PLACE_DENSITY) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+    PLACE_DENSITY=$(PLACE_DENSITY) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+    ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # --------------------------------------------------------------------------
@@ -32,10 +38,14 @@ STAMP_layout_place     := flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC
 STAMP_layout_cts       := flow/setup.tcl flow/cts.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                           $(LAYOUT_DIR)/place.odb
 STAMP_layout_route     := flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
-STAMP_layout_finish    := flow/setup.tcl flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/route.odb
+STAMP_layout_eco       := flow/setup.tcl flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py $(ECO_CHANGES) \
+                          $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/route.odb
+STAMP_layout_finish    := flow/setup.tcl flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/eco.odb
 
 STAMP_TEXT_layout_floorplan := DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 STAMP_TEXT_layout_place     := PLACE_DENSITY=$(PLACE_DENSITY)
+STAMP_TEXT_layout_eco       := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+                               ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 
 $(STAMPS)/layout_floorplan.sha: $(NETLIST)
 $(STAMPS)/layout_pins.sha:      $(LAYOUT_DIR)/floorplan.odb
@@ -43,7 +53,8 @@ $(STAMPS)/layout_power.sha:     $(LAYOUT_DIR)/pins.odb
 $(STAMPS)/layout_place.sha:     $(LAYOUT_DIR)/power.odb
 $(STAMPS)/layout_cts.sha:       $(LAYOUT_DIR)/place.odb
 $(STAMPS)/layout_route.sha:     $(LAYOUT_DIR)/cts.odb
-$(STAMPS)/layout_finish.sha:    $(LAYOUT_DIR)/route.odb
+$(STAMPS)/layout_eco.sha:       $(LAYOUT_DIR)/route.odb
+$(STAMPS)/layout_finish.sha:    $(LAYOUT_DIR)/eco.odb
 
 # --------------------------------------------------------------------------
 # Stages
@@ -58,6 +69,29 @@ $(LAYOUT_DIR)/%.odb: $(STAMPS)/layout_%.sha
 	echo "$* $$(( $$(date +%s) - start )) s exit $$status" >> $(LAYOUT_DIR)/logs/times.txt; \
 	if [[ $$status -ne 0 ]]; then tail -n 30 $(LAYOUT_DIR)/logs/$*.out; rm -f $@; exit 1; fi
 	tools/layout/check_log.sh $(LAYOUT_DIR)/logs/$*.log || { rm -f $@; exit 1; }
+
+# The ECO stage times the routed block one corner a session, repairs in
+# rounds at SS, FF and SS again, and times the result. Its report compares
+# the routed database with the result.
+ECO_REPORT := $(LAYOUT_DIR)/reports/eco.rpt
+ECO_STEPS  := route:ss:eco_timing route:ff:eco_timing setup:ss:eco eco_setup:ff:eco_timing \
+              hold:ff:eco eco_hold:ss:eco_timing resetup:ss:eco eco:ss:eco_timing eco:ff:eco_timing
+
+$(LAYOUT_DIR)/eco.odb: $(STAMPS)/layout_eco.sha
+	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports/eco
+	rm -f $(LAYOUT_DIR)/reports/eco/* $(ECO_REPORT) $(LAYOUT_DIR)/eco_setup.* $(LAYOUT_DIR)/eco_hold.*
+	start=$$(date +%s); \
+	for step in $(ECO_STEPS); do \
+	    IFS=: read -r name corner script <<< "$$step"; \
+	    log=$(LAYOUT_DIR)/logs/eco_$${name}_$$corner; \
+	    status=0; \
+	    env TIMING_CORNERS=$$corner ECO_STAGE=$$name ECO_ROUND=$$name \
+	        $(LAYPNR) -log $$log.log flow/$$script.tcl > $$log.out 2>&1 || status=$$?; \
+	    if [[ $$status -ne 0 ]]; then tail -n 30 $$log.out; rm -f $@; exit 1; fi; \
+	    tools/layout/check_log.sh $$log.log || { rm -f $@; exit 1; }; \
+	done; \
+	echo "eco $$(( $$(date +%s) - start )) s exit 0" >> $(LAYOUT_DIR)/logs/times.txt
+	python3 flow/eco_report.py --layout $(LAYOUT_DIR) --output $(ECO_REPORT) || { rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
 
