@@ -109,8 +109,17 @@ if {$round eq "setup"} {
 # Repair
 # --------------------------------------------------------------------------
 
-# Cells in place stay where they are. Hold repair pads only the ends under
-# the margin, and setup at SS is timed again after the round.
+# Cells in place are locked, so that repair neither moves them to make
+# room nor legalizes over them. Hold repair pads only the ends under the
+# margin, and setup at SS is timed again after the round.
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[info exists start_cell([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        dict set held [$inst getName] 1
+    }
+}
+
 if {!$metal_only} {
     if {[dict get $misses slew] + [dict get $misses capacitance] > 0} {
         repair_design
@@ -129,22 +138,22 @@ if {!$metal_only} {
 # Placement of new and resized cells
 # --------------------------------------------------------------------------
 
+# A resized cell may need room, so it is legalized with the new cells.
 set added {}
 set resized {}
-set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists start_cell($name)]} {
         lappend added $name
     } elseif {[lindex $start_cell($name) 0] ne [[$inst getMaster] getName]} {
         lappend resized $name
-    } elseif {[$inst getPlacementStatus] in {PLACED}} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
 }
 if {[llength $added] + [llength $resized] > 0} { detailed_placement }
-foreach inst $held { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+    if {[dict exists $held [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 
 set moved {}
 set removed {}
