@@ -73,3 +73,15 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 
 [power]
 workload = "test=workload"
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+
+# The ECO stage and fill follow detailed routing. Every cell of the routed
+# database keeps its place and the clock tree stays as built; the stage may
+# add and resize buffers.
+[frozen]
+start  = "$build/layout/route.def"
+keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
+reason = "the ECO stage repairs the routed database with new and resized cells only, around cells that stay in place"
