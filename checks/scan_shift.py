@@ -12,6 +12,8 @@ import sys
 # logic, so the netlist copy names the RVT cell in their place.
 FLAVOR = re.compile(r"\b(\w+_ASAP7_75t)_(L|SL|SRAM)\b")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -76,18 +78,41 @@ def read_chains(path, count):
 # --------------------------------------------------------------------------
 
 def scan_flops(path):
-    """Scan flop instances of a flat netlist, by name."""
+    """Scan flop instances of a flat netlist, by name, with their pin nets."""
     flops = {}
     try:
         handle = open(path)
     except OSError as error:
         fail(str(error))
+    current = None
     with handle:
         for line in handle:
             match = INSTANCE.match(line)
             if match and match.group(1).startswith("SDF"):
-                flops[match.group(2).lstrip("\\")] = match.group(1)
+                current = match.group(2).lstrip("\\")
+                flops[current] = {}
+            if current is not None:
+                for pin, net in CONNECTION.findall(line):
+                    flops[current][pin] = net.lstrip("\\")
+                if line.rstrip().endswith(";"):
+                    current = None
     return flops
+
+
+def check_spares(spares, flops, recorded):
+    """Spare flops stay off the chains, in the record and in the netlist."""
+    on_record = sorted(spares & recorded)
+    if on_record:
+        fail(f"{len(on_record)} spare flops are on a chain, {on_record[0]} among them")
+    outputs = {pins.get("QN"): name for name, pins in flops.items() if pins.get("QN")}
+    scan_inputs = {pins.get("SI") for name, pins in flops.items() if name not in spares}
+    for name in sorted(spares):
+        pins = flops[name]
+        source = pins.get("SI", "")
+        if source in outputs or source.startswith("scan_in"):
+            fail(f"spare flop {name} shifts in from {outputs.get(source, source)}")
+        if pins.get("QN") and pins["QN"] in scan_inputs:
+            fail(f"spare flop {name} drives a scan input")
 
 
 def main():
@@ -102,6 +127,7 @@ def main():
     flops = scan_flops(args.netlist)
     if not flops:
         fail(f"{args.netlist}: no scan flops")
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
 
     recorded = set()
     for chain, entries in chains.items():
@@ -111,10 +137,10 @@ def main():
             if instance in recorded:
                 fail(f"chain {chain}: {instance} is recorded twice")
             recorded.add(instance)
-    unchained = len(flops) - len(recorded)
+    check_spares(spares, flops, recorded)
+    unchained = [name for name in flops if name not in recorded and name not in spares]
     if unchained:
-        example = next(name for name in flops if name not in recorded)
-        fail(f"{unchained} scan flops are on no chain, {example} among them")
+        fail(f"{len(unchained)} scan flops are on no chain, {unchained[0]} among them")
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "chains.txt"), "w") as table:
@@ -125,7 +151,8 @@ def main():
             copy.write(FLAVOR.sub(r"\1_R", line))
 
     lengths = sorted(len(entries) for entries in chains.values())
-    print(f"scan_shift: {len(recorded)} flops in {args.count} chains of {lengths[0]} to {lengths[-1]}")
+    print(f"scan_shift: {len(recorded)} flops in {args.count} chains of {lengths[0]} to {lengths[-1]},"
+          f" {len(spares)} spare flops off the chains")
 
 
 if __name__ == "__main__":

@@ -76,6 +76,13 @@ the first cycle in which ``axi_phase`` is low.
 shift both are high, ``clk`` runs at up to 200 MHz, and ``clk_axi`` follows
 every ``clk`` pulse.
 
+The block also holds 39 spare scan flops (``spare_<band>_<group>_flop_0``)
+for metal-only changes, which are on none of the 16 scan chains. Their
+``D``, ``SI`` and ``SE`` are tied low and their outputs are open, so they
+load 0 at every clock edge in both modes, cannot be observed, and need no
+bits in a test pattern. The chain lengths of 539 and 540 flops are those of
+the functional flops alone.
+
 3 Resets and restart
 ====================
 

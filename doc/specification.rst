@@ -490,6 +490,12 @@ once for every flop. The flops form 16 chains of about 500 flops each, from
 The chains are stitched in layout, so ``scan_in`` is unread and ``scan_out``
 is tied to zero in the RTL.
 
+The spare flops of section 8.5 are ``SDFH`` cells as well, but they take no
+part in the scan chains. Their ``D``, ``SI`` and ``SE`` inputs are tied low
+and ``QN`` is open, so they load 0 at every edge in both modes. The floorplan
+check and the scan shift check count them apart from the chained flops, and
+each fails if a spare flop is on a chain or any other scan flop is on none.
+
 Functional clock gates use ``ovd_clock_gate``, a wrapper around an ASAP7
 ``ICG`` cell, with the test enable tied to ``scan_en``. They serve the large
 register groups that are rarely written, such as the parameter registers.
@@ -611,6 +617,68 @@ Each band keeps its first-cut height of section 8.2 scaled to the core
 formula of section 8.2 asks for. The outline is frozen with the RTL: the
 Makefile sets ``DIE_WIDTH`` and ``DIE_HEIGHT`` to the die above, and a later
 netlist keeps it.
+
+8.5 Spare cells
+---------------
+
+Groups of spare cells are placed over the logic of every band, so that a
+fix after tape-out can be made in metal alone. ``flow/spares.tcl`` adds them
+after global placement, once the scan chains and the scan enable tree are
+built, and detailed placement then legalizes them with the rest of the logic.
+A group holds ten cells whose inputs are tied low through one ``TIELOx1``
+cell, and whose outputs are left open. The spare flop of a group is clocked
+from ``clk`` before the clock tree is built, so that the tree builder gives
+it a leaf like any other register. The spare gates and tie cells are
+``dont_touch``, because repair would otherwise remove cells that nothing
+reads. The flops are not, because a ``dont_touch`` flop stops the tree
+builder. Every name begins with ``spare_``, followed by the band, the group
+number and the kind (``spare_slab_3_nand2_1``), and the placement stage
+writes every spare cell with its kind, master, band and location to
+``reports/spares.txt`` in the layout folder.
+
+The spare area is 1% of the synthesized standard-cell area::
+
+   A_spare = 0.01 x 5,351.1 = 53.5 um2
+   groups  = 53.5 / 1.443   = 37
+
+The groups are divided between the bands in proportion to the placed
+logic area of each, with at least three in a band, which gives 39. Within a
+band the groups start at the weighted k-means centres of its logic, counted
+in bins of 5.4 um. Each group then takes the nearest bin outside the macro
+halos and the placement blockages whose density stays at or below 65% with
+the group. The library has no 2:1 multiplexer, so ``AO22x2`` stands in for
+one, with a spare inverter of the same group giving the inverted select.
+Drive strengths are chosen for the longer wires of a late fix, and every
+spare cell is RVT.
+
+The following table lists the spare cells of the spare-cell layout run
+(``runs/spares.rst``) by kind.
+
+==============  =======================  =========  =====  ==========
+Kind            Master                   Per group  Count  Area (um2)
+==============  =======================  =========  =====  ==========
+inverter        ``INVx4_ASAP7_75t_R``    2          78     6.82
+NAND2           ``NAND2x2_ASAP7_75t_R``  2          78     11.37
+NOR2            ``NOR2x2_ASAP7_75t_R``   2          78     11.37
+buffer          ``BUFx4f_ASAP7_75t_R``   1          39     4.55
+2:1 mux (AO22)  ``AO22x2_ASAP7_75t_R``   1          39     5.69
+scan flop       ``SDFHx2_ASAP7_75t_R``   1          39     14.78
+tie low         ``TIELOx1_ASAP7_75t_R``  1          39     1.71
+total                                    10         390    56.29
+==============  =======================  =========  =====  ==========
+
+The groups of the same run are divided between the bands as given in
+the following table. The reach is the longest Manhattan distance from a bin
+that holds logic to the nearest group of its band.
+
+========  ===================  ======  =====  ==========
+Band      Placed logic (um2)   Groups  Cells  Reach (um)
+========  ===================  ======  =====  ==========
+north     179.5                3       30     21.6
+slab      2,925.5              17      170    32.4
+compute   2,281.6              14      140    21.6
+south     810.5                5       50     27.0
+========  ===================  ======  =====  ==========
 
 9 Pins and layers
 =================

@@ -49,6 +49,12 @@ write_def $layout_dir/global_place.def
 unset_dont_touch $scan_nets
 stitch_scan_chains $layout_dir/scan_chains.txt
 build_scan_enable_tree
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+source $flow_dir/spares.tcl
 check_constraints
 
 # --------------------------------------------------------------------------
@@ -78,6 +84,7 @@ check_supplies
 
 estimate_parasitics -placement
 set report_dir $layout_dir/reports
+write_spare_list $report_dir/spares.txt
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} > $report_dir/place_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 > $report_dir/place_hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_limits.rpt

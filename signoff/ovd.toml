@@ -57,6 +57,10 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the interface ignores address bits [1:0]"
 
+# The spare cells (spare_*, flow/spares.tcl) have tied inputs and open
+# outputs. The structure check finds nothing in them, and an entry here
+# whose names match no finding fails, so they have none.
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------

@@ -25,6 +25,7 @@ BAND_PLAN = (("north", 20), ("slab", 175), ("compute", 75), ("south", 30))
 BAND_DENSITY = 0.60
 BANK = "fakeram_256x64"
 WEIGHTS = "fakeram7_64x256"
+SPARE_PREFIX = "spare_"
 
 
 # --------------------------------------------------------------------------
@@ -334,8 +335,15 @@ def check(args):
     report.rule("supply layers", not ({"M8", "M9"} & design["special_layers"]),
                 f"grid on {sorted(design['special_layers'])}")
 
+    # Spare cells
+    spares = {n: c for n, c in components.items() if n.startswith(SPARE_PREFIX)}
+    counts = {band: sum(1 for c in spares.values() if low <= c["y"] < high) for band, (low, high) in bands.items()}
+    report.rule("spare cells", all(counts.values()),
+                f"{len(spares)} cells, " + ", ".join(f"{band} {count}" for band, count in counts.items()))
+
     # Scan chains
-    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    spare_flops = {n for n, c in spares.items() if c["master"].startswith("SDFH")}
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")} - spare_flops
     plain = [n for n, c in components.items() if c["master"].startswith(("DFF", "DHL", "DLL"))]
     report.rule("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} without scan")
     chains = read_chains(args.chains)
@@ -345,7 +353,10 @@ def check(args):
     report.rule("chain balance", lengths and max(lengths) - min(lengths) <= 1,
                 f"lengths {min(lengths)} to {max(lengths)}")
     report.rule("chain coverage", set(chained) == flops and len(chained) == len(flops),
-                f"{len(chained)} chained of {len(flops)} scan flops")
+                f"{len(set(chained) & flops)} chained of {len(flops)} scan flops")
+    on_chain = sorted(spare_flops & set(chained))
+    report.rule("spare flops", not on_chain,
+                f"{len(spare_flops)} spare flops, {len(on_chain)} on a chain {' '.join(on_chain[:4])}")
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
