@@ -34,7 +34,7 @@ LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 STAMP_layout_floorplan := flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
 STAMP_layout_pins      := flow/setup.tcl flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
 STAMP_layout_power     := flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
-STAMP_layout_place     := flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
+STAMP_layout_place     := flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
 STAMP_layout_cts       := flow/setup.tcl flow/cts.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                           $(LAYOUT_DIR)/place.odb
 STAMP_layout_route     := flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
