@@ -158,7 +158,8 @@ ci:
 # after a failure of another, and the rule fails if any did.
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS  ?=
-OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment check-views floorplan-check
+OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment check-views floorplan-check \
+                  equivalence-routed
 SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
 
 # The hand-off views are written after the sign-off run, from its

@@ -927,7 +927,47 @@ This allows 216 channel steps a voxel and 1.85% for row changes and pipeline
 fill (220 / 216 - 1).
 
 Sign-off repeats the runs on the synthesized and the final netlists, measures
-line and branch coverage, and injects mutants. The equivalence checker proves
-the netlist equal to the RTL. Their results are recorded in ``runs/``. Every
-figure in this document that is not derived from the targets is either an
-estimate, marked as such, or still to be measured.
+line and branch coverage, and injects mutants. Their results are recorded in
+``runs/``. Every figure in this document that is not derived from the targets
+is either an estimate, marked as such, or still to be measured.
+
+14.1 Equivalence
+----------------
+
+Four proofs tie the netlists to the RTL. The sign-off command reads the final
+netlist from the finished DEF, and ``make equivalence-routed`` reads the
+netlist that ``flow/finish.tcl`` writes from the same database. The following
+table lists the proofs with the figures of run 7.
+
+==============================  ======================  ===========  ==============================================
+Proof                           Netlist                 Against      Result
+==============================  ======================  ===========  ==============================================
+sign-off check ``equiv``        final                   synthesized  8,634 of 8,634 registers, 239 outputs and 865
+                                                                     macro inputs proved, register by register
+sign-off check ``rtl``          final                   RTL          7,919 of 8,634 registers proved, register by
+                                                                     register; 715 of 27,006 compare points rest
+                                                                     on 64 random runs of 20,000 cycles
+``make equivalence`` (CI)       placed, scan stitched   RTL          proved by the equivalence checker, no point
+                                                                     left open
+``make equivalence-routed``     routed (``ovd.v``)      RTL          proved by the equivalence checker, no point
+(``make signoff``)                                                   left open
+==============================  ======================  ===========  ==============================================
+
+The random cycles of the ``rtl`` check cover only the registers whose next
+state its proof leaves open. These are the multiplier and adder registers
+that synthesis restructures: 384 product and 128 sum bits of the MAC array,
+88 product and 17 sum bits of the heads, and 98 partial product bits of
+requantize. The equivalence checker does not pair registers one to one, and
+it proves both the placed and the routed netlist equal to the RTL with these
+registers included, so no part of the routed netlist rests on random cycles
+alone. Each power-up state of the netlist is shown to act as some power-up
+state of the RTL.
+
+Every proof holds ``scan_en`` and ``test_mode`` at 0 and leaves ``scan_out``
+uncompared, so scan shift is covered by the scan shift simulation of section
+13. The SRAM macros are compared at their pins in every cycle. The
+equivalence checker does not look for glitches on clocks and resets or judge
+the crossing between ``clk`` and ``clk_axi``, which are left to sign-off.
+Spare cells (section 8.5) stay in the routed netlist for the proof. Nothing
+reads them, so they reach no compared point, and a spare cell that a
+metal-only change connects is proved with the rest.

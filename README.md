@@ -45,7 +45,7 @@ report and the own checks' output are excerpted in that record.
 | Outline | 3.5:1, long edges west and east, 53% starting utilization, frozen at RTL freeze | 83.592 x 292.572 um (24,456.7 um2), 53.0% start, 57.0% placed | run6 floorplan-check, `runs/freeze.rst` |
 | Pins | halo on the long edges, mirrored; feature and AXI4-Lite north, records south | 132 halo pairs mirrored, 0 of 732 pins misplaced | run6 floorplan-check |
 | Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540, each shifted on the final netlist | run6 check-scan |
-| Equivalence | netlists equal to the RTL | pass (715 of 27,006 compare points on 20,000 random cycles, as the command notes) | run6 equiv, rtl |
+| Equivalence | netlists equal to the RTL | placed and routed netlists proved equal to the RTL, no point open; final netlist proved equal to the synthesized one, and to the RTL with 715 of 27,006 compare points on 64 random runs of 20,000 cycles | run6 equiv, rtl; `make equivalence`, `make equivalence-routed` on run7's netlists |
 | Port budgets and skew | port registers within 5% of the period about their mean | 7.6 ps (clk, SS), 4.2 ps (clk_axi) | run6 clocks |
 | Electrical | slew 0.32 ns, capacitance | worst 0.2114 ns, 12.06 fF; 0 pins over in either mode | run6 |
 | Routing, DRC, LVS | M2 to M7, no marker | 0 opens, shorts or rule violations; DRC and LVS pass | run6 |
@@ -58,6 +58,14 @@ report and the own checks' output are excerpted in that record.
 | Four-state reset | no control output unknown after reset | 11 outputs known in all 200 cycles | run6 check-xprop |
 | Coverage | 90% lines and branches | 100% of 760 lines, 100% of 332 branches | run6 |
 | Mutants | 85% caught, 70% of control | 28 of 30, 19 of 20 | run6 |
+
+The sign-off command proves the final netlist equal to the synthesized one
+register by register, and compares it with the RTL, where the 715 multiplier
+and adder registers that its proof leaves open rest on random cycles. The
+equivalence checker proves the placed netlist in CI (`make equivalence`) and
+the routed netlist in `make signoff` (`make equivalence-routed`) equal to the
+RTL with those registers included, in about 15 s each. All proofs hold
+`scan_en` and `test_mode` at 0 (specification, section 14.1).
 
 `ARRAY_WIDTH` was chosen by trial synthesis: 35,887 cells at width 4 and 33,760
 at width 2. Width 4 lies nearer the 50,000-cell estimate once the clock tree,
@@ -73,18 +81,19 @@ estimate, because both SRAM views are typical only.
   views come from the router's own timer, which times the AO32x1 capture mux
   of these inputs up to 18 ps faster than OpenSTA, sign-off's timer, on the
   same netlist, extraction, slew and load. Every output agrees within 1.5 ps.
-- Mutant survivors of the sign-off bench: a flop inversion of
-  `u_regs.weight_host_wdata[1]` and of bit 21 of the MAC holding register,
-  and bit 7 of the record row counter stuck at 0, which only a frame of 129
-  rows or more shows. Both flops have no reset and are read only after they
-  are loaded; an inversion of bit 1 at the output of
-  `u_regs.weight_host_wdata` alone, made by hand in a copy of the RTL, fails
-  all eleven runs, so the two flop survivors fit an inversion of store and
-  read together, which cancels. The command proved neither equivalent. The run `test=tall` (130 rows, 4.5
-  million cycles, `make bench-tall`, in CI) catches the third: with the
-  counter's bit 7 held at 0 in a copy of the RTL it fails at record 75,555
-  (row 0 where row 128 is expected). It is too long for the sign-off bench,
-  so the command's count still lists it.
+- Mutant survivors of the sign-off bench: the flop mutants of
+  `u_regs.weight_host_wdata[1]` (5) and of bit 21 of channel 0 of
+  `u_mac_array.accumulators` (7), and bit 7 of the record row counter stuck
+  at 0. Each flop mutant makes its bit toggle on every edge after a load, and
+  the design uses each value exactly one edge after its load, when the bit is
+  true again (`runs/mutants.rst`). `make mutant-proofs` did not prove either
+  equal to the frozen RTL: mutant 5 differs only at the weight SRAM's write
+  data while its write enable is low, which no port shows, and mutant 7 ran
+  out of time. Both stay listed, with no test added. The run `test=tall`
+  (130 rows, 4.5 million cycles, `make bench-tall`, in CI) catches the row
+  counter: with its bit 7 held at 0 in a copy of the RTL it fails at record
+  75,555 (row 0 where row 128 is expected). It is too long for the sign-off
+  bench, so the command's count still lists it.
 - The SRAM timing and power figures rest on typical-only views and are
   estimates.
 
