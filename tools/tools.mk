@@ -53,39 +53,70 @@ $(SIM_DIR)/workload.pass: $(STAMPS)/sim.sha
 bench-sim: $(SIM_DIR)/workload.pass
 
 # --------------------------------------------------------------------------
-# Equivalence: eqcheck, last netlist of the CI flow against the RTL
+# Equivalence: eqcheck, netlists against the RTL
 # --------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with the inputs one level below.
-EQCHECK_DIR  := $(BUILD)/eqcheck
+EQCHECK_DIR      := $(BUILD)/eqcheck
 EQUIVALENCE_PASS := $(EQCHECK_DIR)/pass
-SCAN_OUTPUTS := scan_out
+SCAN_OUTPUTS     := scan_out
+EQCHECK_WALL     ?= 1200
 
 comma        := ,
 space        := $(subst ,, )
 LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))
 
+# Proof of a netlist against a reference written from the RTL
+# $(1) folder, $(2) netlist, $(3) hints folder, $(4) wall budget in seconds
+# The timeout lies past the checker's own budget, so that a hang also fails.
+define prove_against_rtl
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top $(TOP) -G ARRAY_WIDTH=$(ARRAY_WIDTH) $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --remove-port $(SCAN_OUTPUTS) --findings $(1)/in/ref.findings \
+	    -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	    || { tail -n 20 $(1)/ref.log; exit 1; }
+	python3 tools/strip_outputs.py $(TOP) $(SCAN_OUTPUTS) < $(2) > $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@WALL@|$(4)|' tools/eqcheck.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && /usr/bin/time -f '%e s elapsed, %M kB peak' -o time.txt \
+	    timeout $$(( $(4) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1 \
+	    || { tail -n 30 eqcheck.out; exit 1; }
+	tail -n 3 $(1)/eqcheck.out
+	cat $(1)/time.txt
+endef
+
+# Placed netlist, scan chains stitched: the last netlist of the CI flow
 STAMP_eqcheck      := $(RTL_FILES) $(PLACED_NETLIST) tools/eqcheck.yaml tools/strip_outputs.py
 STAMP_TEXT_eqcheck := ARRAY_WIDTH=$(ARRAY_WIDTH)
 
 $(STAMPS)/eqcheck.sha: $(PLACED_NETLIST) $(NETLIST)
 
 $(EQUIVALENCE_PASS): $(STAMPS)/eqcheck.sha
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top $(TOP) -G ARRAY_WIDTH=$(ARRAY_WIDTH) $(addprefix --lib ,$(SLOW_LIBS)) \
-	    --remove-port $(SCAN_OUTPUTS) --findings $(EQCHECK_DIR)/in/ref.findings \
-	    -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
-	    || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	python3 tools/strip_outputs.py $(TOP) $(SCAN_OUTPUTS) < $(PLACED_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" \
-	    -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 \
-	    || { tail -n 30 eqcheck.out; exit 1; }
-	tail -n 3 $(EQCHECK_DIR)/eqcheck.out
+	$(call prove_against_rtl,$(EQCHECK_DIR),$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQCHECK_WALL))
 	touch $@
+
+# Routed netlist of finish.tcl, with the clock tree, hold and ECO buffers
+# and spare cells. Spare cells need no edit: nothing reads their outputs,
+# so they reach no compared point, and a spare that an ECO connects is
+# proved with the rest.
+ROUTED_NETLIST      ?= $(LAYOUT_DIR)/$(TOP).v
+EQCHECK_ROUTED_DIR  := $(BUILD)/eqcheck_routed
+EQCHECK_ROUTED_WALL ?= 900
+
+STAMP_eqcheck_routed      := $(RTL_FILES) $(ROUTED_NETLIST) tools/eqcheck.yaml tools/strip_outputs.py
+STAMP_TEXT_eqcheck_routed := ARRAY_WIDTH=$(ARRAY_WIDTH)
+
+$(STAMPS)/eqcheck_routed.sha: $(NETLIST)
+
+$(EQCHECK_ROUTED_DIR)/pass: $(STAMPS)/eqcheck_routed.sha
+	$(call prove_against_rtl,$(EQCHECK_ROUTED_DIR),$(ROUTED_NETLIST),$(SYNTH_DIR)/stages,$(EQCHECK_ROUTED_WALL))
+	touch $@
+
+.PHONY: equivalence-routed
+equivalence-routed: $(EQCHECK_ROUTED_DIR)/pass
 
 .PHONY: eqcheck
 eqcheck: equivalence
