@@ -195,3 +195,19 @@ its layout (``runs/signoff_run6.rst``).
 | exact AXI4-Lite response latency                             | not measured; the testbench checks the bound   |
 |                                                              | of 16 ``clk_axi`` cycles in every run          |
 +--------------------------------------------------------------+------------------------------------------------+
+
+7 Changes after hand-off
+========================
+
+A change to the signed-off block goes through the ECO stage on the routed
+database (``flow/eco.tcl``), as a change list named by ``ECO_CHANGES``. The
+list holds OpenROAD commands and, for a metal-only change,
+``spare_connect`` and ``pin_disconnect`` on the spare cells. With
+``ECO_METAL_ONLY=1`` the stage repairs nothing and fails if the list adds,
+removes, resizes or moves a cell. A metal-only change on the spare cells
+has not been tried on this block. The stage then times the block one corner a session, routes the
+changed nets and writes ``reports/eco.rpt``, and ``make signoff`` judges the
+result with the frozen check against the routed database. Each of the 39
+spare groups holds two INVx4, two NAND2x2, two NOR2x2, a BUFx4f, an AO22x2
+that serves as a 2:1 mux, an SDFHx2 on the ``clk`` tree and a TIELOx1 that
+ties their inputs (doc/specification.rst, section 8.5).

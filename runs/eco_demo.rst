@@ -61,6 +61,12 @@ two or three hold buffers. The hold round added 3,203 buffers, the last setup
 round found 14 setup misses down to -29.38 ps, and the stage stopped with
 ``FAIL: misses after the ECO`` and no database.
 
+The guard of a metal-only change was tried once on a bad input: with
+``ECO_METAL_ONLY=1`` and the change list of trial B, on a layout with the
+spare cells of commit ``a5408ad``, the setup round stopped with ``FAIL:
+metal-only change list adds, removes, resizes or moves cells``. A metal-only
+change that rewires spare cells has not been tried.
+
 2 Fix made during the trials
 ============================
 
