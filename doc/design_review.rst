@@ -162,8 +162,8 @@ the specification.
 ==============================
 
 The following table gives the result of the test or run named for each
-finding, as of the whole sign-off run6 (``runs/signoff_run6.rst``, build from
-commit ``3db472a``, RTL frozen at ``8ebe774``). The testbench runs were read
+finding, as of the whole sign-off run 8 (``runs/signoff_run8.rst``, build from
+commit ``a5408ad``, RTL frozen at ``8ebe774``). The testbench runs were read
 from the sign-off bench and gate-level checks of that run, which repeat every
 run on the RTL, the synthesized netlist and the final netlist.
 
@@ -176,13 +176,13 @@ DR2     halo-latency assertion, ``workload``,       pass    no assertion fired
         ``halo_gaps``
 DR3     ``halo_gaps``, ``backpressure``             pass    every halo word and record checked
 DR4     ``reset_core``, ``reset_axi``               pass    latencies of doc/interface.rst, section 7
-DR5     floorplan record, floorplan check           pass    compute band 50.4% after global
+DR5     floorplan record, floorplan check           pass    compute band 50.9% after global
                                                             placement (bound 60%)
-DR6     abutment check at SS and FF                 pass    worst halo link setup +435.2 ps (SS),
-                                                            hold +49.8 ps (FF)
-DR7     own clock report, sign-off clocks check     pass    port registers 8.3 ps (SS) and 9.4 ps (FF)
+DR6     abutment check at SS and FF                 pass    worst halo link setup +435.0 ps (SS),
+                                                            hold +52.0 ps (FF)
+DR7     own clock report, sign-off clocks check     pass    port registers 5.4 ps (SS) and 7.5 ps (FF)
                                                             about their mean, target 25 ps; sign-off
-                                                            port skew 7.6 ps against 46.9 ps
+                                                            port skew 5.9 ps against 46.9 ps
 DR8     ``axi_regions``                             pass    each strobe acted once
 DR9     ``axi_regions``                             pass    SLVERR for every busy access
 DR10    ``backpressure``                            pass    no record lost or reordered

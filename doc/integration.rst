@@ -117,7 +117,7 @@ each of the eight slab banks and 4 mW for the weight SRAM. The drop of the
 chip's grid down to those pins adds to the block's own, so the chip must
 budget its grid so that the two together stay within the chip's limit. At
 the workload (activity of the testbench's workload run, SS) the block draws
-59.4 mW, and its own static drop is 0.518% on VDD and 0.428% on VSS (run6);
+59.6 mW, and its own static drop is 0.450% on VDD and 0.421% on VSS (run 8);
 both are estimates, since the SRAM power comes from typical views.
 
 5 Views
@@ -152,43 +152,43 @@ The port setup, hold and clock-to-output of the views were compared with
 extracted block timing in OpenSTA (``check-views``). Every output agrees
 within 1.5 ps and every input of ``clk`` within 10 ps. Seven AXI4-Lite
 inputs (``s_axi_awvalid``, ``s_axi_arvalid``, ``s_axi_wdata[17]``,
-``[18]``, ``[21]``, ``[23]``, ``s_axi_wstrb[2]``) read up to 18.4 ps
-pessimistic at SS, 13.5 ps at TT and 10.2 ps at FF, against the 10 ps
-target; the cause and the attempts are in ``runs/signoff_run6.rst``. Both
-SRAMs have typical views only, so the timing of every view that depends on
-them is an estimate. ``runs/signoff_run6.rst`` is the implementation report
-that comes with the views.
+``[18]``, ``[21]``, ``[23]``, ``s_axi_wstrb[2]``) read up to 17.6 ps
+pessimistic at SS and 12.4 ps at TT, against the 10 ps target, and within it
+at FF (run 8). The cause and the attempts are in ``runs/signoff_run6.rst``.
+Both SRAMs have typical views only, so the timing of every view that depends
+on them is an estimate. ``runs/signoff_run8.rst`` is the implementation
+report that comes with the views.
 
 6 Measured figures
 ==================
 
-The figures below come from the whole sign-off run6 and the own checks on
-its layout (``runs/signoff_run6.rst``).
+The figures below come from the whole sign-off run 8 and the own checks on
+its layout (``runs/signoff_run8.rst``, commit ``a5408ad``).
 
 +--------------------------------------------------------------+------------------------------------------------+
 | Figure                                                       | Value                                          |
 +==============================================================+================================================+
-| ``ARRAY_WIDTH`` and cell count                               | 4; 36,064 synthesized, 42,700 placed besides   |
-|                                                              | fill and taps                                  |
+| ``ARRAY_WIDTH`` and cell count                               | 4; 36,055 synthesized, 43,136 placed besides   |
+|                                                              | fill and taps, 390 of them spare cells         |
 +--------------------------------------------------------------+------------------------------------------------+
 | outline and band heights (doc/specification.rst, 8.4)        | 83.592 x 292.572 um; bands 19.4, 169.3, 72.6   |
 |                                                              | and 29.0 um                                    |
 +--------------------------------------------------------------+------------------------------------------------+
-| setup and hold slack in ``func`` and ``shift`` at SS and FF  | setup +25.7 ps (func, SS), hold +8.0 ps        |
-|                                                              | (shift, FF)                                    |
+| setup and hold slack in ``func`` and ``shift`` at SS and FF  | setup +22.8 ps (func, SS), hold +12.6 ps       |
+|                                                              | (func, FF)                                     |
 +--------------------------------------------------------------+------------------------------------------------+
-| clock insertion, skew and port register spread               | 248.9 ps, 15.6 ps, 8.3 ps at SS                |
+| clock insertion, skew and port register spread               | 251.2 ps, 16.1 ps, 5.4 ps at SS                |
 +--------------------------------------------------------------+------------------------------------------------+
-| SLVT share                                                   | 4.85%                                          |
+| SLVT share                                                   | 5.01%                                          |
 +--------------------------------------------------------------+------------------------------------------------+
-| static IR drop of each rail                                  | 0.518% VDD, 0.428% VSS (estimate)              |
+| static IR drop of each rail                                  | 0.450% VDD, 0.421% VSS (estimate)              |
 +--------------------------------------------------------------+------------------------------------------------+
-| power at the workload                                        | 59.4 mW at SS (estimate)                       |
+| power at the workload                                        | 59.6 mW at SS (estimate)                       |
 +--------------------------------------------------------------+------------------------------------------------+
-| halo link slack between two abutted views                    | setup +435.2 ps (SS), hold +49.8 ps (FF)       |
+| halo link slack between two abutted views                    | setup +435.0 ps (SS), hold +52.0 ps (FF)       |
 +--------------------------------------------------------------+------------------------------------------------+
 | Liberty against extracted block timing                       | within 10 ps but at seven AXI4-Lite inputs,    |
-|                                                              | 18.4 ps at SS (open)                           |
+|                                                              | 17.6 ps at SS (open)                           |
 +--------------------------------------------------------------+------------------------------------------------+
 | ``cycles_per_voxel * ARRAY_WIDTH``                           | 54.35 x 4 = 217.39                             |
 +--------------------------------------------------------------+------------------------------------------------+

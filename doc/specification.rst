@@ -811,9 +811,9 @@ The two-instance abutment check confirms the link with the timing models.
 ----------
 
 The estimate of about 50,000 placed cells includes about 4,000 hold buffers at
-the SRAM inputs. The routed block of run 6 (``runs/signoff_run6.rst``) has
-42,700 cells besides fill, decap and taps, among them 3,025 hold buffers,
-2,635 timing repair buffers and 455 input port buffers. Clock insertion, skew, the port register spread and the SLVT
+the SRAM inputs. The routed block of run 8 (``runs/signoff_run8.rst``) has
+43,136 cells besides fill, decap and taps, among them 3,148 hold buffers,
+2,430 timing repair buffers, 455 input port buffers and 390 spare cells. Clock insertion, skew, the port register spread and the SLVT
 share are measured by the project's own scripts (section 13), and the static
 IR drop by sign-off.
 
@@ -937,7 +937,7 @@ is either an estimate, marked as such, or still to be measured.
 Four proofs tie the netlists to the RTL. The sign-off command reads the final
 netlist from the finished DEF, and ``make equivalence-routed`` reads the
 netlist that ``flow/finish.tcl`` writes from the same database. The following
-table lists the proofs with the figures of run 7.
+table lists the proofs with the figures of run 8.
 
 ==============================  ======================  ===========  ==============================================
 Proof                           Netlist                 Against      Result

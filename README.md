@@ -20,44 +20,48 @@ against the east edge of the compute band, and the halo pins on both long
 edges.
 
 **Status: signed off by the sign-off command, one own target open.** The
-whole sign-off run6 (`make signoff` on commit `3db472a`, RTL frozen at
-`8ebe774`) gave SIGNOFF PASS with 28 checks passed in both modes, `func` and
-`shift`, at SS, TT and FF, and run7 (`make signoff` on commit `3b2c142` from
-an empty build folder) repeated it with the same figures. Of the project's own
-checks, six pass and one misses its target: the Liberty views agree with
-extracted timing within 10 ps at every port but seven AXI4-Lite inputs (up to
-18.4 ps, see Open items). The RTL is frozen (`runs/freeze.rst`).
+whole sign-off run8 (`make signoff` on commit `a5408ad` from an empty build
+folder, RTL frozen at `8ebe774`) gave SIGNOFF PASS with 29 checks passed in
+both modes, `func` and `shift`, at SS, TT and FF, among them the die-area goal
+and the frozen check of the finished layout against the routed database. The
+flow now has an ECO stage on the routed database (it found no miss at its
+margins in run8 and changed nothing) and 390 spare cells for metal-only
+changes. Of the project's own checks, eight pass and one misses its target:
+the Liberty views agree with extracted timing within 10 ps at every port but
+seven AXI4-Lite inputs (up to 17.6 ps at SS, see Open items). The RTL is
+frozen (`runs/freeze.rst`).
 
 ## Targets and results
 
-Figures come from the whole sign-off run6 (`runs/signoff_run6.rst`, build
-from commit `3db472a`) unless a row names another run; run7 (commit
-`3b2c142`) gave the same sign-off figures and own-check results. The sign-off
-report and the own checks' output are excerpted in that record.
+Figures come from the whole sign-off run8 (`runs/signoff_run8.rst`, build
+from commit `a5408ad`) and the own checks of `make signoff` in the same run.
+The record compares them with run7 and excerpts the reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS, 5% OCV, 28 ps setup uncertainty | setup +25.7 ps (func, SS, extracted); shift +2,465 ps | run6 |
-| Hold | met at FF, 8 ps uncertainty | +8.2 ps func, +8.0 ps shift (FF) | run6 |
-| Throughput | `cycles_per_voxel * array_width` <= 220 | 54.35 x 4 = 217.39 | run6, bench `test=workload` |
-| Results | bit-exact against the reference model | 11 of 11 testbench runs pass on RTL, synthesized and final netlists | run6 bench, gatesim |
-| Size | about 50,000 placed cells (estimate) | 36,064 synthesized (8,634 registers); 42,700 placed cells besides fill and taps | run6, check-vt |
-| Outline | 3.5:1, long edges west and east, 53% starting utilization, frozen at RTL freeze | 83.592 x 292.572 um (24,456.7 um2), 53.0% start, 57.0% placed | run6 floorplan-check, `runs/freeze.rst` |
-| Pins | halo on the long edges, mirrored; feature and AXI4-Lite north, records south | 132 halo pairs mirrored, 0 of 732 pins misplaced | run6 floorplan-check |
-| Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540, each shifted on the final netlist | run6 check-scan |
-| Equivalence | netlists equal to the RTL | placed and routed netlists proved equal to the RTL, no point open; final netlist proved equal to the synthesized one, and to the RTL with 715 of 27,006 compare points on 64 random runs of 20,000 cycles | run6 equiv, rtl; `make equivalence`, `make equivalence-routed` on run7's netlists |
-| Port budgets and skew | port registers within 5% of the period about their mean | 7.6 ps (clk, SS), 4.2 ps (clk_axi) | run6 clocks |
-| Electrical | slew 0.32 ns, capacitance | worst 0.2114 ns, 12.06 fF; 0 pins over in either mode | run6 |
-| Routing, DRC, LVS | M2 to M7, no marker | 0 opens, shorts or rule violations; DRC and LVS pass | run6 |
-| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | clk 248.9 ps, skew 15.6 ps; clk_axi 251.4 ps (SS) | run6 check-clocks |
-| Port register spread | 25 ps about the mean at SS and FF | 8.3 ps SS, 9.4 ps FF | run6 check-clocks |
-| SLVT share | 35% of cells at most | 4.85% | run6 check-vt |
-| Power and IR drop | 3% static drop a rail at SS | 59.4 mW (workload, SS, estimate); 0.518% VDD, 0.428% VSS | run6 |
-| Liberty and LEF views | SS, TT, FF within 10 ps of extracted timing | outputs within 1.5 ps, clk inputs within 10 ps; 7 AXI4-Lite inputs up to 18.4 ps (SS) | check-views, views rewritten from run6's sign-off extraction as `make signoff` now does |
-| Abutment | halo links met at SS and FF between two views | worst setup +435.2 ps (SS), hold +49.8 ps (FF), propagated clock, 5% derate | check-abutment on run6's views from sign-off's extraction |
-| Four-state reset | no control output unknown after reset | 11 outputs known in all 200 cycles | run6 check-xprop |
-| Coverage | 90% lines and branches | 100% of 760 lines, 100% of 332 branches | run6 |
-| Mutants | 85% caught, 70% of control | 28 of 30, 19 of 20 | run6 |
+| Core clock | 1.066 GHz (0.938 ns) at SS, 5% OCV, 28 ps setup uncertainty | setup +22.8 ps (func, SS, extracted); shift +2,456 ps | run8 |
+| Hold | met at FF, 8 ps uncertainty | +12.6 ps func, +13.0 ps shift (FF) | run8 |
+| Throughput | `cycles_per_voxel * array_width` <= 220 | 54.35 x 4 = 217.39 | run8, bench `test=workload` |
+| Results | bit-exact against the reference model | 11 of 11 testbench runs pass on RTL, synthesized and final netlists | run8 bench, gatesim |
+| Size | about 50,000 placed cells (estimate) | 36,055 synthesized (8,634 registers); 43,136 placed cells besides fill and taps, 390 of them spare cells | run8 |
+| Outline | 3.5:1, long edges west and east, 53% starting utilization, frozen at RTL freeze; die area 24,450 to 24,460 um2 | 83.592 x 292.572 um (24,456.7 um2), 53.0% start, 57.3% placed | run8 goals, floorplan-check |
+| Pins | halo on the long edges, mirrored; feature and AXI4-Lite north, records south | 132 halo pairs mirrored, 0 of 732 pins misplaced | run8 floorplan-check |
+| Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540, each shifted on the final netlist; 39 spare flops off the chains | run8 check-scan |
+| Equivalence | netlists equal to the RTL | placed and routed netlists proved equal to the RTL, no point open; final netlist proved equal to the synthesized one, and to the RTL with 715 of 27,006 compare points on 64 random runs of 20,000 cycles | run8 equiv, rtl, equivalence-routed; CI `make equivalence` |
+| Port budgets and skew | port registers within 5% of the period about their mean | 5.9 ps (clk, SS), 5.5 ps (clk_axi) | run8 clocks |
+| Electrical | slew 0.32 ns, capacitance | 0 pins over in either mode | run8 |
+| Routing, DRC, LVS | M2 to M7, no marker | 0 opens, shorts or rule violations; DRC and LVS pass | run8 |
+| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | clk 251.2 ps, skew 16.1 ps; clk_axi 252.1 ps (SS) | run8 check-clocks |
+| Port register spread | 25 ps about the mean at SS and FF | 5.4 ps SS, 7.5 ps FF | run8 check-clocks |
+| SLVT share | 35% of cells at most | 5.01% | run8 check-vt |
+| Power and IR drop | 3% static drop a rail at SS | 59.6 mW (workload, SS, estimate); 0.450% VDD, 0.421% VSS | run8 |
+| Liberty and LEF views | SS, TT, FF within 10 ps of extracted timing | outputs within 1.5 ps, clk inputs within 10 ps; 7 AXI4-Lite inputs up to 17.6 ps (SS), 12.4 ps (TT), within 10 ps at FF | run8 check-views, views from sign-off's extraction |
+| Abutment | halo links met at SS and FF between two views | worst setup +435.0 ps (SS), hold +52.0 ps (FF), propagated clock, 5% derate | run8 check-abutment |
+| Four-state reset | no control output unknown after reset | 11 outputs known in all 200 cycles | run8 check-xprop |
+| Coverage | 90% lines and branches | 100% of 760 lines, 100% of 332 branches | run8 |
+| Mutants | 85% caught, 70% of control | 28 of 30, 19 of 20 | run8 |
+| ECO stage | setup, hold, slew and load repaired on the routed database at the margins of specification 12.5 | no miss found (setup 21.6 ps SS, hold 10.2 ps FF on the router's extraction), nothing changed; sign-off frozen check: 0 cells added, moved or resized | run8 `reports/eco.rpt`, frozen |
+| Spare cells | about 1% of cell area, tied off, every band | 39 groups of 10, 56.3 um2 (1.05%), 3 to 17 groups a band | run8 floorplan-check, `runs/spares.rst` |
 
 The sign-off command proves the final netlist equal to the synthesized one
 register by register, and compares it with the RTL, where the 715 multiplier
@@ -76,8 +80,9 @@ estimate, because both SRAM views are typical only.
 
 - Views against extracted timing (`signoff/pending`, `check-views`): seven
   AXI4-Lite inputs (`s_axi_awvalid`, `s_axi_arvalid`, `s_axi_wdata[17]`,
-  `[18]`, `[21]`, `[23]`, `s_axi_wstrb[2]`) read up to 18.4 ps pessimistic
-  in the views at SS, 13.5 ps at TT and 10.2 ps at FF, against 10 ps. The
+  `[18]`, `[21]`, `[23]`, `s_axi_wstrb[2]`) read up to 17.6 ps pessimistic
+  in the views at SS and 12.4 ps at TT, against 10 ps, and within it at FF
+  (run8). The
   views come from the router's own timer, which times the AO32x1 capture mux
   of these inputs up to 18 ps faster than OpenSTA, sign-off's timer, on the
   same netlist, extraction, slew and load. Every output agrees within 1.5 ps.
@@ -109,10 +114,15 @@ equivalence proof of the placed netlist against the RTL, the early sign-off on
 the placed DEF, and the floorplan check. `.ci/run` installs what it needs and
 calls it.
 
-`make signoff` rebuilds the block to GDS, runs the whole sign-off, writes the
-Liberty views at SS, TT and FF from the sign-off run's extraction, and runs the
-project's own checks (clocks, SLVT share, four-state reset, scan shift, two
-abutted instances, views against extracted timing, floorplan). The hand-off
+`make signoff` rebuilds the block to GDS, with the spare cells placed before
+detailed placement and the ECO stage between routing and fill, runs the whole
+sign-off, writes the Liberty views at SS, TT and FF from the sign-off run's
+extraction, and runs the project's own checks (clocks, SLVT share, four-state
+reset, scan shift, two abutted instances, views against extracted timing,
+floorplan, proof of the routed netlist against the RTL). A later change to
+the routed block goes in as a change list, `make signoff ECO_CHANGES=FILE`
+(doc/integration.rst, section 7). `make mutant-proofs`, outside CI, puts
+the two flop mutant survivors to proof. The hand-off
 views lie in `build/layout`: `ovd.gds`, `ovd.lef`, `ovd_ss.lib`, `ovd_tt.lib`,
 `ovd_ff.lib`, the netlist `ovd.v`, the flow's extraction `ovd.spef` and the
 constraints `ovd.sdc`. `make readme-picture` redraws the picture above from
