@@ -59,7 +59,7 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 .PHONY: all synth bench bench-verilator bench-tall bench-sim layout equivalence early views \
-        signoff-ci ci signoff readme-picture clean FORCE
+        signoff-ci ci signoff commit-views handoff readme-picture clean FORCE
 
 all: synth
 
@@ -162,26 +162,37 @@ OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment ch
                   equivalence-routed
 SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
 
-# The hand-off views are written after the sign-off run, from its
-# extraction at each corner, so that they carry the signed-off parasitics.
+# The hand-off views are written from sign-off's extraction of each
+# corner, taken in a first run of its parasitics check alone, so that the
+# whole run can compare them with the committed views in views/. The own
+# checks then time the committed views against the whole run's extraction.
+SIGNOFF_EXTRACTION := $(BUILD)/signoff/extraction
+COMMITTED_VIEWS    := views
+
 signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png $(VIEW_LEF)
 	@status=0; \
-	start=$$SECONDS; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	echo "signoff run $$((SECONDS - start)) s" > $(BUILD)/signoff_summary.txt; \
-	spef_ss=$(SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
-	spef_ff=$(SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
-	spef_tt=$(SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
-	if [[ -n $$spef_ss && -n $$spef_tt && -n $$spef_ff ]] && $(MAKE) --no-print-directory views \
-	        VIEW_SPEF_ss=$$spef_ss VIEW_SPEF_tt=$$spef_tt VIEW_SPEF_ff=$$spef_ff; then \
+	: > $(BUILD)/signoff_summary.txt; \
+	git rev-parse --short HEAD > $(BUILD)/commit.txt; \
+	$(SIGNOFF) --only parasitics --out $(SIGNOFF_EXTRACTION) || status=1; \
+	extraction=$(SIGNOFF_EXTRACTION)/parasitics; \
+	if [[ -f $$extraction/SS.spef && -f $$extraction/TT.spef && -f $$extraction/FF.spef ]] && \
+	        $(MAKE) --no-print-directory views VIEW_SPEF_ss=$$extraction/SS.spef \
+	        VIEW_SPEF_tt=$$extraction/TT.spef VIEW_SPEF_ff=$$extraction/FF.spef; then \
 	    echo "PASS views from sign-off's extraction" >> $(BUILD)/signoff_summary.txt; \
 	else \
 	    echo "FAIL views from sign-off's extraction" >> $(BUILD)/signoff_summary.txt; status=1; \
 	fi; \
+	start=$$SECONDS; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff run $$((SECONDS - start)) s" >> $(BUILD)/signoff_summary.txt; \
+	spef_ss=$(SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
+	spef_ff=$(SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
+	spef_tt=$(SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
 	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
-	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff \
+	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff VIEW_LIB_DIR=$(COMMITTED_VIEWS) \
+	            ABUTMENT_LIB_SS=$(COMMITTED_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(COMMITTED_VIEWS)/ovd_ff.lib \
 	            $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} \
 	            $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}; then \
 	        echo "PASS $$check" >> $(BUILD)/signoff_summary.txt; \
@@ -191,6 +202,44 @@ signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.p
 	done; \
 	cat $(BUILD)/signoff_summary.txt; \
 	exit $$status
+
+# The committed views are copies of the views that make signoff wrote,
+# whose header names the commit of the layout's sources.
+commit-views: $(VIEW_LIBS) $(VIEW_LEF)
+	@for view in $^; do \
+	    head -n 1 $$view | grep -q 'written by make views from the layout sources of commit [0-9a-f]*$$' \
+	        || { echo "commit-views: $$view was not written from committed sources"; exit 1; }; \
+	done
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
+
+# --------------------------------------------------------------------------
+# Hand-off set
+# --------------------------------------------------------------------------
+
+# Everything that chip integration takes, from the signed-off build, with a
+# manifest of sizes and SHA-256 sums.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_RUN ?= $(notdir $(realpath $(BUILD)))
+
+handoff: $(FINAL_GDS) $(LAYOUT_DIR)/finish.def
+	@for file in $(VIEW_LIBS) $(VIEW_LEF) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/TT.spef \
+	        $(SIGNOFF_SPEF)/FF.spef $(BUILD)/commit.txt; do \
+	    [[ -s $$file ]] || { echo "handoff: $$file is missing; run make signoff first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(LAYOUT_DIR)/$(TOP).v $(HANDOFF_DIR)/
+	cp $(SIGNOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(TOP)_ss_max_rc.spef
+	cp $(SIGNOFF_SPEF)/TT.spef $(HANDOFF_DIR)/$(TOP)_tt.spef
+	cp $(SIGNOFF_SPEF)/FF.spef $(HANDOFF_DIR)/$(TOP)_ff_min_rc.spef
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) OUTPUT=$(HANDOFF_DIR)/$(TOP)_pg.v \
+	    openroad -no_splash -exit flow/handoff_netlist.tcl > $(BUILD)/handoff_netlist.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/handoff_netlist.log; exit 1; }
+	python3 scripts/handoff_manifest --folder $(HANDOFF_DIR) --commit $$(cat $(BUILD)/commit.txt) \
+	    --run $(HANDOFF_RUN)
 
 # The README's picture: the routed DEF drawn by OpenROAD (flow/picture.tcl),
 # scaled by ImageMagick. The committed file is generated by this rule.

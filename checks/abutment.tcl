@@ -115,6 +115,7 @@ proc worst_slack {driver receiver delay} {
 }
 
 set failures {}
+set worst [dict create]
 puts "Halo links at $corner: [file tail $liberty_file], period $clock_period ps, uncertainty $setup_margin ps setup and $hold_margin ps hold"
 puts [format "%-16s %-22s %-22s %10s %10s" link from to setup hold]
 foreach {link driver receiver} $links {
@@ -129,6 +130,27 @@ foreach {link driver receiver} $links {
     }
     set shown [lmap slack [list $setup $hold] { expr {$slack eq "" ? "none" : [format %.1f $slack]} }]
     puts [format "%-16s %-22s %-22s %10s %10s" $link $driver $receiver {*}$shown]
+
+    # Worst link of each direction, for setup and for hold
+    set direction [lindex [split $link _] 0]
+    foreach {kind slack} [list setup $setup hold $hold] {
+        if {$slack eq ""} continue
+        if {![dict exists $worst $direction $kind] || $slack < [lindex [dict get $worst $direction $kind] 1]} {
+            dict set worst $direction $kind [list $link $slack]
+        }
+    }
+}
+foreach direction {eastbound westbound} {
+    set line "worst $direction:"
+    foreach kind {setup hold} {
+        if {![dict exists $worst $direction $kind]} {
+            lappend failures "$direction has no $kind path"
+            continue
+        }
+        lassign [dict get $worst $direction $kind] link slack
+        append line [format " %s %s %.1f ps" $kind $link $slack]
+    }
+    puts $line
 }
 
 if {[llength $failures] > 0} {
