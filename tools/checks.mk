@@ -119,6 +119,7 @@ VIEW_SPEF_SS  ?= $(CHECKS_LAYOUT)/ovd.spef
 VIEW_SPEF_TT  ?= $(CHECKS_LAYOUT)/ovd.spef
 VIEW_SPEF_FF  ?= $(CHECKS_LAYOUT)/ovd.spef
 VIEW_LIMIT    ?= 10
+VIEW_LIB_DIR  ?= $(CHECKS_LAYOUT)
 
 check-views:
 	@mkdir -p $(CHECKS_DIR)/views
@@ -129,7 +130,7 @@ check-views:
 	    VIEW_SIDE=block VIEW_CORNER=$$corner VIEW_OUT=$$dir/block_$$corner.txt VIEW_NETLIST=$(VIEW_NETLIST) \
 	        VIEW_SPEF=$$spef $(STA_RUN) checks/view_compare.tcl > $$dir/block_$$corner.log 2>&1 & \
 	    VIEW_SIDE=model VIEW_CORNER=$$corner VIEW_OUT=$$dir/model_$$corner.txt \
-	        VIEW_LIB=$(CHECKS_LAYOUT)/ovd_$$corner.lib VIEW_WRAPPER=$$dir/wrapper.v \
+	        VIEW_LIB=$(VIEW_LIB_DIR)/ovd_$$corner.lib VIEW_WRAPPER=$$dir/wrapper.v \
 	        $(STA_RUN) checks/view_compare.tcl > $$dir/model_$$corner.log 2>&1 & \
 	done; \
 	wait; \

@@ -134,7 +134,8 @@ $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb flow/merge_gds.py
 # --------------------------------------------------------------------------
 
 # Liberty at each corner and the LEF abstract come from the finished
-# database, each corner in a session of its own.
+# database, each corner in a session of its own. The writer's comment line
+# gives way to a header with the commit of the layout's sources.
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/ovd_$(corner).lib)
 VIEW_LEF     := $(LAYOUT_DIR)/ovd.lef
@@ -163,9 +164,11 @@ $(LAYOUT_DIR)/ovd_%.lib: $(STAMPS)/view_%.sha
 	    -log $(LAYOUT_DIR)/logs/view_$*.log flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_$*.out; rm -f $@; exit 1; }
 	test -s $@
+	scripts/view_header $@
 
 $(VIEW_LEF): $(STAMPS)/view_lef.sha
 	env $(LAYOUT_ENV) TIMING_CORNERS=ss laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
 	    -log $(LAYOUT_DIR)/logs/view_lef.log flow/abstract.tcl > $(LAYOUT_DIR)/logs/view_lef.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_lef.out; rm -f $@; exit 1; }
 	test -s $@
+	scripts/view_header $@
