@@ -205,13 +205,16 @@ signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.p
 
 # The committed views are copies of the views that make signoff wrote,
 # whose header names the commit of the layout's sources.
-commit-views: $(VIEW_LIBS) $(VIEW_LEF)
-	@for view in $^; do \
-	    head -n 1 $$view | grep -q 'written by make views from the layout sources of commit [0-9a-f]*$$' \
+# The rule builds nothing, so that views of another extraction never stand
+# in for them.
+commit-views:
+	@for view in $(VIEW_LIBS) $(VIEW_LEF); do \
+	    [[ -s $$view ]] || { echo "commit-views: $$view is missing; run make signoff first"; exit 1; }; \
+	    head -n 1 $$view | grep -Eq 'written by make views from the layout sources of commit [0-9a-f]+( \*/)?$$' \
 	        || { echo "commit-views: $$view was not written from committed sources"; exit 1; }; \
 	done
 	mkdir -p $(COMMITTED_VIEWS)
-	cp $^ $(COMMITTED_VIEWS)/
+	cp $(VIEW_LIBS) $(VIEW_LEF) $(COMMITTED_VIEWS)/
 
 # --------------------------------------------------------------------------
 # Hand-off set

@@ -5,29 +5,38 @@ Pequin-OVD integration notes
 1 Array
 =======
 
-Five ``ovd`` instances form one row across the 200 columns of the BEV grid.
-They abut on their long edges, with instance 0 at the west and instance 4 at
-the east. The settings of each position are given in the following table.
+Five ``ovd`` instances form one row across the 200 columns of the BEV grid,
+with instance 0 at the west and instance 4 at the east. All five are placed in
+the same orientation (R0) at a pitch of 83.592 um, the die width, so each long
+edge touches the facing edge of its neighbour. The row is 417.960 um wide and
+292.572 um tall, with every instance at the same y. The settings of each
+position are given in the following table, where x is the offset of the
+instance's south-west corner from that of instance 0.
 
-========  ============  ================  ================  ======================
-Instance  ``COL_BASE``  ``WEST_PRESENT``  ``EAST_PRESENT``  Unused inputs tied low
-========  ============  ================  ================  ======================
-0         0             0                 1                 ``west_rx_valid``, ``west_rx_data``, ``west_tx_ready``
-1         40            1                 1                 none
-2         80            1                 1                 none
-3         120           1                 1                 none
-4         160           1                 0                 ``east_rx_valid``, ``east_rx_data``, ``east_tx_ready``
-========  ============  ================  ================  ======================
+========  ========  ============  ================  ================  ======================
+Instance  x (um)    ``COL_BASE``  ``WEST_PRESENT``  ``EAST_PRESENT``  Unused inputs tied low
+========  ========  ============  ================  ================  ======================
+0         0.000     0             0                 1                 ``west_rx_valid``, ``west_rx_data``, ``west_tx_ready``
+1         83.592    40            1                 1                 none
+2         167.184   80            1                 1                 none
+3         250.776   120           1                 1                 none
+4         334.368   160           1                 0                 ``east_rx_valid``, ``east_rx_data``, ``east_tx_ready``
+========  ========  ============  ================  ================  ======================
 
-The outer halo outputs of the edge instances stay low and can be left open.
-All five instances run the same frame with the same ``ROW_COUNT``, and each
-sends its own records on its south edge.
+On an absent side ``*_tx_valid`` and ``*_rx_ready`` stay low and
+``*_tx_data`` holds no defined value, so the outer halo outputs of the edge
+instances can be left open. All five instances run the same frame with the
+same ``ROW_COUNT``, and each sends its own records on its south edge.
 
 1.1 Abutment
 ------------
 
-The halo pins of the two long edges mirror each other, so that two instances
-join pin to pin. The pairs are given in the following table.
+Each west halo pin lies at the height and on the layer of its east partner,
+so the east edge of instance k meets the west edge of instance k+1 pin to
+pin. The pin shapes reach the die edge, and those of two neighbours touch on
+the common edge. No instance may be flipped about its vertical axis (MY),
+because its transmit pins would then face the transmit pins of the next
+instance. The pairs that meet are given in the following table.
 
 =========================  ===========================  ====================
 Instance k, east edge      Instance k+1, west edge      Direction
@@ -42,83 +51,222 @@ Instance k, east edge      Instance k+1, west edge      Direction
 
 No logic, buffer or repeater may sit between two instances. Every halo output
 is a register output, and every halo input reaches a register through at
-most one gate. Each instance keeps its own half of a link within 0.330 ns from
-its mean clock arrival, which leaves 0.250 ns of the 0.910 ns cycle for the
-difference in clock arrival between the two neighbours. The derivation is in
+most one gate.
+
+1.2 Link timing
+---------------
+
+Each instance keeps its own half of a link within 0.330 ns from its mean
+clock arrival. Of the 0.910 ns setup window this leaves 0.250 ns for the
+difference in clock arrival between two neighbours. The derivation is in
 doc/specification.rst, section 12.3.
 
-The two-instance abutment check joins two timing models west to east and
-times the halo links at SS and FF with the uncertainties of the specification.
-Its slack table in ``runs/`` bounds the clock arrival difference that the
-chip may allow between neighbours.
+The two-instance abutment check (``check-abutment``) joins two timing views
+west to east, reaches both ``clk`` pins at the same time with a propagated
+clock and a 5% derate, and times the six links with the uncertainties of the
+specification. In run 8 its worst slacks were +435.0 ps for setup at SS and
++52.0 ps for hold at FF. A later clock at one instance's ``clk`` pin comes off
+the hold slack of the links into it and off the setup slack of the links out
+of it. The chip must therefore keep the clock arrival difference between the
+``clk`` pins of two neighbours below 52.0 ps at FF, with the chip's own
+derate included.
+
+1.3 Pins
+--------
+
+The pins were read from the PINS section of the finished DEF of run 8
+(commit ``a5408ad``). Offsets are in um along the edge from the die's
+south-west corner, so they are x on the north and south edges and y on the
+west and east edges. Each group is given in the following table.
+
+==========================================================  ======  ========  ====  ====================
+Ports                                                       Side    Layers    Pins  Offset (um)
+==========================================================  ======  ========  ====  ====================
+``s_axi_*``                                                 north   M5, M7    107   1.164 to 24.592
+``rst_n``                                                   north   M5        1     24.828
+``axi_phase``                                               north   M7        1     25.040
+``test_mode``                                               north   M5        1     25.212
+``scan_en``                                                 north   M7        1     25.424
+``feat_valid``, ``feat_ready``, ``feat_data[255:0]``        north   M5, M7    258   25.644 to 82.384
+``clk``                                                     north   M7        1     41.680
+``scan_in[15:0]``                                           north   M5, M7    16    3.708 to 79.888
+``west_rx_valid``, ``west_rx_ready``, ``west_rx_data``      west    M4, M6    66    187.984 to 271.356
+``west_tx_valid``, ``west_tx_ready``, ``west_tx_data``      west    M4, M6    66    103.312 to 186.684
+``east_tx_valid``, ``east_tx_ready``, ``east_tx_data``      east    M4, M6    66    187.984 to 271.356
+``east_rx_valid``, ``east_rx_ready``, ``east_rx_data``      east    M4, M6    66    103.312 to 186.684
+``rec_valid``, ``rec_ready``, ``rec_data[63:0]``            south   M5, M7    66    1.596 to 82.000
+``scan_out[15:0]``                                          south   M5, M7    16    3.564 to 80.016
+==========================================================  ======  ========  ====  ====================
+
+The ``clk`` pin and the 16 ``scan_in`` pins take reserved slots among the
+AXI4-Lite and feature pins, and ``scan_out`` pins likewise among the record
+pins. Each scan pin lies at the middle of one of 16 stripes of the core,
+chain 0 at the west. On every bus the bits run west to east or north to south
+from bit 0. In each halo group the valid pin lies northmost and the ready pin
+below it, followed by the data bits at a pitch of about 1.28 um, even bits on
+M4 and odd bits on M6 (``west_rx_data[0]`` at 268.764 um on M4). Every pin on
+the west and east edges is a single shape, 0.084 um deep on M4 and 0.070 um
+on M6.
 
 2 Clocks
 ========
 
-Every instance takes the same ``clk`` at 1.066 GHz. The clock tree inside the
-block adds at most 350 ps of insertion delay at SS, which the timing models
-include, and the chip's tree should reach the five ``clk`` pins with equal
-arrival.
+Every instance takes the same ``clk`` at 1.066 GHz on its north pin at
+x = 41.680 um. The chip's tree should reach the five ``clk`` pins with equal
+arrival, within the bound of section 1.2.
+
+2.1 Insertion delay
+-------------------
+
+The block's own tree was measured on the extracted layout of run 8 by
+``check-clocks``. The late arrivals from the ``clk`` pin to the registers are
+given in the following table, in ps. The bounds of the specification apply at
+SS.
+
+===========  ======  =========  ========  ========  =====  =====
+Clock        Corner  Registers  Earliest  Latest    Skew   Bound
+===========  ======  =========  ========  ========  =====  =====
+``clk``      SS      8,559      235.0     251.2     16.1   350
+``clk_axi``  SS      114        241.9     252.1     10.2   420
+``clk``      FF      8,559      149.4     163.4     14.0
+``clk_axi``  FF      114        152.8     161.3     8.5
+===========  ======  =========  ========  ========  =====  =====
+
+The external delays of the block's constraints count from the mean clock
+arrival at its port registers (doc/specification.rst, section 12). The chip's
+registers that face the feature, record and AXI4-Lite ports should therefore
+be clocked later than the ``clk`` pin by about this insertion delay. The
+Liberty views also carry the tree as minimum and maximum clock tree path arcs
+on ``clk``. For a rising ``clk`` with an input slew of 0 to 319 ps, the
+maximum arc reads 232.0 to 251.2 ps at SS and 152.2 to 161.1 ps at FF
+(run 8).
+
+2.2 AXI4-Lite clock
+-------------------
 
 The AXI4-Lite master of each instance must run on the NPU's 533 MHz clock,
-whose rising edges must fall on rising edges of ``clk``. ``axi_phase`` must be
-high in exactly every second ``clk`` cycle, namely the one that begins at each
-rising edge of that 533 MHz clock. The block then builds ``clk_axi`` with the
-same edges, and its AXI4-Lite ports are timed against them with 0.940 ns of
-external delay. All instances receive the same ``axi_phase``. It is a
-``clk`` input with a budget of 0.470 ns.
+whose rising edges must fall on rising edges of ``clk``. The chip does not
+bring that clock to the block. It brings its phase instead, as ``axi_phase``,
+which must be high in exactly every second ``clk`` cycle, namely the one that
+begins at each rising edge of the 533 MHz clock. The block then builds
+``clk_axi`` with the same edges behind its own divider, and its AXI4-Lite
+ports are timed against them with 0.940 ns of external delay. All instances
+receive the same ``axi_phase``. It is a ``clk`` input with a budget of
+0.470 ns.
 
 ``axi_phase`` must run whenever the AXI4-Lite port is used or reset, because
 ``clk_axi`` does not pulse without it. After power-up the divider settles in
 the first cycle in which ``axi_phase`` is low.
 
+2.3 Timing with the views
+-------------------------
+
+Each Liberty view holds the block's clock insertion delay in its arcs, which
+all relate to the pin ``clk``. A chip timing them should propagate its clock
+to that pin. With an ideal clock, OpenSTA takes the view's own tree delay
+back out of every arc and reads the block 25 to 35 ps better than the arcs
+as written. The views carry no derate, so the chip's own derate applies to
+their delay arcs as to any cell.
+
+The AXI4-Lite arcs relate to ``clk`` as well, but the block captures and
+launches these ports on the divided clock, whose rising edges are the even
+``clk`` edges (doc/interface.rst, section 2). A chip therefore times them
+against a clock of period 1.876 ns with those edges at ``clk``, and not
+against ``clk`` itself. Setup is then checked over one divided period
+(1.876 ns) in both directions, and hold at the same edge.
+
+2.4 Scan modes
+--------------
+
 ``test_mode`` and ``scan_en`` are held low in functional operation. In scan
 shift both are high, ``clk`` runs at up to 200 MHz, and ``clk_axi`` follows
-every ``clk`` pulse.
+every ``clk`` pulse. The 16 chains of 539 and 540 flops run from
+``scan_in`` on the north edge to ``scan_out`` on the south edge, and each
+inverts its data once for every flop (doc/specification.rst, section 7).
 
-The block also holds 39 spare scan flops (``spare_<band>_<group>_flop_0``)
-for metal-only changes, which are on none of the 16 scan chains. Their
-``D``, ``SI`` and ``SE`` are tied low and their outputs are open, so they
-load 0 at every clock edge in both modes, cannot be observed, and need no
-bits in a test pattern. The chain lengths of 539 and 540 flops are those of
-the functional flops alone.
-
-3 Resets and restart
-====================
+3 Resets and start order
+========================
 
 ``rst_n`` is synchronous to ``clk`` and ``s_axi_aresetn`` to the NPU's
 533 MHz clock. Both are active low, and a pulse of one cycle of the reset's
 own clock is enough. ``axi_phase`` must be running during either reset,
-because the AXI4-Lite side samples both resets on ``clk_axi``.
+because the AXI4-Lite side samples both resets on ``clk_axi``. The outcome
+of each reset at the ports is specified in doc/interface.rst, section 7.
+
+3.1 Programming and start
+-------------------------
+
+Each instance is loaded over its own AXI4-Lite port with the registers of
+doc/interface.rst, section 6.2. The parameter registers and the weight SRAM
+have no reset and are undefined until written, so every instance needs the
+values in the following table before its first start.
+
+=======================  ==================================================
+Registers                Content
+=======================  ==================================================
+GEOMETRY                 ``COL_BASE`` and the PRESENT bits of section 1,
+                         and the ``ROW_COUNT`` common to the row
+REQUANT[c]               scale and shift of each output channel
+HEAD_WEIGHT, HEAD_BIAS   weights and biases of the 20 heads
+WEIGHT[w][l]             weight words 0 to 53, written while idle
+=======================  ==================================================
+
+These writes may come in any order. A start (CTRL.START) uses every value
+written before it, because the slave serves accesses in the order of
+acceptance. STATUS.DONE is set when BUSY falls at the end of the frame
+(doc/interface.rst, section 6.5).
+
+The starts of the five instances may be written in any order. An instance
+that starts early holds its first halo words at its transmit ports, because
+the receive readys of a neighbour stay low until that neighbour starts.
+Feature beats offered before the start of their own instance wait in the
+same way, since ``feat_ready`` is low while the engine is idle.
+
+3.2 Restart after a core reset
+------------------------------
 
 A core reset of one instance aborts its frame, while its neighbours go on
 waiting for halo words. After a core reset of any instance, the chip must
-therefore reset all five instances and start them again. The parameter
-registers and the weight SRAM keep their contents through a core reset, so a
-restart needs only the start written to each instance (CTRL.START). The starts
-may be written in any order, because an instance that starts early waits for
-its neighbours with its halo valids high. An AXI4-Lite reset alone does not
-touch the frame and needs no restart.
+therefore reset all five instances and start them again. Every reset must
+have ended before the first start is written, because an instance that is
+still in the old frame would offer its old halo words to a neighbour that has
+started again. The parameter registers and the weight SRAM keep their
+contents through a core reset, so a restart needs only CTRL.START written to
+each instance. The AXI4-Lite readys return from the first ``clk_axi`` edge
+after R0+3, and a start offered earlier waits for them.
 
-The outcome of each reset at the ports is specified in doc/interface.rst,
-section 7.
+An AXI4-Lite reset alone does not touch the frame and needs no restart.
 
 4 Power
 =======
 
-The block's supply pins are its M7 straps for VDD and VSS, which run north to
-south across the whole block. The chip's M8 straps cross them and join them
-through vias at every crossing. M8 and M9 are free for the chip above the
-block, because no signal or strap of the block uses them.
+The block's supply pins are its M7 straps, which run north to south across
+the core. Their positions in the abstract of run 8 are given in the following
+table.
 
-The block keeps its static IR drop within 3% of the supply on each rail at
-SS, measured from its M7 pins. That is 18.9 mV at 0.63 V. It counts 2 mW for
-each of the eight slab banks and 4 mW for the weight SRAM. The drop of the
-chip's grid down to those pins adds to the block's own, so the chip must
-budget its grid so that the two together stay within the chip's limit. At
-the workload (activity of the testbench's workload run, SS) the block draws
-59.6 mW, and its own static drop is 0.450% on VDD and 0.421% on VSS (run 8);
-both are estimates, since the SRAM power comes from typical views.
+=====  ======  ======================================  ===========  ==================
+Net    Straps  Centre x (um)                           Width (um)   y (um)
+=====  ======  ======================================  ===========  ==================
+VDD    8       3.252 to 78.852, pitch 10.8             0.544        1.071 to 291.339
+VSS    8       2.580 to 78.180, pitch 10.8             0.544        1.071 to 291.339
+=====  ======  ======================================  ===========  ==================
+
+The chip's M8 straps cross these and join the straps of their own net
+through vias at every crossing. M8 and M9 are free for the chip above the
+block, because no signal, strap or obstruction of the block uses them. An M8
+strap that runs east to west along the row crosses the M7 straps of all five
+instances.
+
+The block is signed off to a static IR drop of 3% of the supply on each rail
+at SS, which is 18.9 mV at 0.63 V. Sign-off feeds each rail over the whole
+length of its M7 pins and counts 2 mW for each of the eight slab banks and
+4 mW for the weight SRAM. This 3% is the block's share of the chip's limit.
+Because the drops of the two levels add, the chip's own grid must stay
+within the chip's limit less 3%, counted down to the M7 straps and along
+them between two M8 crossings. At the workload (activity of the testbench's
+workload run, SS) the block draws 59.6 mW, about 95 mA at 0.63 V, and its own
+drop is 0.450% on VDD and 0.421% on VSS (run 8). Both are estimates, since
+the SRAM power comes from typical views.
 
 5 Views
 =======
@@ -138,16 +286,6 @@ SPEF        extracted parasitics of the routed block
 SDC         the constraints of the ``func`` and ``shift`` modes
 ==========  ==================================================================
 
-Each Liberty view holds the block's clock insertion delay in its arcs, which
-all relate to the pin ``clk``. A chip timing them should propagate its clock
-to that pin: with an ideal clock, OpenSTA takes the view's own tree delay
-back out of every arc and reads the block 25 to 35 ps better than the arcs
-as written. The AXI4-Lite ports are captured and launched on the divided
-clock, whose rising edges are the even ``clk`` edges (doc/interface.rst,
-section 2), so a chip times them against a clock of period 1.876 ns with
-those edges at ``clk``, and not against ``clk`` itself. The views carry no
-derate: the chip's own derate applies to their delay arcs as to any cell.
-
 The port setup, hold and clock-to-output of the views were compared with
 extracted block timing in OpenSTA (``check-views``). Every output agrees
 within 1.5 ps and every input of ``clk`` within 10 ps. Seven AXI4-Lite
@@ -156,7 +294,7 @@ inputs (``s_axi_awvalid``, ``s_axi_arvalid``, ``s_axi_wdata[17]``,
 pessimistic at SS and 12.4 ps at TT, against the 10 ps target, and within it
 at FF (run 8). The cause and the attempts are in ``runs/signoff_run6.rst``.
 Both SRAMs have typical views only, so the timing of every view that depends
-on them is an estimate. ``runs/signoff_run8.rst`` is the implementation
+on them is an estimate. ``doc/implementation.rst`` is the implementation
 report that comes with the views.
 
 6 Measured figures
@@ -168,14 +306,16 @@ its layout (``runs/signoff_run8.rst``, commit ``a5408ad``).
 +--------------------------------------------------------------+------------------------------------------------+
 | Figure                                                       | Value                                          |
 +==============================================================+================================================+
-| ``ARRAY_WIDTH`` and cell count                               | 4; 36,055 synthesized, 43,136 placed besides   |
-|                                                              | fill and taps, 390 of them spare cells         |
+| ``ARRAY_WIDTH`` and cell count                               | 4, with 36,055 cells synthesized and 43,136    |
+|                                                              | placed besides fill and taps, 390 of them      |
+|                                                              | spare cells                                    |
 +--------------------------------------------------------------+------------------------------------------------+
-| outline and band heights (doc/specification.rst, 8.4)        | 83.592 x 292.572 um; bands 19.4, 169.3, 72.6   |
+| outline and band heights (doc/specification.rst, 8.4)        | 83.592 x 292.572 um, bands 19.4, 169.3, 72.6   |
 |                                                              | and 29.0 um                                    |
 +--------------------------------------------------------------+------------------------------------------------+
-| setup and hold slack in ``func`` and ``shift`` at SS and FF  | setup +22.8 ps (func, SS), hold +12.6 ps       |
-|                                                              | (func, FF)                                     |
+| setup slack at SS                                            | +22.8 ps (func), +2,456 ps (shift)             |
++--------------------------------------------------------------+------------------------------------------------+
+| hold slack at FF                                             | +12.6 ps (func), +13.0 ps (shift)              |
 +--------------------------------------------------------------+------------------------------------------------+
 | clock insertion, skew and port register spread               | 251.2 ps, 16.1 ps, 5.4 ps at SS                |
 +--------------------------------------------------------------+------------------------------------------------+
@@ -192,22 +332,42 @@ its layout (``runs/signoff_run8.rst``, commit ``a5408ad``).
 +--------------------------------------------------------------+------------------------------------------------+
 | ``cycles_per_voxel * ARRAY_WIDTH``                           | 54.35 x 4 = 217.39                             |
 +--------------------------------------------------------------+------------------------------------------------+
-| exact AXI4-Lite response latency                             | not measured; the testbench checks the bound   |
+| exact AXI4-Lite response latency                             | not measured, the testbench checks the bound   |
 |                                                              | of 16 ``clk_axi`` cycles in every run          |
 +--------------------------------------------------------------+------------------------------------------------+
 
 7 Changes after hand-off
 ========================
 
+7.1 Spare cells
+---------------
+
+The block holds 39 groups of spare cells, spread over its four bands, so that
+a later fix can be made in metal alone (doc/specification.rst, section 8.5).
+Each group holds two INVx4, two NAND2x2, two NOR2x2, a BUFx4f, an AO22x2
+that serves as a 2:1 mux, an SDFHx2 on the ``clk`` tree and a TIELOx1 that
+ties their inputs. The 390 cells take 56.3 um2, 1.05% of the cell area
+(run 8). ``reports/spares.txt`` in the layout folder lists every spare cell
+with its master, band and location.
+
+The 39 spare flops (``spare_<band>_<group>_flop_0``) are on none of the 16
+scan chains. Their ``D``, ``SI`` and ``SE`` are tied low and their outputs
+are open, so they load 0 at every clock edge in both modes, cannot be
+observed, and need no bits in a test pattern. The chain lengths of 539 and
+540 flops are those of the functional flops alone.
+
+7.2 ECO stage
+-------------
+
 A change to the signed-off block goes through the ECO stage on the routed
 database (``flow/eco.tcl``), as a change list named by ``ECO_CHANGES``. The
 list holds OpenROAD commands and, for a metal-only change,
 ``spare_connect`` and ``pin_disconnect`` on the spare cells. With
 ``ECO_METAL_ONLY=1`` the stage repairs nothing and fails if the list adds,
-removes, resizes or moves a cell. A metal-only change on the spare cells
-has not been tried on this block. The stage then times the block one corner a session, routes the
-changed nets and writes ``reports/eco.rpt``, and ``make signoff`` judges the
-result with the frozen check against the routed database. Each of the 39
-spare groups holds two INVx4, two NAND2x2, two NOR2x2, a BUFx4f, an AO22x2
-that serves as a 2:1 mux, an SDFHx2 on the ``clk`` tree and a TIELOx1 that
-ties their inputs (doc/specification.rst, section 8.5).
+removes, resizes or moves a cell. The stage then times the block one corner
+a session, routes the changed nets and writes ``reports/eco.rpt``, and
+``make signoff`` judges the result with the frozen check against the routed
+database. A metal-only change on the spare cells has not been tried on this
+block. Because the stage runs inside ``make signoff``, the views are written
+again from the changed block, and the own checks, the abutment check among
+them, are run on them.

@@ -89,3 +89,17 @@ workload = "test=workload"
 start  = "$build/layout/route.def"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
 reason = "the ECO stage repairs the routed database with new and resized cells only, around cells that stay in place"
+
+# --------------------------------------------------------------------------
+# Committed views
+# --------------------------------------------------------------------------
+
+# The hand-off views in views/ must be those that a rebuild from the
+# checkout writes; make commit-views copies them there.
+[[rebuilt]]
+committed = "views/ovd_*.lib"
+built     = "$build/layout/ovd_*.lib"
+
+[[rebuilt]]
+committed = "views/ovd.lef"
+built     = "$build/layout/ovd.lef"

@@ -1,0 +1,425 @@
+================================
+Pequin-OVD implementation report
+================================
+
+1 Design
+========
+
+The occupancy flow voxel decoder (``ovd``) is an ASAP7 hard macro, one of five
+instances that abut in a row of an occupancy-perception NPU. Its core runs at
+1.066 GHz (0.938 ns) and its AXI4-Lite port at 533 MHz on a clock divided from
+the core clock. It contains nine SRAM macros and is hardened as a single
+level. The function, ports and registers are given in doc/specification.rst
+and doc/interface.rst, and the rules for the array in doc/integration.rst.
+
+``make signoff`` builds the views that chip integration takes (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and SDC) in ``build/layout``. The
+figures in this report come from run 8, the whole sign-off of commit
+``a5408ad`` from an empty build folder, with the RTL frozen at ``8ebe774``
+(``runs/signoff_run8.rst``). A release run on a later commit will follow.
+
+1.1 Size
+--------
+
+The size of the routed block in run 8 is given in the following table. The
+synthesized area is that of the frozen RTL, measured in run 6
+(``runs/freeze.rst``).
+
+===========================================  ==================================  ======
+Figure                                       Value                               Run
+===========================================  ==================================  ======
+Synthesized cells, registers                 36,055, 8,634                       run 8
+Synthesized standard-cell area               5,351.1 um2                         run 6
+Placed cells besides fill, decap and taps    43,136                              run 8
+Hold, repair, input port buffers, spares     3,148, 2,430, 455, 390              run 8
+LVT, RVT, SLVT cells                         4,610, 36,367, 2,159                run 8
+Placed standard-cell area                    6,623.2 um2                         run 8
+Slab banks (``fakeram_256x64``)              8, 16.72 x 42.00 um each            run 8
+Weight SRAM (``fakeram7_64x256``)            1, 33.25 x 46.80 um                 run 8
+Macro area                                   7,174.0 um2                         run 8
+Die                                          83.592 x 292.572 um, 24,456.7 um2   run 8
+Core                                         81.432 x 290.250 um, 23,635.6 um2   run 8
+Utilization at start, placed, final          53.0%, 57.3%, 58.6%                 run 8
+Signal nets, wire length, vias               46,055, 370,721 um, 438,982         run 8
+===========================================  ==================================  ======
+
+2 Floorplan
+===========
+
+The floorplan follows the data flow from north to south in four bands.
+Features and AXI4-Lite accesses enter at the north edge, where the lift
+writes each cell into the slab banks. The banks stand in two columns in the
+slab band, and the halo units sit in strips between the banks and the long
+edges, beside their pins. The window reads the banks into the compute band,
+where the MAC array takes its weights from the weight SRAM against the east
+edge. Requantize, the heads and the record output lie in the south band, and
+the records leave at the south edge.
+
+.. image:: images/ovd_routed.png
+   :width: 120px
+   :alt: Routed ovd, north up, with the slab banks in two columns and the
+         weight SRAM at the east edge of the compute band
+
+The picture shows the routed block of run 8 with north up. The clock trunk
+runs in the channel between the two bank columns.
+
+The bands of run 8 are given in the following table. Density is the placed
+cell area over the free area beside the macros, as the floorplan check
+measures it on the placed DEF, and must stay within 60%.
+
+========  ===========  ==========  =======  ============
+Band      Height (um)  Free (um2)  Density  Spare groups
+========  ===========  ==========  =======  ============
+north            19.4       1,576    13.4%             3
+slab            169.3       8,170    37.1%            17
+compute          72.6       4,353    50.9%            14
+south            29.0       2,364    38.3%             5
+========  ===========  ==========  =======  ============
+
+The macro placement of run 8 is given in the following table, with the
+heights in die coordinates. The west column is placed R0 with its pins west,
+and the east column MY with its pins east, so that each bank faces its
+halo strip.
+
+================  ==================  ==================
+Height (um)       West column (R0)    East column (MY)
+================  ==================  ==================
+229.44 to 271.44  ``u_slab.bank[0]``  ``u_slab.bank[4]``
+187.34 to 229.34  ``u_slab.bank[1]``  ``u_slab.bank[5]``
+145.25 to 187.25  ``u_slab.bank[2]``  ``u_slab.bank[6]``
+103.15 to 145.15  ``u_slab.bank[3]``  ``u_slab.bank[7]``
+ 42.96 to  89.76                      ``u_weights.u_ram``
+================  ==================  ==================
+
+The channel between the columns is 6.014 um wide. The weight SRAM is placed
+R0 and ends at x = 82.498 um against the core edge at 82.512 um, with its
+pins facing west into the array. No cell lies within 0.54 um of a macro.
+
+3 Pins and layers
+=================
+
+Signal routing uses M2 to M7, and M8 and M9 are left to the chip. The pins
+lie on the edges given in the following table.
+
+==============================================  ======  ====  ======
+Ports                                           Edge    Pins  Layers
+==============================================  ======  ====  ======
+``clk``, ``rst_n``, ``axi_phase``               north      3  M5, M7
+feature stream                                  north    258  M5, M7
+AXI4-Lite                                       north    107  M5, M7
+``test_mode``, ``scan_en``, ``scan_in[15:0]``   north     18  M5, M7
+west halo, receive and transmit                 west     132  M4, M6
+east halo, receive and transmit                 east     132  M4, M6
+records                                         south     66  M5, M7
+``scan_out[15:0]``                              south     16  M5, M7
+==============================================  ======  ====  ======
+
+In run 8 the floorplan check found 0 of 732 pins on the wrong edge and 0 of
+132 halo pairs off height or layer. Each west pin lies at the height and on
+the layer of its east counterpart (``west_rx_data[i]`` with
+``east_tx_data[i]``), so that two instances abut pin to pin. ``clk`` is on M7
+at x = 41.680 um, against the middle of the edge at 41.796 um. The LEF
+abstract has its pins on M4 to M7 and obstructions up to M7, and no wire of
+run 8 lies on M1, M8 or M9.
+
+4 Power
+=======
+
+4.1 Grid
+--------
+
+The grid is built from the M1 and M2 rails and from straps on M5, M6 and M7.
+The M7 straps run north to south across the whole block and are its supply
+pins. The chip's M8 straps cross them and join them through vias at each
+crossing. Each SRAM has its M4 supply pins crossed by M5 straps in a separate
+grid. In run 8 the sign-off grid check found both rails fed and no pin or
+shape cut off.
+
+4.2 Static IR drop and power
+----------------------------
+
+The block's limit is 3% of the supply on each rail at SS, which is 18.9 mV at
+0.63 V, measured from its M7 pins. Sign-off computes the drop with ideal
+supplies at the eight M7 pin shapes of each rail. The results of run 8 are
+given in the following table.
+
+====  ========  =========  ==================================  =============
+Rail  Drop (%)  Drop (mV)  Worst instance                      Location (um)
+====  ========  =========  ==================================  =============
+VDD      0.450       2.84  ``clock_root3939``                  42.3, 146.1
+VSS      0.421       2.65  ``clkbuf_leaf_2_clock_trunk3939``   21.1, 224.6
+====  ========  =========  ==================================  =============
+
+The drop of the chip's grid down to the M7 pins adds to the block's drop,
+so the chip must budget its grid with the block's figure included. If the
+chip holds the sum of both levels to the same 3%, its grid may drop up to
+2.55% (16.06 mV) on VDD and 2.58% (16.25 mV) on VSS at the block's pins,
+from run 8. A tighter chip limit is divided in the same way.
+
+Sign-off measures the power at SS on the activity of the testbench's
+workload run. In run 8 the block draws 59.56 mW, of which the SRAM macros
+take 47.33 mW and leakage 1.46 mW. The macro power comes from the SRAMs'
+typical views, so the power and the IR drop are estimates.
+
+5 Clock tree
+============
+
+``clk`` enters at the middle of the north edge. A trunk on M7 with SLVT
+buffers runs south through the channel between the bank columns to the root
+of the tree at mid-height, and balanced branches run north and south from
+there. The port registers of all four edges hang from branches of equal
+depth. ``clk_axi`` is the output of the divider clock gate. Each SRAM clock
+pin has a separate buffer beside its leaf buffer, fed from the leaf's input
+net.
+
+The project's clock check reads the finished layout with sign-off's
+extraction. Its results for run 8 are given in the following table, with
+late arrivals in picoseconds. The spread is the largest distance of a port
+register from the mean arrival of the port registers.
+
+=======  ======  =========  =============  =============  ====  =====  ==============  ======
+Clock    Corner  Registers  Insertion min  Insertion max  Skew  Limit  Port registers  Spread
+=======  ======  =========  =============  =============  ====  =====  ==============  ======
+clk      SS          8,559          235.0          251.2  16.1    350             880     5.4
+clk_axi  SS            114          241.9          252.1  10.2    420             114     5.9
+clk      FF          8,559          149.4          163.4  14.0    350             880     7.5
+clk_axi  FF            114          152.8          161.3   8.5    420             114     5.6
+=======  ======  =========  =============  =============  ====  =====  ==============  ======
+
+The skew limit is 80 ps and the spread target 25 ps. Sign-off's clock check
+counts 894 port registers of ``clk`` and holds their spread to 5% of the
+period. In run 8 it measured 5.9, 6.3 and 7.5 ps at SS, TT and FF for
+``clk``, and 5.5, 4.7 and 5.2 ps for ``clk_axi``, about mean arrivals of
+224.1 ps and 227.9 ps at SS. The clock slew is 23.1 ps at TT against 60 ps.
+The Liberty views hold the insertion delay in their arcs, so a chip that
+times them must propagate its clock to ``clk``.
+
+6 Scan
+======
+
+All 8,634 functional flops are ASAP7 ``SDFH`` scan flops, whose output ``QN``
+inverts. The chains are stitched in layout, from ``scan_in[15:0]`` on the
+north edge to ``scan_out[15:0]`` on the south edge. In ``shift`` mode
+``test_mode`` and ``scan_en`` are high, ``clk`` runs at 200 MHz, and
+``clk_axi`` follows every ``clk`` pulse. The chains of run 8 are given in
+the following table.
+
+================================  ======================================
+Figure                            Run 8
+================================  ======================================
+Chains, flops                     16 of 539 (6 chains) or 540 (10) flops
+Chained flops, spare flops        8,634 of 8,634, 39 off the chains
+Shift check on the final netlist  96 bits a chain, 0 mismatches
+Slack in ``shift``                setup +2,456 ps (SS), hold +13.0 ps (FF)
+================================  ======================================
+
+Since run 6 the scan enable reaches the leaf buffers through three levels.
+A BUFx12f root at the middle of the die drives one BUFx12f for each half of
+the die. Each of these drives 16 half-stripe buffers across the 83 um width,
+and each half-stripe buffer drives 8 or 9 leaf buffers over at most
+146 um. In run 8 the worst slew on the tree is 0.2998 ns at SS, at
+``scan_enable_stripe_0_north3156/A``, against the limit of 0.32 ns.
+
+The 39 spare flops are ``SDFHx2`` cells with ``D``, ``SI`` and ``SE`` tied
+low and ``QN`` open, clocked from ``clk``. They load 0 at each edge in both
+modes and need no bits in a test pattern. The floorplan check and the scan
+shift check count them apart, and each fails if a spare flop is on a chain.
+Functional clock gates are ASAP7 ``ICG`` cells with their test enable on
+``scan_en``.
+
+7 Closure
+=========
+
+The whole sign-off runs are given in the following table, from
+``runs/runs.csv``. All runs routed with no overflow and no DRC violation,
+and runs 4 and 5 recorded no placed cell count.
+
+=====  =======  =====  =====  ======  =========  ==============================
+Run    Commit   Setup  Hold   Placed  Cell area  Verdict
+                (ps)   (ps)   cells   (um2)
+=====  =======  =====  =====  ======  =========  ==============================
+run1   2996599  +26.9   +3.8  42,714    6,555.1  FAIL, clock slew, pending rows
+run4   9df5516  +14.5  +10.2            6,551.6  FAIL, ``scan_en`` slew
+run5   0e769e8  +24.9   +1.2            6,561.2  OPEN, scan enable leaves
+run6   3db472a  +25.7   +8.0  42,700    6,539.2  PASS, 28 checks
+run7   3b2c142  +25.7   +8.0  42,700    6,539.2  PASS, same figures as run6
+run8   a5408ad  +22.8  +12.6  43,136    6,623.2  PASS, 29 checks
+=====  =======  =====  =====  ======  =========  ==============================
+
+The findings that changed the flow are given in the following table, with
+the figure before and after each fix and the run or trial that gave it.
+
+========================  ===================================  ===================================  ================================
+Finding                   Before                               Fix                                  After
+========================  ===================================  ===================================  ================================
+SRAM leaf clock slew      84.1 ps at TT, 95 pins over 60 ps    one buffer for each SRAM clock pin   23.8 ps (run6), 23.1 ps (run8)
+                          (run1)
+``scan_en`` slew at SS    0.5485 ns (run4), 0.4967 ns at a     root BUFx12f, then stripes split at  0 pins over, worst 0.2998 ns
+                          leaf (run5)                          mid-height                           (run8)
+views against extraction  19.6 ps at SS, 15 port figures over  views written from sign-off's        18.4 ps (run6), 17.6 ps (run8),
+                          (run6)                               extraction                           open
+abutment hold             +81.7 ps at FF, ideal clock (run6)   propagated clock, 5% derate          +49.8 ps (run7), +52.0 ps (run8)
+placed cells moved        90 hold buffers moved (ECO trial D)  cells in place locked before repair  0 moved in each trial
+spare cell density        +8.4 ps setup at SS (70% trial)      groups kept within 65% in 5.4 um     +22.8 ps (trial, run8)
+                                                               bins
+========================  ===================================  ===================================  ================================
+
+The ECO trials are recorded in ``runs/eco_demo.rst`` and the spare-cell
+trials in ``runs/spares.rst``. In ECO trial B a change list removed 40 hold
+buffers, and the stage found the 10 hold misses that this left at FF (down to
+-0.81 ps), added 7 buffers and ended at +10.32 ps. Trial D, at a hold margin
+of 25 ps, added 3,203 buffers and failed on setup misses down to -29.38 ps.
+
+With the spare cells in run 8, the worst setup path moved from the MAC array
+to ``west_rx_valid`` to ``u_west_rx.port_data[13]``. The ECO stage of run 8
+found no miss at its margins (setup 21.58 ps at SS, hold 10.24 ps at FF, on
+the router's extraction) and changed nothing.
+
+8 Sign-off
+==========
+
+Run 8 gave SIGNOFF PASS with 29 checks passed in the modes ``func`` and
+``shift`` at SS, TT and FF, in 643 s. The checks with figures, and the
+project checks that ``make signoff`` runs after them, are given in the
+following table.
+
+==================  ======  =========================================================
+Check               Result  Figures (run 8)
+==================  ======  =========================================================
+bench               pass    11 of 11 runs, 54.35 cycles a voxel at width 4
+gatesim             pass    11 runs on each of the synthesized and final netlists
+coverage            pass    760 of 760 lines, 332 of 332 branches
+mutants             pass    28 of 30 caught (bar 85%), 19 of 20 control (bar 70%)
+equiv               pass    8,634 of 8,634 registers, 239 outputs, 865 macro inputs
+rtl                 pass    7,919 of 8,634 registers proved, 715 of 27,006 compare
+                            points on 64 random runs of 20,000 cycles
+frozen              pass    0 cells added, removed, resized or moved
+placement           pass    legal, farthest cell 19.98 um from a tap (limit 30)
+routing             pass    0 opens of 46,055 nets, 0 shorts, none above M7
+power               pass    59.56 mW (estimate)
+ir                  pass    0.450% VDD, 0.421% VSS (estimate)
+drc                 pass    0 violations, 258 rules on 54 of 270 windows
+lvs                 pass    0 opens of 46,057 nets, 0 shorts, 734 port labels
+slack               pass    setup +22.8 ps (``func``, SS), hold +12.6 ps (``func``, FF),
+                            output setup +117.8 ps, output hold +40.9 ps
+clocks              pass    port registers 5.9 ps (``clk``, SS), slew 23.1 ps
+electrical          pass    0 pins over, worst capacitance 11.93 fF of 23.04
+exceptions          pass    4 exceptions with reasons, 0 excepted endpoints
+goals               pass    217.4 of 220, die area 24,457 um2
+check-clocks        pass    section 5
+check-vt            pass    2,159 SLVT of 43,136 cells, 5.01% (limit 35%)
+check-xprop         pass    11 control outputs known in all 200 cycles
+check-scan          pass    section 6
+check-abutment      pass    section 9.2
+check-views         FAIL    section 9.1
+floorplan-check     pass    0 rules failed
+equivalence-routed  pass    routed netlist equal to the RTL, in 8.2 s
+==================  ======  =========================================================
+
+The checks lock, design, size, structure, crossings (0 unlisted), macros,
+grid, corners, parasitics, sdc and constrained (36,770 timed endpoints)
+passed as well. Antenna
+(the kit has no antenna rules), rebuilt, levels, faults and record were not
+applicable. The Liberty views were written after the sign-off run from its
+extraction, one corner a session.
+
+9 Acceptance checks
+===================
+
+9.1 Views against extracted timing
+----------------------------------
+
+``check-views`` compares the Liberty view of each corner with the routed
+netlist and sign-off's extraction, timed in OpenSTA. It takes the setup and
+hold of each input and the longest and shortest clock-to-output of each
+output, and the view must agree with the block within 10 ps. A positive
+figure is a view more pessimistic than the block. The worst figures of run 8
+are given in the following table, in picoseconds.
+
+======  =====  ====  ==========  ==========  ==============
+Corner  Setup  Hold  Output max  Output min  Figures over
+======  =====  ====  ==========  ==========  ==============
+SS       13.2  17.6         0.7        -1.5              12
+TT        7.8  12.4         0.4        -1.2               5
+FF        5.6   9.6         0.3        -0.9               0
+======  =====  ====  ==========  ==========  ==============
+
+Every output agrees within 1.5 ps and every input of ``clk`` within 10 ps.
+The misses are seven AXI4-Lite inputs
+(``s_axi_awvalid``, ``s_axi_arvalid``, ``s_axi_wdata[17]``, ``[18]``,
+``[21]``, ``[23]``, ``s_axi_wstrb[2]``). The worst is the hold of
+``s_axi_wdata[21]`` at SS, 124.8 ps in the view against 107.2 ps in the
+block. The router writes the views with its internal timer, which times the
+AO32x1 capture mux of these inputs faster than OpenSTA on the same netlist,
+extraction, slew and load (34.2 ps against 52.1 ps on one arc in run 6). The
+views are pessimistic at these inputs, which is the safe side for the chip.
+Three attempts are recorded in ``runs/signoff_run6.rst``. The check was seen
+to fail on a bad input (the SS view against the FF block, 204 ps).
+
+9.2 Two abutted instances
+-------------------------
+
+``check-abutment`` joins two instances west to east by their halo links,
+with no logic between them, and times them with the Liberty views at SS and
+FF. The clock is propagated, the derate is 5%, and the uncertainty is 28 ps
+for setup and 8 ps for hold at a period of 938 ps. The slack of each link
+in run 8 is given in the following table, in picoseconds.
+
+===============  ==========  =========  ==========  =========
+Link             Setup (SS)  Hold (SS)  Setup (FF)  Hold (FF)
+===============  ==========  =========  ==========  =========
+eastbound_valid       435.0      232.7       652.4      118.0
+eastbound_data        546.8      127.5       728.2       52.0
+eastbound_ready       561.5      133.0       721.2       61.4
+westbound_valid       524.5      128.3       703.6       66.5
+westbound_data        531.5      122.6       713.0       54.8
+westbound_ready       511.1      199.8       695.3      100.3
+===============  ==========  =========  ==========  =========
+
+Setup and hold are met on all six links at both corners. The worst setup
+slack is +435.0 ps at SS and the worst hold slack +52.0 ps at FF, which
+bound the difference in clock arrival that the chip may allow between
+neighbours. The check was seen to fail at a period of 300 ps.
+
+10 Limits of the figures
+========================
+
+10.1 Estimates
+--------------
+
+Both SRAMs have typical views only (218 ps clock to output, 50 ps setup and
+hold), which sign-off times with a 10% derate. Every timing figure of a path
+that touches an SRAM is therefore an estimate, in the block and in its
+Liberty views. The power and the static IR drop are estimates as well,
+because the SRAM power comes from the same views.
+
+10.2 Not run
+------------
+
+The following were not run or not judged in run 8:
+
+* a metal-only change on the spare cells
+* a proof that mutant survivors 5 and 7 equal the frozen RTL
+* the testbench run ``test=tall`` on the netlists (it runs on the RTL in CI)
+* DRC in 216 of the die's 270 windows (the deck ran on the other 54), and
+  25,561 markers in 13 rules that stock blocks also break
+* device extraction for LVS, since ASAP7 has no LVS deck, and the layout
+  inside the SRAMs, which DRC and LVS take as their LEF pins
+* the crossings search in ``shift`` mode, and equivalence with ``scan_en``
+  or ``test_mode`` high (scan rests on the shift check of section 6)
+* glitch power, since the activity comes from a run without cell delays
+* the exact AXI4-Lite response latency (the testbench checks its bound of
+  16 ``clk_axi`` cycles)
+
+10.3 Open items
+---------------
+
+The following items stay open after run 8:
+
+* ``check-views`` in ``signoff/pending``, where seven AXI4-Lite inputs miss
+  the 10 ps target by up to 17.6 ps at SS and 12.4 ps at TT (section 9.1)
+* the mutant survivors of the sign-off bench, the flop mutants of
+  ``u_regs.weight_host_wdata[1]`` (5) and of bit 21 of
+  ``u_mac_array.accumulators`` (7), and bit 7 of the record row counter
+  stuck at 0, which ``test=tall`` catches outside the sign-off bench
+* the typical-only SRAM views of section 10.1
