@@ -16,7 +16,9 @@ and doc/interface.rst, and the rules for the array in doc/integration.rst.
 Liberty at SS, TT and FF, netlist, SPEF and SDC) in ``build/layout``. The
 figures in this report come from run 8, the whole sign-off of commit
 ``a5408ad`` from an empty build folder, with the RTL frozen at ``8ebe774``
-(``runs/signoff_run8.rst``). A release run on a later commit will follow.
+(``runs/signoff_run8.rst``). The release run 9 rebuilt release 1.0 (commit
+``be240a4``) from a clean checkout and gave the same figures
+(``runs/release_1.0.rst``).
 
 1.1 Size
 --------

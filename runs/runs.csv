@@ -5,3 +5,4 @@ run5,2026-12-22,0e769e8 flow on 8ebe774 RTL,build folder run5,whole sign-off --r
 run6,2026-12-22,3db472a flow on 8ebe774 RTL,build folder run6,whole sign-off --record,0.0257,0,0.0080,0,0,36055 synthesized,6539.2,PASS (28 passed); own check-views fails at 7 AXI4-Lite inputs
 run7,2026-12-22,3b2c142,build folder run7,whole sign-off --record from an empty build folder,0.0257,0,0.0080,0,0,36055 synthesized,6539.2,PASS (28 passed); own check-views fails at 7 AXI4-Lite inputs (18.4 ps at SS)
 run8,2026-12-22,a5408ad,build folder run8,whole sign-off --record from an empty build folder,0.0228,0,0.0126,0,0,36055 synthesized,6623.2,PASS (29 passed with frozen and goals); ECO stage changed nothing; own check-views fails at 7 AXI4-Lite inputs (17.6 ps at SS)
+run9,2026-12-22,be240a4 (release 1.0),build folder run9 from a clean clone,whole sign-off then --release then handoff,0.0228,0,0.0126,0,0,36055 synthesized,6623.2,PASS (31 passed with rebuilt and record); --release PASS; own check-views fails at 7 AXI4-Lite inputs (17.6 ps at SS)

@@ -14,7 +14,7 @@ memory) and is built at `ARRAY_WIDTH` = 4 (32 multipliers, 54 cycles a voxel).
 
 <img src="doc/images/ovd_routed.png" alt="Routed ovd: slab banks in two columns, weight SRAM at the east edge" width="120">
 
-The picture shows the routed block (die 83.6 x 292.6 um, north up): the eight
+The picture shows the routed block of the release run run9 (die 83.6 x 292.6 um, north up): the eight
 slab banks in two columns with the clock channel between them, the weight SRAM
 against the east edge of the compute band, and the halo pins on both long
 edges.
@@ -31,11 +31,28 @@ the Liberty views agree with extracted timing within 10 ps at every port but
 seven AXI4-Lite inputs (up to 17.6 ps at SS, see Open items). The RTL is
 frozen (`runs/freeze.rst`).
 
+## Release 1.0
+
+Release 1.0 is commit `be240a4`. From a clean checkout of it with an empty
+build folder, the release run run9 (`runs/release_1.0.rst`) gave SIGNOFF PASS
+in `make signoff` with 31 checks passed, among them the rebuild check of the
+committed views in `views/`, and every figure equal to run8's. What is signed
+off: the `ovd` level in the modes `func` and `shift` at SS, TT and FF with the
+die-area goal, the ECO stage and the spare cells. Open: the views against
+extracted timing at seven AXI4-Lite inputs (17.6 ps at SS, 12.4 ps at TT
+against 10 ps, caused by the router's timing of the AO32x1 capture mux), the
+two flop mutant survivors, and every figure that rests on the typical-only
+SRAM views. The verdict of `signoff run --release` on the same build is in
+the release record. `make handoff` builds the hand-off set in
+`build/handoff`, with a manifest of sizes and SHA-256 sums; the
+implementation report is `doc/implementation.rst`.
+
 ## Targets and results
 
 Figures come from the whole sign-off run8 (`runs/signoff_run8.rst`, build
-from commit `a5408ad`) and the own checks of `make signoff` in the same run.
-The record compares them with run7 and excerpts the reports.
+from commit `a5408ad`) and the own checks of `make signoff` in the same run,
+which the release run9 (commit `be240a4`) repeated exactly. The run8 record
+compares them with run7 and excerpts the reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -122,7 +139,10 @@ reset, scan shift, two abutted instances, views against extracted timing,
 floorplan, proof of the routed netlist against the RTL). A later change to
 the routed block goes in as a change list, `make signoff ECO_CHANGES=FILE`
 (doc/integration.rst, section 7). `make mutant-proofs`, outside CI, puts
-the two flop mutant survivors to proof. The hand-off
+the two flop mutant survivors to proof. After `make signoff`, `make handoff` collects the
+hand-off set (GDS, LEF, Liberty, netlists with and without supply pins, SPEF
+by corner, SDC and a manifest) in `build/handoff`, and `make commit-views`
+copies the views into `views/` when the layout's sources change. The hand-off
 views lie in `build/layout`: `ovd.gds`, `ovd.lef`, `ovd_ss.lib`, `ovd_tt.lib`,
 `ovd_ff.lib`, the netlist `ovd.v`, the flow's extraction `ovd.spef` and the
 constraints `ovd.sdc`. `make readme-picture` redraws the picture above from
@@ -148,5 +168,6 @@ OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 | `flow/` | layout scripts, one per stage |
 | `checks/` | own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `views/` | committed Liberty views (SS, TT, FF) and LEF abstract of release 1.0, checked by sign-off against every rebuild |
 | `tools/` | tool-specific scripts and make includes |
 | `runs/` | table and records of the layout runs |
