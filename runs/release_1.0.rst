@@ -92,7 +92,7 @@ are the same extraction. The Liberty views, the LEF and both netlists have
 the same sums as those that ``make handoff`` wrote from run 8's build. The
 GDS and the SPEF differ in their bytes from run 8's; the GDS merge and the
 extraction write a date into their files. The SDC files are the committed
-constraints, which source sign-off's helper ``/opt/signoff/sdc.tcl`` for the
+constraints, which source sign-off's procedures in ``/opt/signoff/sdc.tcl`` for the
 port budgets, so a chip that reads them needs that file or its own budgets.
 
 4 Figures against run 8
