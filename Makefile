@@ -59,7 +59,7 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 .PHONY: all synth bench bench-verilator bench-tall bench-sim layout equivalence early views \
-        signoff-ci ci signoff commit-views handoff readme-picture clean FORCE
+        signoff-ci eco-signoff-ci ci signoff signoff-base signoff-eco commit-views handoff readme-picture clean FORCE
 
 all: synth
 
@@ -131,10 +131,14 @@ early: $(PLACED_DEF)
 # Continuous integration and sign-off
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci bench-tall synth layout equivalence early floorplan-check
+CI_STEPS := signoff-ci eco-signoff-ci bench-tall synth layout equivalence early floorplan-check
 
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# Release 1.1's patched RTL and testbench, every run of the bench
+eco-signoff-ci: $(ECO_SRC)/design.json
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci_1_1
 
 # Each step runs on after a failure, as far as its own inputs allow, so that
 # one run shows every stage that broke.
@@ -153,9 +157,18 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	[[ $$failed -eq 0 ]]
 
-# Every check on the routed layout, outside CI: the sign-off command, then
-# the project's own checks on the routed layout and its views. Each runs
-# after a failure of another, and the rule fails if any did.
+# Every check on the routed layouts of release 1.0 and release 1.1, outside
+# CI: the sign-off command, then the project's own checks on each routed
+# layout and its views. Each runs after a failure of another, and the rule
+# fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "=== release 1.0"; cat $(BUILD)/signoff_summary.txt; \
+	echo "=== release $(ECO_RELEASE)"; cat $(ECO_BUILD)/signoff_summary.txt; \
+	exit $$status
+
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment check-views floorplan-check \
@@ -169,7 +182,7 @@ SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
 SIGNOFF_EXTRACTION := $(BUILD)/signoff/extraction
 COMMITTED_VIEWS    := views
 
-signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png $(VIEW_LEF)
+signoff-base: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png $(VIEW_LEF)
 	@status=0; \
 	: > $(BUILD)/signoff_summary.txt; \
 	git rev-parse --short HEAD > $(BUILD)/commit.txt; \
@@ -203,6 +216,62 @@ signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.p
 	cat $(BUILD)/signoff_summary.txt; \
 	exit $$status
 
+# Release 1.1 is signed off on its own configuration in the same way. Its
+# own checks run on its layout, RTL and committed views, next to the
+# comparisons with release 1.0. The floorplan check is release 1.0's: the
+# metal-only change moves no cell, which the frozen check of sign-off holds.
+ECO_SIGNOFF       := signoff run signoff/ovd_1_1.toml -D build=$(BUILD) -j $(THREADS)
+ECO_SIGNOFF_OUT   := $(BUILD)/signoff/ovd_1_1
+ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_SPEF  := $(ECO_SIGNOFF_OUT)/parasitics
+ECO_EXTRACTION    := $(BUILD)/signoff/extraction_1_1
+ECO_OWN_CHECKS    := check-clocks check-vt check-xprop check-scan check-abutment check-views
+ECO_OTHER_CHECKS  := eco-equivalence-routed eco-compare eco-base-check
+
+signoff-eco: eco-synth $(ECO_LAYOUT)/finish.def $(ECO_GDS) $(ECO_LAYOUT)/finish.png
+	@status=0; \
+	summary=$(ECO_BUILD)/signoff_summary.txt; \
+	: > $$summary; \
+	$(ECO_SIGNOFF) --only parasitics --out $(ECO_EXTRACTION) || status=1; \
+	extraction=$(ECO_EXTRACTION)/parasitics; \
+	if [[ -f $$extraction/SS.spef && -f $$extraction/TT.spef && -f $$extraction/FF.spef ]] && \
+	        $(MAKE) --no-print-directory eco-views VIEW_SPEF_ss=$(abspath $(ECO_EXTRACTION))/parasitics/SS.spef \
+	        VIEW_SPEF_tt=$(abspath $(ECO_EXTRACTION))/parasitics/TT.spef \
+	        VIEW_SPEF_ff=$(abspath $(ECO_EXTRACTION))/parasitics/FF.spef; then \
+	    echo "PASS views from sign-off's extraction" >> $$summary; \
+	else \
+	    echo "FAIL views from sign-off's extraction" >> $$summary; status=1; \
+	fi; \
+	start=$$SECONDS; \
+	$(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	echo "signoff run $$((SECONDS - start)) s" >> $$summary; \
+	spef_ss=$(ECO_SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
+	spef_ff=$(ECO_SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
+	spef_tt=$(ECO_SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "=== $$check (release $(ECO_RELEASE))"; \
+	    if $(MAKE) --no-print-directory $$check CHECKS_DIR=$(ECO_BUILD)/checks CHECKS_LAYOUT=$(ECO_LAYOUT) \
+	            SCAN_NETLIST=$(ECO_LAYOUT)/$(TOP).v XPROP_RTL="$(ECO_RTL)" \
+	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff VIEW_LIB_DIR=$(ECO_VIEWS) \
+	            ABUTMENT_LIB_SS=$(ECO_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(ECO_VIEWS)/ovd_ff.lib \
+	            $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} \
+	            $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}; then \
+	        echo "PASS $$check" >> $$summary; \
+	    else \
+	        echo "FAIL $$check" >> $$summary; status=1; \
+	    fi; \
+	done; \
+	for check in $(ECO_OTHER_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        echo "PASS $$check" >> $$summary; \
+	    else \
+	        echo "FAIL $$check" >> $$summary; status=1; \
+	    fi; \
+	done; \
+	cat $$summary; \
+	exit $$status
+
 # The committed views are copies of the views that make signoff wrote,
 # whose header names the commit of the layout's sources.
 # The rule builds nothing, so that views of another extraction never stand
@@ -221,28 +290,43 @@ commit-views:
 # --------------------------------------------------------------------------
 
 # Everything that chip integration takes, from the signed-off build, with a
-# manifest of sizes and SHA-256 sums.
-HANDOFF_DIR := $(BUILD)/handoff
+# manifest of sizes and SHA-256 sums. RELEASE=1.1 takes release 1.1's
+# layout, views and extraction, and names the layers that changed.
+RELEASE     ?= 1.0
 HANDOFF_RUN ?= $(notdir $(realpath $(BUILD)))
+ifeq ($(RELEASE),1.0)
+HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_LAYOUT := $(LAYOUT_DIR)
+HANDOFF_SPEF   := $(SIGNOFF_SPEF)
+HANDOFF_FLAGS  :=
+else ifeq ($(RELEASE),$(ECO_RELEASE))
+HANDOFF_DIR    := $(BUILD)/handoff_$(subst .,_,$(RELEASE))
+HANDOFF_LAYOUT := $(ECO_LAYOUT)
+HANDOFF_SPEF   := $(ECO_SIGNOFF_SPEF)
+HANDOFF_FLAGS  := --release $(RELEASE) --layers $(ECO_COMPARE)/gds_layers.txt
+else
+$(error RELEASE is 1.0 or $(ECO_RELEASE), not $(RELEASE))
+endif
+HANDOFF_VIEWS := $(foreach corner,ss tt ff,$(HANDOFF_LAYOUT)/$(TOP)_$(corner).lib) $(HANDOFF_LAYOUT)/$(TOP).lef
 
-handoff: $(FINAL_GDS) $(LAYOUT_DIR)/finish.def
-	@for file in $(VIEW_LIBS) $(VIEW_LEF) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/TT.spef \
-	        $(SIGNOFF_SPEF)/FF.spef $(BUILD)/commit.txt; do \
+handoff: $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_LAYOUT)/finish.def
+	@for file in $(HANDOFF_VIEWS) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/TT.spef \
+	        $(HANDOFF_SPEF)/FF.spef $(BUILD)/commit.txt; do \
 	    [[ -s $$file ]] || { echo "handoff: $$file is missing; run make signoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(LAYOUT_DIR)/$(TOP).v $(HANDOFF_DIR)/
-	cp $(SIGNOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(TOP)_ss_max_rc.spef
-	cp $(SIGNOFF_SPEF)/TT.spef $(HANDOFF_DIR)/$(TOP)_tt.spef
-	cp $(SIGNOFF_SPEF)/FF.spef $(HANDOFF_DIR)/$(TOP)_ff_min_rc.spef
+	cp $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/$(TOP).v $(HANDOFF_DIR)/
+	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(TOP)_ss_max_rc.spef
+	cp $(HANDOFF_SPEF)/TT.spef $(HANDOFF_DIR)/$(TOP)_tt.spef
+	cp $(HANDOFF_SPEF)/FF.spef $(HANDOFF_DIR)/$(TOP)_ff_min_rc.spef
 	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) OUTPUT=$(HANDOFF_DIR)/$(TOP)_pg.v \
-	    openroad -no_splash -exit flow/handoff_netlist.tcl > $(BUILD)/handoff_netlist.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/handoff_netlist.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(HANDOFF_LAYOUT) OUTPUT=$(HANDOFF_DIR)/$(TOP)_pg.v \
+	    openroad -no_splash -exit flow/handoff_netlist.tcl > $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log; exit 1; }
 	python3 scripts/handoff_manifest --folder $(HANDOFF_DIR) --commit $$(cat $(BUILD)/commit.txt) \
-	    --run $(HANDOFF_RUN)
+	    --run $(HANDOFF_RUN) $(HANDOFF_FLAGS)
 
 # The README's picture: the routed DEF drawn by OpenROAD (flow/picture.tcl),
 # scaled by ImageMagick. The committed file is generated by this rule.

@@ -102,9 +102,10 @@ they are made.
 2 Further cases
 ===============
 
-Two further cases were found by reading the architecture against the
-requirements. Nothing was run to find them. They are listed in the following
-table.
+Two further cases, R1 and R2, were found by reading the architecture against
+the requirements. Nothing was run to find them. R3 is a hazard of release 1.0
+that release 1.1 removes (doc/specification.rst, section 1.2). The cases are
+listed in the following table.
 
 +------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
 | ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
@@ -120,6 +121,15 @@ table.
 |      | words before this instance has started. The  |        | low while idle. A start initializes the slab |                          |
 |      | words land in a slab whose row slots and     |        | state before any of them rises, so the early |                          |
 |      | counters are not yet set, or are lost.       |        | neighbour waits with its valid high.         |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| R3   | GEOMETRY is written with ``ROW_COUNT`` 0 and | medium | Fixed in release 1.1. A write of GEOMETRY    | ``test=limits`` and      |
+|      | a frame is started. The lift takes a beat    |        | with ``wstrb[1]`` set and ``ROW_COUNT`` 0 or | ``test=axi_regions`` of  |
+|      | only while its row differs from              |        | above 200 is answered with SLVERR and        | the release 1.1          |
+|      | ``ROW_COUNT``, which it never does from row  |        | changes no field, and INFO reads             | testbench                |
+|      | 0, and the emit unit waits for row 255, so   |        | ``REVISION`` 1 in bits 7:4. Release 1.0      |                          |
+|      | BUSY stays high until a core reset. With a   |        | keeps its behaviour.                         |                          |
+|      | count above 200 the block waits for rows     |        |                                              |                          |
+|      | that never come.                             |        |                                              |                          |
 +------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
 
 3 Smaller points taken into the design
@@ -190,4 +200,11 @@ DR11    ``west_edge``, ``east_edge``                pass    edge columns read as
 R1      ``reset_core``                              pass    SLVERR for the access cut by the reset
 R2      ``early_neighbour``                         pass    early words waited and were taken after
                                                             the start
+R3      ``limits``, ``axi_regions`` (release 1.1)   pass    SLVERR and GEOMETRY unchanged for
+                                                            ``ROW_COUNT`` 201 and 0, ``REVISION`` 1
 ======  ==========================================  ======  ===========================================
+
+R3 was not part of run 8. Its result comes from the patched testbench on the
+patched RTL of release 1.1, in which all eleven runs pass. The same testbench
+fails ``test=limits`` on the release 1.0 RTL, where the frame hangs until the
+watchdog ends it (``runs/release_1.1_case.rst``).

@@ -289,7 +289,7 @@ Offset                   Register           Access           Reset
 0x000                    CTRL               W, reads 0       0
 0x004                    STATUS             RO, W1C          0
 0x008                    GEOMETRY           RW               none
-0x00C                    INFO               RO               ARRAY_WIDTH
+0x00C                    INFO               RO               build values
 0x010 + 4c               REQUANT[c]         RW               none
 0x100 + 8k + 4m          HEAD_WEIGHT[k][m]  RW               none
 0x200 + 4k               HEAD_BIAS[k]       RW               none
@@ -317,6 +317,7 @@ GEOMETRY             15:8   ``ROW_COUNT``, rows in a frame, 1 to 200
 GEOMETRY             16     ``WEST_PRESENT``, west neighbour present
 GEOMETRY             17     ``EAST_PRESENT``, east neighbour present
 INFO                 3:0    ``ARRAY_WIDTH`` of the build
+INFO                 7:4    ``REVISION``, 0 in release 1.0, 1 in release 1.1
 REQUANT[c]           15:0   SCALE of output channel ``c``, unsigned
 REQUANT[c]           20:16  SHIFT of output channel ``c``, 0 to 31
 HEAD_WEIGHT[k][m]    31:0   byte ``i`` holds ``HW[k][4m+i]``, INT8
@@ -332,15 +333,20 @@ used. A write to the window is a read-modify-write of one 256-bit SRAM word.
 
 ``COL_BASE`` is 40 times the position of the instance in the array, from 0
 for the west edge to 160 for the east edge. The block does not check
-``COL_BASE`` or ``ROW_COUNT``, and values outside these ranges give undefined
-results.
+``COL_BASE``, and a value outside this range gives undefined results.
+
+Release 1.1 refuses a write of GEOMETRY whose ``ROW_COUNT`` byte is strobed
+and lies outside 1 to 200 (section 6.4), so ``ROW_COUNT`` always holds a
+valid count once it has been written. Release 1.0 takes such a write, and a
+frame started with ``ROW_COUNT`` 0 then never ends (doc/specification.rst,
+section 1.2). Software can tell the releases apart by ``REVISION``.
 
 6.4 Errors
 ----------
 
 An access answered with SLVERR has no effect. The cases are listed in the
 following table, in which START counts as set when bit 0 and ``wstrb[0]`` are
-both 1.
+both 1, and ``ROW_COUNT`` counts as written when ``wstrb[1]`` is 1.
 
 =====================================================  ================
 Access                                                 Response
@@ -350,11 +356,15 @@ write of INFO                                          SLVERR
 read or write of the weight window while busy          SLVERR
 write of GEOMETRY, REQUANT or HEAD_* while busy        SLVERR
 write of CTRL with START set while busy                SLVERR
+write of GEOMETRY with ``ROW_COUNT`` 0 or above 200    SLVERR (1.1)
 access accepted and cut off by a core reset            SLVERR
 write of CTRL with START clear, at any time            OKAY
 write of STATUS, at any time                           OKAY
 read of a mapped register below 0x800, at any time     OKAY
 =====================================================  ================
+
+Release 1.0 answers the write of GEOMETRY with an invalid ``ROW_COUNT`` with
+OKAY and takes it. Every other case is the same in both releases.
 
 6.5 Busy and done
 -----------------

@@ -56,6 +56,36 @@ Timing views                      within 10 ps of extracted block timing
 The IR-drop target counts 2 mW for each slab bank and 4 mW for the weight
 SRAM. The outline is fixed at RTL freeze.
 
+1.2 Releases
+------------
+
+Release 1.0 is the block as taped out, built from commit ``be240a4``. Release
+1.1 is its first change, made as a metal-only ECO on the routed database of
+release 1.0. The two releases differ only in the register behaviour given in
+the following table.
+
+=====================================================  =============  ========================
+Access                                                 Release 1.0    Release 1.1
+=====================================================  =============  ========================
+write of GEOMETRY with ``ROW_COUNT`` 0 or above 200    OKAY, written  SLVERR, no field changes
+read of INFO, bits 7:4 (``REVISION``)                  0              1
+=====================================================  =============  ========================
+
+In release 1.0 a frame started with ``ROW_COUNT`` 0 never ends. The lift
+takes a beat only while its row differs from ``ROW_COUNT``, which it never
+does from row 0, and the emit unit waits for row 255, so BUSY stays high until
+a core reset. With a count above 200 the block waits for rows that never
+come. Release 1.1 closes this at the register file. The access checks of
+``ovd_regs`` answer such a write with SLVERR, and the same condition holds off
+the enable of the geometry clock gate, so no field of GEOMETRY changes. The
+metal-only change is built to equal this RTL. The register fields and the
+errors, including when ``ROW_COUNT`` counts as written, are specified in
+doc/interface.rst, sections 6.3 and 6.4.
+
+The sources in ``rtl/``, ``tb/``, ``flow/`` and ``constraints/`` stay those of
+release 1.0, so that make still rebuilds its database. The RTL and testbench
+of release 1.1 are a copy of them with ``eco/ovd_1_1.patch`` applied.
+
 2 Function and arithmetic
 =========================
 
@@ -906,6 +936,17 @@ Run                          Purpose
 
 The testbench checks every record and halo word that a run produces, and the
 reset runs check the latencies of section 6.
+
+In release 1.1, ``test=limits`` writes GEOMETRY with ``ROW_COUNT`` 201 and
+then 0 after its configuration, both with ``wstrb[1]`` set. It expects SLVERR
+and an unchanged read-back for each, and ``REVISION`` 1 with the array width
+in INFO, and then runs its frame with the count written before. These checks
+report a miss without ending the run, so that on the release 1.0 RTL the frame
+starts with ``ROW_COUNT`` 0 and the watchdog ends the run
+(``runs/release_1.1_case.rst``). ``test=axi_regions`` writes ``ROW_COUNT``
+200, 201, 1 and 0 and reads each back, and it expects SLVERR for each of its
+random GEOMETRY writes with an invalid ``ROW_COUNT``. Every run that reads
+INFO whole expects ``REVISION`` 1.
 
 An assertion in each halo receiver checks that every word is written to its
 bank two edges after it is taken from the link. In every run the AXI4-Lite

@@ -30,3 +30,24 @@ The Makefile holds the outline as ``DIE_WIDTH`` and ``DIE_HEIGHT``, so that a
 later netlist keeps it and the neighbours' abutment does not move. From here
 on, a change to the RTL needs a reason from a report, a review or a failing
 test, named in its commit.
+
+Release 1.1
+===========
+
+Release 1.1 changes the RTL of ``ovd_regs`` for a failing test. In release
+1.0 a write of GEOMETRY with ``ROW_COUNT`` 0 is taken, and a frame started
+with it never ends, so BUSY stays high until a core reset. With the release
+1.1 testbench, ``test=limits`` fails on the release 1.0 RTL with that hang
+(``runs/release_1.1_case.rst``, design review R3).
+
+The change refuses a write of GEOMETRY with ``wstrb[1]`` set and ``ROW_COUNT``
+0 or above 200. The write is answered with SLVERR, and the same condition
+holds off the geometry clock gate, so no field changes. INFO reads
+``REVISION`` in bits 7:4, 1 for release 1.1 where release 1.0 reads 0. No
+register is added, and no other module changes.
+
+The change is made as a metal-only ECO on the release 1.0 database. Its RTL
+and testbench changes are ``eco/ovd_1_1.patch``, which is applied to a copy.
+``rtl/``, ``tb/``, ``design.json``, ``flow/`` and ``constraints/`` stay as
+frozen, so that make still rebuilds release 1.0. The figures above remain
+those of release 1.0, and the outline does not move.
