@@ -18,3 +18,22 @@ ovd,synth_cells,36055
 ovd,timed_endpoints,36770
 ovd,voxel_channel_cycles,217.4
 ovd,wire_length_um,370721
+ovd_1_1,bench_array_width,4
+ovd_1_1,bench_cycles,144980
+ovd_1_1,bench_cycles_per_voxel,54.35
+ovd_1_1,bench_voxel_channel_cycles,217.39
+ovd_1_1,bench_workload_end_ns,135934
+ovd_1_1,bench_workload_start_ns,5431.49
+ovd_1_1,cell_area_um2,6623.17
+ovd_1_1,core_area_um2,23635.6
+ovd_1_1,die_area_um2,24456.7
+ovd_1_1,excepted_endpoints,0
+ovd_1_1,exceptions,4
+ovd_1_1,hold_slack_ns,0.012244
+ovd_1_1,period_ns,0.938
+ovd_1_1,power_mw,59.563
+ovd_1_1,setup_slack_ns,0.022943
+ovd_1_1,synth_cells,36360
+ovd_1_1,timed_endpoints,36770
+ovd_1_1,voxel_channel_cycles,217.4
+ovd_1_1,wire_length_um,371072
