@@ -18,7 +18,10 @@ figures in this report come from run 8, the whole sign-off of commit
 ``a5408ad`` from an empty build folder, with the RTL frozen at ``8ebe774``
 (``runs/signoff_run8.rst``). The release run 9 rebuilt release 1.0 (commit
 ``be240a4``) from a clean checkout and gave the same figures
-(``runs/release_1.0.rst``).
+(``runs/release_1.0.rst``). Release 1.1, a metal-only change of release
+1.0, is described in section 11 with the figures of run 10 (commit
+``af197b3``), which the release run 11 (commit ``2b199b6``,
+``runs/release_1.1.rst``) gave again.
 
 1.1 Size
 --------
@@ -400,7 +403,8 @@ because the SRAM power comes from the same views.
 
 The following were not run or not judged in run 8:
 
-* a metal-only change on the spare cells
+* a metal-only change on the spare cells (release 1.1 has since made one,
+  section 11)
 * a proof that mutant survivors 5 and 7 equal the frozen RTL
 * the testbench run ``test=tall`` on the netlists (it runs on the RTL in CI)
 * DRC in 216 of the die's 270 windows (the deck ran on the other 54), and
@@ -425,3 +429,106 @@ The following items stay open after run 8:
   ``u_mac_array.accumulators`` (7), and bit 7 of the record row counter
   stuck at 0, which ``test=tall`` catches outside the sign-off bench
 * the typical-only SRAM views of section 10.1
+
+11 Release 1.1
+==============
+
+11.1 Register change
+--------------------
+
+Release 1.1 is release 1.0 with one register change, made in metal only on
+the finished release 1.0 database. A write of GEOMETRY with ``wstrb[1]`` set
+and ``ROW_COUNT`` 0 or above 200 is answered with SLVERR and changes no field,
+and INFO reads ``REVISION`` 1 in bits 7:4 (0 in release 1.0). In release 1.0
+a frame started with ``ROW_COUNT`` 0 never ends. The behaviour of each
+release is given in doc/interface.rst, and the failing case on the release
+1.0 RTL in ``runs/release_1.1_case.rst``. The RTL and testbench of release
+1.1 are ``eco/ovd_1_1.patch`` applied to a copy of the frozen sources, which
+stay those of release 1.0.
+
+11.2 Metal-only change
+----------------------
+
+The gate-level change is the hand-written list ``eco/ovd_1_1.changes.tcl``
+(``spare_connect``, ``pin_disconnect``). It uses 24 spare cells of five
+groups and moves three pins of the release 1.0 netlist: the enable of the
+geometry clock gate, the D pin of ``host_error`` and one input of the read
+mux of INFO bit 4. The groups are given in the following table, with the
+wire length of the nets that their cells drive (run 10).
+
+============== ================ ======================================== ==========
+Group          Location (um)    Cells used                               New wire
+============== ================ ======================================== ==========
+``slab_5``     8.8, 171.3       2 NOR2, 2 NAND2, 2 INV, AO22             82.1 um
+``slab_3``     14.3, 155.3      2 NOR2, 2 NAND2, 2 INV, AO22             72.4 um
+``slab_2``     9.1, 138.8       NOR2, 2 NAND2, 2 INV, AO22               36.6 um
+``slab_1``     8.7, 111.9       2 INV                                    57.4 um
+``compute_10`` 35.7, 95.8       NAND2, INV                               6.5 um
+============== ================ ======================================== ==========
+
+``slab_2``, ``slab_1`` and ``slab_3`` are the three groups nearest the
+register file's cells. ``slab_5`` lies further north on the write data trunks
+that run south from the AXI4-Lite registers, where the row count arrives
+about 200 ps earlier at SS than at the register file. The first try, with the
+decode on the nearest groups and taps at the register file, missed setup at
+the geometry clock gate by 155 ps at SS. ``compute_10`` lies 4 um from the
+read mux of INFO.
+
+The 24 new nets hold 255.0 um of wire. Eighteen nets of release 1.0 were
+routed again: the nine taps on the write data and strobe trunks, the three
+nets whose pins moved, the INFO select and the five tie nets of the groups.
+They went from 801.0 um to 896.6 um. Every other signal net (46,037) keeps
+its wires exactly, which the splice step checks entry by entry in the DEF,
+and so do the clock tree and the supply grid. The frozen check of sign-off
+counts 0 cells added, removed, moved or resized and 42 nets rerouted (the
+18 and the 24 new ones).
+
+11.3 Changed layers
+-------------------
+
+``scripts/gds_layer_diff`` compares the release 1.0 and 1.1 GDS by an XOR of
+each layer. In run 10 only M2 to M7 and V1 to V6 differ, and every
+front-end layer, M1, V0 and every pin and label layer is the same. A copy of
+the release 1.1 GDS with one inverter moved by one site failed the
+comparison on 13 front-end layers.
+
+11.4 Timing
+-----------
+
+The new paths start at the AXI4-Lite write data registers (``clk_axi``) and
+end at the geometry clock gate and at ``host_error`` (``clk``), and the INFO
+path runs through the read mux to ``host_rdata[4]``. ``make eco-paths`` times
+the paths through the three moved pins in OpenSTA on sign-off's extraction and
+effective constraints of release 1.1. Their slack is given in the following
+table (run 10, mode ``func``).
+
+======================================  ==========  ==========  ==========  ==========
+Pin                                     Setup, SS   Hold, SS    Setup, FF   Hold, FF
+======================================  ==========  ==========  ==========  ==========
+``u_regs.u_geometry_gate.u_cell/ENA``   +182.0 ps   +315.4 ps   +534.5 ps   +164.2 ps
+``u_regs.host_error$_DFFE_PP_/D``       +175.4 ps   +186.0 ps   +552.2 ps   +81.1 ps
+``_41691_/C1`` (INFO bit 4)             +84.3 ps    +196.9 ps   +488.9 ps   +86.0 ps
+======================================  ==========  ==========  ==========  ==========
+
+No new path needed a hold fix. Sign-off gave setup +22.9 ps (func, SS) and
+hold +12.2 ps (func, FF) for the whole block, against +22.8 ps and +12.6 ps in
+release 1.0, on the same paths at the halo ports. The worst hold path, from
+``east_rx_data[62]``, is unchanged. Its input budget counts from the clock
+arrival of a reference register near the mean, and the new wires add
+coupling to clock nets near them (one tree buffer's load rose by 0.04 fF), so
+sign-off took another reference register 0.3 ps earlier.
+
+11.5 Spare cells left
+---------------------
+
+The spare cells left after release 1.1 are given by band in the following
+table. Each band also keeps its tie cells.
+
+========  =====  =====  =====  =====  =====  =====
+Band      INV    NAND2  NOR2   AO22   BUF    SDFH
+========  =====  =====  =====  =====  =====  =====
+north     6      6      6      3      3      3
+slab      26     28     29     14     17     17
+compute   27     27     28     14     14     14
+south     10     10     10     5      5      5
+========  =====  =====  =====  =====  =====  =====

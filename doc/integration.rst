@@ -367,7 +367,56 @@ list holds OpenROAD commands and, for a metal-only change,
 removes, resizes or moves a cell. The stage then times the block one corner
 a session, routes the changed nets and writes ``reports/eco.rpt``, and
 ``make signoff`` judges the result with the frozen check against the routed
-database. A metal-only change on the spare cells has not been tried on this
-block. Because the stage runs inside ``make signoff``, the views are written
+database. Because the stage runs inside ``make signoff``, the views are written
 again from the changed block, and the own checks, the abutment check among
 them, are run on them.
+
+The ECO stage serves changes made before the fill. A change to a released
+database is made on its finished database instead, as release 1.1 was
+(section 7.3).
+
+7.3 Release 1.1
+---------------
+
+Release 1.1 replaces release 1.0 in the array with no change to the outline,
+pins, clock tree, supply grid or any cell. Its register behaviour differs in
+two points, given in the following table (doc/interface.rst, sections 6.3 and
+6.4).
+
+=====================================================  =============  ========================
+Access                                                 Release 1.0    Release 1.1
+=====================================================  =============  ========================
+write of GEOMETRY with ``ROW_COUNT`` 0 or above 200    OKAY, written  SLVERR, no field changes
+read of INFO, bits 7:4 (``REVISION``)                  0              1
+=====================================================  =============  ========================
+
+Software that programs both releases reads INFO first and, where
+``REVISION`` is 0, must itself keep ``ROW_COUNT`` within 1 to 200, because a
+frame started with ``ROW_COUNT`` 0 on release 1.0 ends only with a core
+reset.
+
+The change is made in metal: 24 spare cells of the groups ``slab_5``,
+``slab_3``, ``slab_2``, ``slab_1`` and ``compute_10`` are connected by
+``eco/ovd_1_1.changes.tcl``, and only M2 to M7 and V1 to V6 differ from the
+release 1.0 GDS (``make eco-compare``). Every cell, fill included, keeps its
+master and place, and every net that the change does not touch keeps its
+wires. The Liberty views and the LEF abstract of release 1.1 are in
+``views/1.1``. The LEF's 734 pins are those of release 1.0, and only its
+routing obstructions on M2 to M7 differ. The table values of the SS and FF
+Liberty views differ from release 1.0's by 1.5 ps at most, so a top built on
+the release 1.0 views needs no new floorplan, but its timing is closed again
+on the release 1.1 views. ``make handoff RELEASE=1.1`` writes the
+hand-off set of release 1.1 to ``build/handoff_1_1``, and its manifest names
+the changed layers.
+
+The spare cells left after release 1.1 are given by band in the following
+table.
+
+========  =====  =====  =====  =====  =====  =====
+Band      INV    NAND2  NOR2   AO22   BUF    SDFH
+========  =====  =====  =====  =====  =====  =====
+north     6      6      6      3      3      3
+slab      26     28     29     14     17     17
+compute   27     27     28     14     14     14
+south     10     10     10     5      5      5
+========  =====  =====  =====  =====  =====  =====

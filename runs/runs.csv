@@ -6,3 +6,5 @@ run6,2026-12-22,3db472a flow on 8ebe774 RTL,build folder run6,whole sign-off --r
 run7,2026-12-22,3b2c142,build folder run7,whole sign-off --record from an empty build folder,0.0257,0,0.0080,0,0,36055 synthesized,6539.2,PASS (28 passed); own check-views fails at 7 AXI4-Lite inputs (18.4 ps at SS)
 run8,2026-12-22,a5408ad,build folder run8,whole sign-off --record from an empty build folder,0.0228,0,0.0126,0,0,36055 synthesized,6623.2,PASS (29 passed with frozen and goals); ECO stage changed nothing; own check-views fails at 7 AXI4-Lite inputs (17.6 ps at SS)
 run9,2026-12-22,be240a4 (release 1.0),build folder run9 from a clean clone,whole sign-off then --release then handoff,0.0228,0,0.0126,0,0,36055 synthesized,6623.2,PASS (31 passed with rebuilt and record); --release PASS; own check-views fails at 7 AXI4-Lite inputs (17.6 ps at SS)
+run10,2026-12-23,af197b3 (release 1.1 candidate),build folder run10 from an empty folder,make signoff of both releases with --record for ovd_1_1,0.0229,0,0.0122,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 FAIL on rebuilt only (views/1.1 not yet committed); own check-views fails in both (17.6 ps at SS)
+run11,2026-12-23,2b199b6 (release 1.1),build folder run11 from a clean clone,make signoff then --release of ovd_1_1 then handoff RELEASE=1.1,0.0229,0,0.0122,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 PASS (31); --release PASS; own check-views fails in both (17.6 ps at SS)

@@ -14,22 +14,46 @@ memory) and is built at `ARRAY_WIDTH` = 4 (32 multipliers, 54 cycles a voxel).
 
 <img src="doc/images/ovd_routed.png" alt="Routed ovd: slab banks in two columns, weight SRAM at the east edge" width="120">
 
-The picture shows the routed block of the release run run9 (die 83.6 x 292.6 um, north up): the eight
+The picture shows the routed release 1.1 block of the release run run11 (die 83.6 x 292.6 um, north up): the eight
 slab banks in two columns with the clock channel between them, the weight SRAM
 against the east edge of the compute band, and the halo pins on both long
 edges.
 
-**Status: signed off by the sign-off command, one own target open.** The
-whole sign-off run8 (`make signoff` on commit `a5408ad` from an empty build
-folder, RTL frozen at `8ebe774`) gave SIGNOFF PASS with 29 checks passed in
-both modes, `func` and `shift`, at SS, TT and FF, among them the die-area goal
-and the frozen check of the finished layout against the routed database. The
-flow now has an ECO stage on the routed database (it found no miss at its
-margins in run8 and changed nothing) and 390 spare cells for metal-only
-changes. Of the project's own checks, eight pass and one misses its target:
-the Liberty views agree with extracted timing within 10 ps at every port but
-seven AXI4-Lite inputs (up to 17.6 ps at SS, see Open items). The RTL is
-frozen (`runs/freeze.rst`).
+**Status: release 1.1 signed off by the sign-off command, one own target
+open.** Release 1.1 is release 1.0 with one register change made in metal
+only: a GEOMETRY write with `ROW_COUNT` outside 1 to 200 is answered with
+SLVERR, and INFO reads `REVISION` 1. In the release run run11 (`make signoff`
+from a clean checkout with an empty build folder) both configurations gave
+SIGNOFF PASS in the modes `func` and `shift` at SS, TT and FF: `ovd` (release
+1.0, rebuilt from the frozen sources) and `ovd_1_1` (release 1.1, the change
+on the finished release 1.0 database). Of the project's own checks, all pass
+for both releases but one, which misses its target in both: the Liberty views
+agree with extracted timing within 10 ps at every port but seven AXI4-Lite
+inputs (up to 17.6 ps at SS, see Open items). The RTL of release 1.0 is
+frozen (`runs/freeze.rst`), and release 1.1's RTL and testbench are the patch
+`eco/ovd_1_1.patch` on it.
+
+## Release 1.1
+
+Release 1.1 is commit `2b199b6`. From a clean checkout of it with an empty
+build folder, the release run run11 (`runs/release_1.1.rst`) gave SIGNOFF PASS
+for both configurations in `make signoff` (31 checks each, among them the
+rebuild check of `views/1.1`, the frozen check against the finished release
+1.0 database and the goals of no cell added, removed, moved or resized), and
+SIGNOFF PASS in `signoff run signoff/ovd_1_1.toml --release` on the same
+build.
+It changes the register file only, in metal: 24 spare cells of five groups
+next to the register file are connected by the hand-written change list
+`eco/ovd_1_1.changes.tcl`, every cell and fill cell keeps its master and
+place, and every net that the change does not touch keeps its wires. Only M2
+to M7 and V1 to V6 differ from the release 1.0 GDS. The changed routed
+netlist is proved equal to the patched RTL, and differs from release 1.0's
+only in the spare cells' connections and the three pins that they now drive.
+The views of release 1.1 are in `views/1.1`. `make signoff` rebuilds release
+1.0 (its netlists carry the sums of the release 1.0 manifest and its views
+equal `views/`), applies the change and signs off both; `make handoff
+RELEASE=1.1` writes the hand-off set of release 1.1 with a manifest that
+names the changed layers.
 
 ## Release 1.0
 
@@ -49,43 +73,45 @@ implementation report is `doc/implementation.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run8 (`runs/signoff_run8.rst`, build
-from commit `a5408ad`) and the own checks of `make signoff` in the same run,
-which the release run9 (commit `be240a4`) repeated exactly. The run8 record
-compares them with run7 and excerpts the reports.
+Figures come from release 1.1 in the release run run11 (`runs/release_1.1.rst`,
+build from commit `2b199b6`): its whole sign-off and the own checks of `make
+signoff` on its layout and views. Release 1.0's figures are those of run8 and
+run9 (`runs/signoff_run8.rst`, `runs/release_1.0.rst`), which the release 1.0
+sign-off in run11 gave again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.066 GHz (0.938 ns) at SS, 5% OCV, 28 ps setup uncertainty | setup +22.8 ps (func, SS, extracted); shift +2,456 ps | run8 |
-| Hold | met at FF, 8 ps uncertainty | +12.6 ps func, +13.0 ps shift (FF) | run8 |
-| Throughput | `cycles_per_voxel * array_width` <= 220 | 54.35 x 4 = 217.39 | run8, bench `test=workload` |
-| Results | bit-exact against the reference model | 11 of 11 testbench runs pass on RTL, synthesized and final netlists | run8 bench, gatesim |
-| Size | about 50,000 placed cells (estimate) | 36,055 synthesized (8,634 registers); 43,136 placed cells besides fill and taps, 390 of them spare cells | run8 |
-| Outline | 3.5:1, long edges west and east, 53% starting utilization, frozen at RTL freeze; die area 24,450 to 24,460 um2 | 83.592 x 292.572 um (24,456.7 um2), 53.0% start, 57.3% placed | run8 goals, floorplan-check |
-| Pins | halo on the long edges, mirrored; feature and AXI4-Lite north, records south | 132 halo pairs mirrored, 0 of 732 pins misplaced | run8 floorplan-check |
-| Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540, each shifted on the final netlist; 39 spare flops off the chains | run8 check-scan |
-| Equivalence | netlists equal to the RTL | placed and routed netlists proved equal to the RTL, no point open; final netlist proved equal to the synthesized one, and to the RTL with 715 of 27,006 compare points on 64 random runs of 20,000 cycles | run8 equiv, rtl, equivalence-routed; CI `make equivalence` |
-| Port budgets and skew | port registers within 5% of the period about their mean | 5.9 ps (clk, SS), 5.5 ps (clk_axi) | run8 clocks |
-| Electrical | slew 0.32 ns, capacitance | 0 pins over in either mode | run8 |
-| Routing, DRC, LVS | M2 to M7, no marker | 0 opens, shorts or rule violations; DRC and LVS pass | run8 |
-| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | clk 251.2 ps, skew 16.1 ps; clk_axi 252.1 ps (SS) | run8 check-clocks |
-| Port register spread | 25 ps about the mean at SS and FF | 5.4 ps SS, 7.5 ps FF | run8 check-clocks |
-| SLVT share | 35% of cells at most | 5.01% | run8 check-vt |
-| Power and IR drop | 3% static drop a rail at SS | 59.6 mW (workload, SS, estimate); 0.450% VDD, 0.421% VSS | run8 |
-| Liberty and LEF views | SS, TT, FF within 10 ps of extracted timing | outputs within 1.5 ps, clk inputs within 10 ps; 7 AXI4-Lite inputs up to 17.6 ps (SS), 12.4 ps (TT), within 10 ps at FF | run8 check-views, views from sign-off's extraction |
-| Abutment | halo links met at SS and FF between two views | worst setup +435.0 ps (SS), hold +52.0 ps (FF), propagated clock, 5% derate | run8 check-abutment |
-| Four-state reset | no control output unknown after reset | 11 outputs known in all 200 cycles | run8 check-xprop |
-| Coverage | 90% lines and branches | 100% of 760 lines, 100% of 332 branches | run8 |
-| Mutants | 85% caught, 70% of control | 28 of 30, 19 of 20 | run8 |
-| ECO stage | setup, hold, slew and load repaired on the routed database at the margins of specification 12.5 | no miss found (setup 21.6 ps SS, hold 10.2 ps FF on the router's extraction), nothing changed; sign-off frozen check: 0 cells added, moved or resized | run8 `reports/eco.rpt`, frozen |
-| Spare cells | about 1% of cell area, tied off, every band | 39 groups of 10, 56.3 um2 (1.05%), 3 to 17 groups a band | run8 floorplan-check, `runs/spares.rst` |
+| Core clock | 1.066 GHz (0.938 ns) at SS, 5% OCV, 28 ps setup uncertainty | setup +22.9 ps (func, SS, extracted); shift +2,456 ps | run11 |
+| Hold | met at FF, 8 ps uncertainty | +12.2 ps func, +12.6 ps shift (FF) | run11 |
+| Throughput | `cycles_per_voxel * array_width` <= 220 | 54.35 x 4 = 217.39 | run11, bench `test=workload` |
+| Results | bit-exact against the reference model | 11 of 11 testbench runs of the release 1.1 bench pass on its RTL, synthesized and final netlists | run11 bench, gatesim |
+| Size | about 50,000 placed cells (estimate) | 43,136 placed cells besides fill and taps, 390 of them spare cells (24 in use); 36,360 cells when the release 1.1 RTL is synthesized alone | run11 |
+| Outline | 3.5:1, long edges west and east, 53% starting utilization, frozen at RTL freeze; die area 24,450 to 24,460 um2 | 83.592 x 292.572 um (24,456.7 um2), 53.0% start, 57.3% placed | run11 goals, run8 floorplan-check |
+| Pins | halo on the long edges, mirrored; feature and AXI4-Lite north, records south | 132 halo pairs mirrored, 0 of 732 pins misplaced; pins unchanged by release 1.1 | run8 floorplan-check, run11 frozen |
+| Scan | full scan, 16 chains | 8,634 scan flops in 16 chains of 539 to 540, each shifted on the final netlist; 39 spare flops off the chains | run11 check-scan |
+| Equivalence | netlists equal to the RTL | release 1.1 routed netlist proved equal to the patched RTL, no point open; equal to the synthesized 1.1 RTL register by register, and to the RTL with 715 of 27,006 compare points on random runs | run11 equiv, rtl, eco-equivalence-routed |
+| Port budgets and skew | port registers within 5% of the period about their mean | 5.4 ps (clk, SS), 5.9 ps (clk_axi) | run11 check-clocks |
+| Electrical | slew 0.32 ns, capacitance | 0 pins over in either mode | run11 |
+| Routing, DRC, LVS | M2 to M7, no marker | 0 opens, shorts or rule violations; DRC and LVS pass | run11 |
+| Clock insertion and skew | 350 ps (420 behind the divider), 80 ps | clk 251.2 ps, skew 16.2 ps; clk_axi 252.1 ps (SS) | run11 check-clocks |
+| Port register spread | 25 ps about the mean at SS and FF | 5.4 ps SS, 7.7 ps FF | run11 check-clocks |
+| SLVT share | 35% of cells at most | 5.01% | run11 check-vt |
+| Power and IR drop | 3% static drop a rail at SS | 59.6 mW (workload, SS, estimate); 0.450% VDD | run11 |
+| Liberty and LEF views | SS, TT, FF within 10 ps of extracted timing | outputs within 1.5 ps, clk inputs within 10 ps; 7 AXI4-Lite inputs up to 17.6 ps (SS), 12.4 ps (TT), within 10 ps at FF | run11 check-views of `views/1.1` |
+| Abutment | halo links met at SS and FF between two views | worst setup +435.0 ps (SS), hold +52.0 ps (FF), on the release 1.1 views | run11 check-abutment |
+| Four-state reset | no control output unknown after reset | 11 outputs known in all 200 cycles | run11 check-xprop |
+| Coverage | 90% lines and branches | 100% of lines and branches | run11 |
+| Mutants | 85% caught, 70% of control | 93.3%, 95.0% of control | run11 |
+| Metal-only change | register change of release 1.1 in metal, on the finished release 1.0 database | 24 spare cells of 5 groups, 0 cells added, removed, moved or resized; 24 nets added (255.0 um), 18 rerouted; only M2 to M7 and V1 to V6 differ from 1.0 | run11 frozen, goals, eco-compare |
+| Spare cells | about 1% of cell area, tied off, every band | 39 groups of 10, 56.3 um2 (1.05%); 327 gates left besides the tie cells after release 1.1 (integration notes, section 7.3) | run11 |
 
 The sign-off command proves the final netlist equal to the synthesized one
 register by register, and compares it with the RTL, where the 715 multiplier
 and adder registers that its proof leaves open rest on random cycles. The
 equivalence checker proves the placed netlist in CI (`make equivalence`) and
-the routed netlist in `make signoff` (`make equivalence-routed`) equal to the
-RTL with those registers included, in about 15 s each. All proofs hold
+the routed netlists of both releases in `make signoff` (`make
+equivalence-routed`, `make eco-equivalence-routed`) equal to their RTL with
+those registers included, in about 15 s each. All proofs hold
 `scan_en` and `test_mode` at 0 (specification, section 14.1).
 
 `ARRAY_WIDTH` was chosen by trial synthesis: 35,887 cells at width 4 and 33,760
@@ -99,7 +125,7 @@ estimate, because both SRAM views are typical only.
   AXI4-Lite inputs (`s_axi_awvalid`, `s_axi_arvalid`, `s_axi_wdata[17]`,
   `[18]`, `[21]`, `[23]`, `s_axi_wstrb[2]`) read up to 17.6 ps pessimistic
   in the views at SS and 12.4 ps at TT, against 10 ps, and within it at FF
-  (run8). The
+  (run8, and the same for the release 1.1 views in run11). The
   views come from the router's own timer, which times the AO32x1 capture mux
   of these inputs up to 18 ps faster than OpenSTA, sign-off's timer, on the
   same netlist, extraction, slew and load. Every output agrees within 1.5 ps.
@@ -126,27 +152,38 @@ The test command is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the testbench run `test=tall` on a 130-row frame, synthesis, the layout through global placement and scan stitching, the
+checks, the lock, design and bench checks of release 1.1 on its patched RTL
+and testbench, the testbench run `test=tall` on a 130-row frame, synthesis, the layout through global placement and scan stitching, the
 equivalence proof of the placed netlist against the RTL, the early sign-off on
 the placed DEF, and the floorplan check. `.ci/run` installs what it needs and
 calls it.
 
-`make signoff` rebuilds the block to GDS, with the spare cells placed before
-detailed placement and the ECO stage between routing and fill, runs the whole
-sign-off, writes the Liberty views at SS, TT and FF from the sign-off run's
-extraction, and runs the project's own checks (clocks, SLVT share, four-state
-reset, scan shift, two abutted instances, views against extracted timing,
-floorplan, proof of the routed netlist against the RTL). A later change to
-the routed block goes in as a change list, `make signoff ECO_CHANGES=FILE`
-(doc/integration.rst, section 7). `make mutant-proofs`, outside CI, puts
-the two flop mutant survivors to proof. After `make signoff`, `make handoff` collects the
-hand-off set (GDS, LEF, Liberty, netlists with and without supply pins, SPEF
-by corner, SDC and a manifest) in `build/handoff`, and `make commit-views`
-copies the views into `views/` when the layout's sources change. The hand-off
-views lie in `build/layout`: `ovd.gds`, `ovd.lef`, `ovd_ss.lib`, `ovd_tt.lib`,
+`make signoff` rebuilds release 1.0 to GDS, with the spare cells placed
+before detailed placement and the ECO stage between routing and fill, runs
+the whole sign-off of `signoff/ovd.toml`, writes the Liberty views at SS, TT
+and FF from the sign-off run's extraction, and runs the project's own checks
+(clocks, SLVT share, four-state reset, scan shift, two abutted instances,
+views against extracted timing, floorplan, proof of the routed netlist
+against the RTL). It then builds release 1.1: the patched sources
+(`eco-source`), their synthesis (`eco-synth`) and the metal-only change on
+the finished database (`eco-layout`), and signs it off on
+`signoff/ovd_1_1.toml` with the same own checks on its views, its routed
+proof, the layer and netlist comparisons with release 1.0 (`eco-compare`), the
+timing of the paths through the moved pins (`eco-paths`) and the check that
+the base is release 1.0 (`eco-base-check`). A later change to the routed
+block of release 1.0's flow goes in as a change list, `make signoff
+ECO_CHANGES=FILE` (doc/integration.rst, section 7). `make mutant-proofs`,
+outside CI, puts the two flop mutant survivors to proof. After `make
+signoff`, `make handoff` collects the hand-off set of release 1.0 (GDS, LEF,
+Liberty, netlists with and without supply pins, SPEF by corner, SDC and a
+manifest) in `build/handoff`, and `make handoff RELEASE=1.1` that of release
+1.1 in `build/handoff_1_1`. `make commit-views` and `make eco-commit-views`
+copy the views into `views/` and `views/1.1` when the sources change. The
+views of release 1.0 lie in `build/layout` and those of release 1.1 in
+`build/eco/layout`: `ovd.gds`, `ovd.lef`, `ovd_ss.lib`, `ovd_tt.lib`,
 `ovd_ff.lib`, the netlist `ovd.v`, the flow's extraction `ovd.spef` and the
 constraints `ovd.sdc`. `make readme-picture` redraws the picture above from
-the routed DEF.
+the routed DEF of release 1.1.
 
 The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence tools
@@ -168,6 +205,7 @@ OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 | `flow/` | layout scripts, one per stage |
 | `checks/` | own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `views/` | committed Liberty views (SS, TT, FF) and LEF abstract of release 1.0, checked by sign-off against every rebuild |
+| `views/` | committed Liberty views (SS, TT, FF) and LEF abstract of release 1.0, and of release 1.1 in `views/1.1`, checked by sign-off against every rebuild |
+| `eco/` | release 1.1: RTL and testbench patch, spare-cell change list, metal-only change scripts |
 | `tools/` | tool-specific scripts and make includes |
 | `runs/` | table and records of the layout runs |
