@@ -27,9 +27,10 @@ that commit with an empty build folder on 2026-12-23 and ran, in order:
 Run 10 was the same ``make signoff`` on commit ``af197b3`` from an empty
 build folder, with ``ECO_SIGNOFF_FLAGS=--record``. It wrote the ``ovd_1_1``
 rows of ``runs/signoff.csv`` and the views that ``make eco-commit-views``
-copied to ``views/1.1``. Its only misses were those two missing inputs
-(``rebuilt`` of ``ovd_1_1``, and ``check-views`` and ``check-abutment`` of
-release 1.1 without committed views).
+copied to ``views/1.1``. Besides the listed ``check-views`` miss of release
+1.0, its only failures came from the views of release 1.1, which were not yet
+committed: ``rebuilt`` of ``ovd_1_1``, and ``check-views`` and
+``check-abutment`` of release 1.1.
 
 2 Verdicts
 ==========
