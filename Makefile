@@ -59,7 +59,7 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 .PHONY: all synth bench bench-verilator bench-tall bench-sim layout equivalence early views \
-        signoff-ci eco-signoff-ci ci signoff signoff-base signoff-eco eco-paths commit-views handoff readme-picture clean FORCE
+        signoff-ci eco-signoff-ci eco12-signoff-ci ci signoff signoff-base signoff-eco signoff-eco12 eco-paths eco12-paths commit-views handoff readme-picture clean FORCE
 
 all: synth
 
@@ -131,7 +131,7 @@ early: $(PLACED_DEF)
 # Continuous integration and sign-off
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci eco-signoff-ci bench-tall synth layout equivalence early floorplan-check
+CI_STEPS := signoff-ci eco-signoff-ci eco12-signoff-ci bench-tall synth layout equivalence early floorplan-check
 
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
@@ -139,6 +139,11 @@ signoff-ci:
 # Release 1.1's patched RTL and testbench, every run of the bench
 eco-signoff-ci: $(ECO_SRC)/design.json
 	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci_1_1
+
+# Release 1.2 has release 1.1's RTL and testbench, so its configuration is
+# read and its design checked, and the bench is not run twice.
+eco12-signoff-ci: $(ECO_SRC)/design.json
+	$(ECO12_SIGNOFF) --only lock,design --out $(BUILD)/signoff/ci_1_2
 
 # Each step runs on after a failure, as far as its own inputs allow, so that
 # one run shows every stage that broke.
@@ -157,7 +162,7 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	[[ $$failed -eq 0 ]]
 
-# Every check on the routed layouts of release 1.0 and release 1.1, outside
+# Every check on the routed layouts of releases 1.0, 1.1 and 1.2, outside
 # CI: the sign-off command, then the project's own checks on each routed
 # layout and its views. Each runs after a failure of another, and the rule
 # fails if any did.
@@ -165,8 +170,10 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco12 || status=1; \
 	echo "=== release 1.0"; cat $(BUILD)/signoff_summary.txt; \
 	echo "=== release $(ECO_RELEASE)"; cat $(ECO_BUILD)/signoff_summary.txt; \
+	echo "=== release $(ECO12_RELEASE)"; cat $(ECO12_BUILD)/signoff_summary.txt; \
 	exit $$status
 
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
@@ -272,6 +279,80 @@ signoff-eco: eco-synth $(ECO_LAYOUT)/finish.def $(ECO_GDS) $(ECO_LAYOUT)/finish.
 	cat $$summary; \
 	exit $$status
 
+# Release 1.2 in the same way, on release 1.1's layout. Its floorplan check
+# is release 1.0's, as for release 1.1.
+ECO12_SIGNOFF       := signoff run signoff/ovd_1_2.toml -D build=$(BUILD) -j $(THREADS)
+ECO12_SIGNOFF_OUT   := $(BUILD)/signoff/ovd_1_2
+ECO12_SIGNOFF_FLAGS ?=
+ECO12_SIGNOFF_SPEF  := $(ECO12_SIGNOFF_OUT)/parasitics
+ECO12_EXTRACTION    := $(BUILD)/signoff/extraction_1_2
+ECO12_OTHER_CHECKS  := eco12-equivalence-routed eco12-compare eco12-ties eco12-paths eco12-base-check
+
+signoff-eco12: eco12-synth $(ECO12_LAYOUT)/finish.def $(ECO12_GDS) $(ECO12_LAYOUT)/finish.png
+	@status=0; \
+	summary=$(ECO12_BUILD)/signoff_summary.txt; \
+	: > $$summary; \
+	$(ECO12_SIGNOFF) --only parasitics --out $(ECO12_EXTRACTION) || status=1; \
+	extraction=$(abspath $(ECO12_EXTRACTION))/parasitics; \
+	if [[ -f $$extraction/SS.spef && -f $$extraction/TT.spef && -f $$extraction/FF.spef ]] && \
+	        $(MAKE) --no-print-directory eco12-views VIEW_SPEF_ss=$$extraction/SS.spef \
+	        VIEW_SPEF_tt=$$extraction/TT.spef VIEW_SPEF_ff=$$extraction/FF.spef; then \
+	    echo "PASS views from sign-off's extraction" >> $$summary; \
+	else \
+	    echo "FAIL views from sign-off's extraction" >> $$summary; status=1; \
+	fi; \
+	start=$$SECONDS; \
+	$(ECO12_SIGNOFF) --out $(ECO12_SIGNOFF_OUT) $(ECO12_SIGNOFF_FLAGS) || status=1; \
+	echo "signoff run $$((SECONDS - start)) s" >> $$summary; \
+	spef_ss=$(ECO12_SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
+	spef_ff=$(ECO12_SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
+	spef_tt=$(ECO12_SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "=== $$check (release $(ECO12_RELEASE))"; \
+	    if $(MAKE) --no-print-directory $$check CHECKS_DIR=$(ECO12_BUILD)/checks CHECKS_LAYOUT=$(ECO12_LAYOUT) \
+	            SCAN_NETLIST=$(ECO12_LAYOUT)/$(TOP).v XPROP_RTL="$(ECO_RTL)" \
+	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff VIEW_LIB_DIR=$(ECO12_VIEWS) \
+	            ABUTMENT_LIB_SS=$(ECO12_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(ECO12_VIEWS)/ovd_ff.lib \
+	            $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} \
+	            $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}; then \
+	        echo "PASS $$check" >> $$summary; \
+	    else \
+	        echo "FAIL $$check" >> $$summary; status=1; \
+	    fi; \
+	done; \
+	for check in $(ECO12_OTHER_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        echo "PASS $$check" >> $$summary; \
+	    else \
+	        echo "FAIL $$check" >> $$summary; status=1; \
+	    fi; \
+	done; \
+	cat $$summary; \
+	exit $$status
+
+# Setup and hold through the cells whose pins release 1.2 moved: at each
+# output, since a pin on a constant has no path, and at a pin moved onto
+# another signal.
+ECO12_PATHS := $(ECO12_BUILD)/paths
+
+eco12-paths:
+	rm -rf $(ECO12_PATHS)
+	mkdir -p $(ECO12_PATHS)
+	awk '$$NF == "spliced" && ($$5 ~ /^tie_high_/ || $$5 ~ /_low$$/) { sub(/^\\/, "", $$1); print $$1 "/Y" } \
+	     ($$NF == "spliced" && $$5 !~ /^tie_high_/ && $$5 !~ /_low$$/) || $$NF == "permuted" \
+	         { sub(/^\\/, "", $$1); print $$1 "/" $$3 }' $(ECO12_COMPARE)/netlist.txt \
+	    | sort -u > $(ECO12_PATHS)/pins.txt
+	test -s $(ECO12_PATHS)/pins.txt
+	for corner in SS FF; do \
+	    PATH_CORNER=$$corner PATH_NETLIST=$(ECO12_LAYOUT)/$(TOP).v PATH_SPEF=$(ECO12_SIGNOFF_SPEF)/$$corner.spef \
+	        PATH_SDC=$(ECO12_SIGNOFF_OUT)/timing/func/$$corner/effective.sdc PATH_PINS_FILE=$(ECO12_PATHS)/pins.txt \
+	        PATH_OUT=$(ECO12_PATHS)/$$corner.txt \
+	        timeout 1800 sta -no_init -exit checks/path_report.tcl > $(ECO12_PATHS)/$$corner.log 2>&1 \
+	        || { grep 'path-report' $(ECO12_PATHS)/$$corner.log; exit 1; }; \
+	    sort -k2 -n $(ECO12_PATHS)/$$corner.txt | head -n 12; \
+	done
+
 # Setup and hold through each pin that release 1.1 moved onto a spare's
 # net, timed by OpenSTA on sign-off's extraction and effective constraints
 # of release 1.1 in mode func, one corner a session.
@@ -310,8 +391,9 @@ commit-views:
 # --------------------------------------------------------------------------
 
 # Everything that chip integration takes, from the signed-off build, with a
-# manifest of sizes and SHA-256 sums. RELEASE=1.1 takes release 1.1's
-# layout, views and extraction, and names the layers that changed.
+# manifest of sizes and SHA-256 sums. RELEASE=1.1 or 1.2 takes that
+# release's layout, views and extraction, and names the layers that changed
+# from the release before it.
 RELEASE     ?= 1.0
 HANDOFF_RUN ?= $(notdir $(realpath $(BUILD)))
 ifeq ($(RELEASE),1.0)
@@ -324,36 +406,52 @@ HANDOFF_DIR    := $(BUILD)/handoff_$(subst .,_,$(RELEASE))
 HANDOFF_LAYOUT := $(ECO_LAYOUT)
 HANDOFF_SPEF   := $(ECO_SIGNOFF_SPEF)
 HANDOFF_FLAGS  := --release $(RELEASE) --layers $(ECO_COMPARE)/gds_layers.txt
+else ifeq ($(RELEASE),$(ECO12_RELEASE))
+HANDOFF_DIR    := $(BUILD)/handoff_$(subst .,_,$(RELEASE))
+HANDOFF_LAYOUT := $(ECO12_LAYOUT)
+HANDOFF_SPEF   := $(ECO12_SIGNOFF_SPEF)
+HANDOFF_FLAGS  := --release $(RELEASE) --layers $(ECO12_COMPARE)/gds_layers.txt
 else
-$(error RELEASE is 1.0 or $(ECO_RELEASE), not $(RELEASE))
+$(error RELEASE is 1.0, $(ECO_RELEASE) or $(ECO12_RELEASE), not $(RELEASE))
 endif
 HANDOFF_VIEWS := $(foreach corner,ss tt ff,$(HANDOFF_LAYOUT)/$(TOP)_$(corner).lib) $(HANDOFF_LAYOUT)/$(TOP).lef
+HANDOFF_WORK  := $(BUILD)/$(notdir $(HANDOFF_DIR))_sdc
 
+# The kit has one set of extraction rules, so sign-off's three extractions
+# are one file and go out once. The rule stops where they differ, so that
+# a kit with corner rules never loses two of them. The constraints are
+# written again at each corner with the port budgets resolved to their
+# reference pins, from the committed files of the signed-off commit, and
+# each is timed against them (handoff/standalone_sdc).
 handoff: $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_LAYOUT)/finish.def
 	@for file in $(HANDOFF_VIEWS) $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/TT.spef \
 	        $(HANDOFF_SPEF)/FF.spef $(BUILD)/commit.txt; do \
 	    [[ -s $$file ]] || { echo "handoff: $$file is missing; run make signoff first"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF_DIR)
+	@for corner in TT FF; do \
+	    cmp -s $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/$$corner.spef || { \
+	        echo "handoff: $(HANDOFF_SPEF)/$$corner.spef differs from SS.spef; deliver one extraction a corner"; exit 1; }; \
+	done
+	@git diff --quiet $$(cat $(BUILD)/commit.txt) -- $(FUNC_SDC) $(SHIFT_SDC) || { \
+	    echo "handoff: $(FUNC_SDC) or $(SHIFT_SDC) differs from the signed-off commit $$(cat $(BUILD)/commit.txt)"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/$(TOP).v $(HANDOFF_DIR)/
-	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(TOP)_ss_max_rc.spef
-	cp $(HANDOFF_SPEF)/TT.spef $(HANDOFF_DIR)/$(TOP)_tt.spef
-	cp $(HANDOFF_SPEF)/FF.spef $(HANDOFF_DIR)/$(TOP)_ff_min_rc.spef
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(TOP).spef
+	handoff/standalone_sdc $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR) \
+	    $(HANDOFF_WORK) $$(cat $(BUILD)/commit.txt) $(HANDOFF_RUN) $(THREADS) func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(HANDOFF_LAYOUT) OUTPUT=$(HANDOFF_DIR)/$(TOP)_pg.v \
 	    openroad -no_splash -exit flow/handoff_netlist.tcl > $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log; exit 1; }
 	python3 scripts/handoff_manifest --folder $(HANDOFF_DIR) --commit $$(cat $(BUILD)/commit.txt) \
 	    --run $(HANDOFF_RUN) $(HANDOFF_FLAGS)
 
-# The README's picture: the routed DEF of release 1.1 drawn by OpenROAD
+# The README's picture: the routed DEF of release 1.2 drawn by OpenROAD
 # (flow/picture.tcl), scaled by ImageMagick. The committed file is
 # generated by this rule.
 README_PICTURE := doc/images/ovd_routed.png
 
-readme-picture: $(ECO_LAYOUT)/finish.png
+readme-picture: $(ECO12_LAYOUT)/finish.png
 	convert $< -resize x655 -colors 128 PNG8:$(README_PICTURE)
 
 clean:

@@ -532,3 +532,73 @@ slab      26     28     29     14     17     17
 compute   27     27     28     14     14     14
 south     10     10     10     5      5      5
 ========  =====  =====  =====  =====  =====  =====
+
+12 Release 1.2
+==============
+
+12.1 Cause
+----------
+
+Release 1.2 brings the Liberty views within 10 ps of extracted block timing
+at every port, which releases 1.0 and 1.1 missed at seven AXI4-Lite inputs.
+Its logic is release 1.1's. The measurements behind it are recorded in
+``runs/view_diagnosis.rst``, and two causes were found.
+
+Synthesis tied two or three inputs of one cell to one net on 76 paths between
+a port and its first or last register, for example ``A2`` and ``A3`` of the
+``AO32x1`` write data captures. Liberty has no arc for inputs that switch
+together. OpenSTA, sign-off's timer, takes one pin's tables, while the router
+applies a model of its own for joined inputs, so the two timed these cells up
+to 17 ps apart at SS. The views, written by the router, took its figures.
+Moving one input of one such cell to a constant brought its port from
+17.2 ps to 1.3 ps.
+
+The router's model writer also times every path that reads an output's own
+net with that output at its driver's capacitance limit (46 to 184 fF), where
+sign-off loads it with the 10 fF of the constraints. Handshake inputs that
+meet their own ready or valid output in a gate read up to 10.4 ps slow
+(``s_axi_arvalid`` setup at SS). The views of release 1.2 are written with a
+design capacitance limit of 10 fF, which they state as every output's
+``max_capacitance``.
+
+12.2 Metal-only change
+----------------------
+
+The query ``eco_1_2/tied_pins.tcl`` lists every tied pair whose net lies on
+a port path, and ``eco_1_2/tie_list.py`` writes the change list
+``eco_1_2/ovd_1_2.changes.tcl`` from it and release 1.1's finished DEF.
+``make eco12-list`` runs both on release 1.1 and fails unless the result
+equals the committed list. One input of each pair moves to a constant that
+keeps the cell's function: an AND input of an AO cell to a logic 1, an OR
+input of an OA cell to a logic 0. A logic 1 is the output of a free spare
+inverter, NAND2 or NOR2, whose inputs already sit on its group's tie-low net,
+and a logic 0 is that net itself. ``_50645_`` (``AO332x1``) has one net on
+``A1`` and ``B1``, two product terms, so ``B1`` moves to a copy from a spare
+buffer. In ``_49450_`` the router could not reach a moved ``A2`` or ``A3``
+beside the held wire of ``A1`` (five spacing faults on M2 after three calls),
+so ``A1`` takes the logic 1 and its net moves to ``A2``.
+
+The change moves 78 pins on 75 cells and uses 12 spare cells, given in the
+following table with the pins that each group's cells and tie-low net
+receive (run12). The 78th pin is the permuted ``A2`` of ``_49450_``.
+
+============ ================ =================================== ======  ========
+Group        Tie cell (um)    Cells used                          Pins    New wire
+============ ================ =================================== ======  ========
+``south_0``  51.7, 4.1        2 INV, 2 NAND2, NOR2 (logic 1)        37    77.1 um
+``south_2``  35.7, 8.6        2 INV, NAND2 (logic 1), BUF (copy)    23    55.6 um
+``slab_6``   8.9, 182.0       INV (logic 1)                          5    13.3 um
+``slab_11``  8.9, 225.7       INV (logic 1)                          5    12.3 um
+``slab_13``  13.4, 241.1      INV (logic 1), tie-low net             5     4.4 um
+``north_0``  8.4, 278.9       tie-low net                            2         -
+============ ================ =================================== ======  ========
+
+The 12 new nets hold 162.7 um of wire, and the 22 nets of release 1.1 that
+were routed again went from 447.8 um to 465.5 um. Every other signal net
+(46,057) keeps its wires, which the splice step checks entry by entry. The
+query finds no tied pair on a port path of release 1.2 (``make eco12-ties``),
+and it fails on release 1.1's netlist with 76. ``scripts/netlist_diff``
+accepts a pin that takes over the net of another input of its own cell (the
+permutation of ``_49450_``) and was seen to fail on a pin moved to a net of
+another cell and on a pin moved to a net that another input of the cell still
+holds.

@@ -273,18 +273,24 @@ the SRAM power comes from typical views.
 
 ``make signoff`` builds the views below from the signed-off routed database.
 The Liberty views are written after the sign-off run, from its extraction at
-each corner, one corner a session.
+each corner, one corner a session. ``make handoff`` collects them into
+``build/handoff`` (``build/handoff_1_1`` for release 1.1) under the file names
+of the following table, with a manifest of sizes and SHA-256 sums.
 
-==========  ==================================================================
-View        Content
-==========  ==================================================================
-GDS         full layout with the SRAM macros merged
-LEF         abstract with pins on M4 to M7, obstructions up to M7, M7 supply
-Liberty     timing models at SS, TT and FF
-netlist     final Verilog netlist with the scan chains stitched
-SPEF        extracted parasitics of the routed block
-SDC         the constraints of the ``func`` and ``shift`` modes
-==========  ==================================================================
+==========  ============================  ==================================================================
+View        Files                         Content
+==========  ============================  ==================================================================
+GDS         ``ovd.gds``                   full layout with the SRAM macros merged
+LEF         ``ovd.lef``                   abstract with pins on M4 to M7, obstructions up to M7, M7 supply
+Liberty     ``ovd_ss.lib``,               timing models at SS, TT and FF
+            ``ovd_tt.lib``,
+            ``ovd_ff.lib``
+netlist     ``ovd.v``, ``ovd_pg.v``       final Verilog netlist with the scan chains stitched, without and
+                                          with supply pins
+SPEF        ``ovd.spef``                  extracted parasitics of the routed block, for every corner
+SDC         ``ovd_func_ss.sdc`` to        stand-alone constraints of the ``func`` and ``shift`` modes, one
+            ``ovd_shift_ff.sdc``          file for each mode and corner
+==========  ============================  ==================================================================
 
 The port setup, hold and clock-to-output of the views were compared with
 extracted block timing in OpenSTA (``check-views``). Every output agrees
@@ -296,6 +302,53 @@ at FF (run 8). The cause and the attempts are in ``runs/signoff_run6.rst``.
 Both SRAMs have typical views only, so the timing of every view that depends
 on them is an estimate. ``doc/implementation.rst`` is the implementation
 report that comes with the views.
+
+5.1 Extraction
+--------------
+
+The kit has one set of extraction rules, so sign-off extracts the same
+parasitics at SS, TT and FF, and its three SPEF files are equal byte for
+byte. The hand-off set therefore holds one file, ``ovd.spef``, which serves
+every corner and is read with the Liberty of each corner in turn.
+``make handoff`` fails if sign-off's three extractions differ, as they would
+with a kit that has rules for each corner.
+
+5.2 Constraints
+---------------
+
+The committed constraints, ``constraints/ovd_func.sdc`` and
+``constraints/ovd_shift.sdc``, count the port budgets from the mean clock
+arrival at the block's registers, which procedures of the sign-off command
+(``sdc.tcl``) measure while they are read. Those procedures are not part of
+the hand-off. ``make handoff`` therefore reads the routed layout,
+``ovd.spef`` and the committed constraints at each corner in OpenROAD, as
+sign-off does, and writes them back with every budget as a delay against the
+clock pin of the register nearest the mean arrival (``-reference_pin``).
+That register differs between corners, so each mode has one file for each
+corner. Every file declares its units (ps and fF) with ``set_units`` and
+needs no other file. The writer leaves out comments, so the reasons for the
+case analysis of ``test_mode`` and ``scan_en`` and for the SRAM derates stay
+in the committed files, which each file's header names together with its
+commit and run.
+
+Before it writes the manifest, ``make handoff`` reads each delivered file in
+a separate OpenSTA session with ``ovd.v`` and ``ovd.spef``, without those
+procedures. A file that sources another file or names them fails. The
+session compares the worst setup and hold slack through every input and
+output, and of the whole design, with those of the committed constraints on
+the same layout and extraction, and a difference above 0.01 ps fails the
+hand-off. On the build of run 11 every slack agreed to the last digit
+written (0.000001 ps) in both releases, and the worst slacks equalled
+sign-off's at every mode and corner.
+
+The kit's ICG cells give ``GCLK`` a falling arc under the condition ENA or
+SE, beside an unconditional arc for both edges. Where case analysis makes
+that condition true, as ``scan_en`` does in scan shift, the timer passes only
+the falling ``clk`` edge through the clock gate, so the registers behind the
+functional clock gates have no rising clock (3,628 of the 8,682 register
+clock pins at TT in release 1.0). Sign-off and ``make handoff`` read the
+sequential libraries with that condition removed. A chip that times the
+block's netlist in shift mode with these constraints must do the same.
 
 6 Measured figures
 ==================

@@ -59,10 +59,10 @@ SRAM. The outline is fixed at RTL freeze.
 1.2 Releases
 ------------
 
-Release 1.0 is the block as taped out, built from commit ``be240a4``. Release
-1.1 is its first change, made as a metal-only ECO on the routed database of
-release 1.0. The two releases differ only in the register behaviour given in
-the following table.
+Release 1.0 is the block as released to chip integration, built from commit
+``be240a4``. Release 1.1 is its first change, made as a metal-only ECO on the
+routed database of release 1.0. The two releases differ only in the register
+behaviour given in the following table.
 
 =====================================================  =============  ========================
 Access                                                 Release 1.0    Release 1.1

@@ -175,10 +175,11 @@ block of release 1.0's flow goes in as a change list, `make signoff
 ECO_CHANGES=FILE` (doc/integration.rst, section 7). `make mutant-proofs`,
 outside CI, puts the two flop mutant survivors to proof. After `make
 signoff`, `make handoff` collects the hand-off set of release 1.0 (GDS, LEF,
-Liberty, netlists with and without supply pins, SPEF by corner, SDC and a
-manifest) in `build/handoff`, and `make handoff RELEASE=1.1` that of release
-1.1 in `build/handoff_1_1`. `make commit-views` and `make eco-commit-views`
-copy the views into `views/` and `views/1.1` when the sources change. The
+Liberty, netlists with and without supply pins, one SPEF for every corner,
+stand-alone SDC for each mode and corner, and a manifest) in `build/handoff`,
+and `make handoff RELEASE=1.1` that of release 1.1 in `build/handoff_1_1`.
+`make commit-views` and `make eco-commit-views` copy the views into `views/`
+and `views/1.1` when the sources change. The
 views of release 1.0 lie in `build/layout` and those of release 1.1 in
 `build/eco/layout`: `ovd.gds`, `ovd.lef`, `ovd_ss.lib`, `ovd_tt.lib`,
 `ovd_ff.lib`, the netlist `ovd.v`, the flow's extraction `ovd.spef` and the
