@@ -410,7 +410,7 @@ else ifeq ($(RELEASE),$(ECO12_RELEASE))
 HANDOFF_DIR    := $(BUILD)/handoff_$(subst .,_,$(RELEASE))
 HANDOFF_LAYOUT := $(ECO12_LAYOUT)
 HANDOFF_SPEF   := $(ECO12_SIGNOFF_SPEF)
-HANDOFF_FLAGS  := --release $(RELEASE) --layers $(ECO12_COMPARE)/gds_layers.txt
+HANDOFF_FLAGS  := --release $(RELEASE) --base $(ECO_RELEASE) --layers $(ECO12_COMPARE)/gds_layers.txt
 else
 $(error RELEASE is 1.0, $(ECO_RELEASE) or $(ECO12_RELEASE), not $(RELEASE))
 endif
