@@ -359,7 +359,9 @@ AO32x1 capture mux of these inputs faster than OpenSTA on the same netlist,
 extraction, slew and load (34.2 ps against 52.1 ps on one arc in run 6). The
 views are pessimistic at these inputs, which is the safe side for the chip.
 Three attempts are recorded in ``runs/signoff_run6.rst``. The check was seen
-to fail on a bad input (the SS view against the FF block, 204 ps).
+to fail on a bad input (the SS view against the FF block, 204 ps). The cause
+was later found in inputs tied to one net (``runs/view_diagnosis.rst``), and
+the views of release 1.2 pass at every corner (section 12.5).
 
 9.2 Two abutted instances
 -------------------------
@@ -420,15 +422,23 @@ The following were not run or not judged in run 8:
 10.3 Open items
 ---------------
 
-The following items stay open after run 8:
+The following items stay open after run 14:
 
-* ``check-views`` in ``signoff/pending``, where seven AXI4-Lite inputs miss
-  the 10 ps target by up to 17.6 ps at SS and 12.4 ps at TT (section 9.1)
+* ``check-views`` in ``signoff/pending`` for the released views of releases
+  1.0 and 1.1, where seven AXI4-Lite inputs miss the 10 ps target by up to
+  17.6 ps at SS and 12.4 ps at TT (section 9.1); the views of release 1.2
+  pass (section 12.5)
 * the mutant survivors of the sign-off bench, the flop mutants of
   ``u_regs.weight_host_wdata[1]`` (5) and of bit 21 of
   ``u_mac_array.accumulators`` (7), and bit 7 of the record row counter
   stuck at 0, which ``test=tall`` catches outside the sign-off bench
 * the typical-only SRAM views of section 10.1
+* shift-mode timing outside sign-off: with ``scan_en`` held at 1, OpenSTA
+  passes only the falling clock through the kit's ICG cells as they ship,
+  which sign-off and the hand-off constraint check correct by reading the
+  cells with that arc's condition removed (doc/integration.rst, section
+  5.2); whether the router's timer, which gives the flow's own shift-mode
+  figures, does the same was not checked
 
 11 Release 1.1
 ==============
@@ -580,7 +590,7 @@ so ``A1`` takes the logic 1 and its net moves to ``A2``.
 
 The change moves 78 pins on 75 cells and uses 12 spare cells, given in the
 following table with the pins that each group's cells and tie-low net
-receive (run12). The 78th pin is the permuted ``A2`` of ``_49450_``.
+receive (run 14). The 78th pin is the permuted ``A2`` of ``_49450_``.
 
 ============ ================ =================================== ======  ========
 Group        Tie cell (um)    Cells used                          Pins    New wire
@@ -602,3 +612,51 @@ accepts a pin that takes over the net of another input of its own cell (the
 permutation of ``_49450_``) and was seen to fail on a pin moved to a net of
 another cell and on a pin moved to a net that another input of the cell still
 holds.
+
+12.3 Changed layers and netlist
+-------------------------------
+
+``make eco12-compare`` XORs the release 1.1 and 1.2 GDS layer by layer. Only
+M2 to M7 and V1 to V6 differ, and every front-end layer, M1, V0 and every pin
+and label layer is the same. The routed netlists of both releases differ in
+the 78 moved pins, 13 pins of the 12 spare cells and 12 new nets, and in
+nothing else. ``make eco12-equivalence-routed`` proves the release 1.2 routed
+netlist equal to the release 1.1 RTL, and sign-off's ``equiv`` compares it
+with the synthesized release 1.1 RTL.
+
+12.4 Timing
+-----------
+
+A moved pin now sits on a constant and has no path, so ``make eco12-paths``
+times the paths through the output of each changed cell, and through the two
+pins that moved onto another signal, in OpenSTA on sign-off's extraction and
+effective constraints of release 1.2 (mode ``func``). The worst slack of
+those paths is +109.4 ps for setup at SS (``_65501_``, ``feat_valid``) and
++39.7 ps for hold at FF (``_47396_``). The whole block has setup +23.1 ps
+(func, SS) and hold +12.6 ps (func, FF) and +11.9 ps (shift, FF), against
++22.9 ps, +12.2 ps and +12.6 ps in release 1.1. The worst hold path of shift
+lies at the halo ports and was not touched. Its input budget counts from the
+clock arrival of a reference register near the mean, and sign-off took
+another one.
+
+12.5 Views
+----------
+
+The views of release 1.2 were written by the same writer from sign-off's
+extraction of the changed layout, with the design capacitance limit of
+section 12.1. The worst figures of ``check-views`` on them are given in the
+following table, in picoseconds (run 12, and the same in the release run
+run 14).
+
+======  =====  ====  ==========  ==========  ==============
+Corner  Setup  Hold  Output max  Output min  Figures over
+======  =====  ====  ==========  ==========  ==============
+SS        0.6   6.3         0.7        -1.5               0
+TT        0.4   4.0         0.4        -1.2               0
+FF        0.3   2.8         0.3        -0.9               0
+======  =====  ====  ==========  ==========  ==============
+
+The largest figure is the hold of ``s_axi_arvalid``, which enters
+``_46764_`` on ``B2`` while its ``A2`` and ``A3`` share an address register's
+net, a pair off the port's path that the change leaves as it is. The router's
+timer gives that cell's ``B2`` arc 5.7 ps faster than OpenSTA at SS.

@@ -293,12 +293,15 @@ SDC         ``ovd_func_ss.sdc`` to        stand-alone constraints of the ``func`
 ==========  ============================  ==================================================================
 
 The port setup, hold and clock-to-output of the views were compared with
-extracted block timing in OpenSTA (``check-views``). Every output agrees
-within 1.5 ps and every input of ``clk`` within 10 ps. Seven AXI4-Lite
-inputs (``s_axi_awvalid``, ``s_axi_arvalid``, ``s_axi_wdata[17]``,
-``[18]``, ``[21]``, ``[23]``, ``s_axi_wstrb[2]``) read up to 17.6 ps
-pessimistic at SS and 12.4 ps at TT, against the 10 ps target, and within it
-at FF (run 8). The cause and the attempts are in ``runs/signoff_run6.rst``.
+extracted block timing in OpenSTA (``check-views``). The views of release
+1.2 agree within 10 ps at every port and corner (6.3 ps at SS, 4.0 ps at TT
+and 2.8 ps at FF in run 14). In the views of releases 1.0 and 1.1 every
+output agrees within 1.5 ps and every input of ``clk`` within 10 ps, but
+seven AXI4-Lite inputs (``s_axi_awvalid``, ``s_axi_arvalid``,
+``s_axi_wdata[17]``, ``[18]``, ``[21]``, ``[23]``, ``s_axi_wstrb[2]``) read
+up to 17.6 ps pessimistic at SS and 12.4 ps at TT, against the 10 ps target,
+and within it at FF. The cause is in ``runs/view_diagnosis.rst`` and the
+change that removes it in section 7.4.
 Both SRAMs have typical views only, so the timing of every view that depends
 on them is an estimate. ``doc/implementation.rst`` is the implementation
 report that comes with the views.
@@ -380,8 +383,8 @@ its layout (``runs/signoff_run8.rst``, commit ``a5408ad``).
 +--------------------------------------------------------------+------------------------------------------------+
 | halo link slack between two abutted views                    | setup +435.0 ps (SS), hold +52.0 ps (FF)       |
 +--------------------------------------------------------------+------------------------------------------------+
-| Liberty against extracted block timing                       | within 10 ps but at seven AXI4-Lite inputs,    |
-|                                                              | 17.6 ps at SS (open)                           |
+| Liberty against extracted block timing                       | release 1.2 within 10 ps at every port (6.3 ps |
+|                                                              | at SS); 1.0 and 1.1 17.6 ps at SS (open)       |
 +--------------------------------------------------------------+------------------------------------------------+
 | ``cycles_per_voxel * ARRAY_WIDTH``                           | 54.35 x 4 = 217.39                             |
 +--------------------------------------------------------------+------------------------------------------------+
@@ -472,4 +475,39 @@ north     6      6      6      3      3      3
 slab      26     28     29     14     17     17
 compute   27     27     28     14     14     14
 south     10     10     10     5      5      5
+========  =====  =====  =====  =====  =====  =====
+
+7.4 Release 1.2
+---------------
+
+Release 1.2 replaces release 1.1 in the array with the same logic, outline,
+pins, clock tree, supply grid and cells. It changes only the connections of
+75 cells whose inputs were tied together on paths between a port and its
+first or last register, and those of 12 spare cells that now give them
+constants. Only M2 to M7 and V1 to V6 differ from the release 1.1 GDS. The
+register behaviour is release 1.1's (section 7.3).
+
+Its Liberty views, in ``views/1.2``, agree with extracted block timing within
+10 ps at every port and corner, which those of releases 1.0 and 1.1 do not
+(``doc/implementation.rst``, section 12). At the seven AXI4-Lite inputs that
+missed, the release 1.1 views were pessimistic by up to 17.6 ps, and the
+release 1.2 views are not: the hold requirement of ``s_axi_wdata[23]`` at SS
+falls from 128.8 ps to 104.9 ps, and 45 port figures at SS change by more
+than 1 ps. A top closed on the release 1.1 views must therefore be timed
+again on the release 1.2 views, and its hold margin at these inputs checked.
+The release 1.2 views state 10 fF as the ``max_capacitance`` of every output,
+the load that the block was signed off with. Their setup arcs at the
+handshake inputs hold for output loads up to that value. ``make handoff
+RELEASE=1.2`` writes the hand-off set of release 1.2 to ``build/handoff_1_2``.
+
+The spare cells left after release 1.2 are given by band in the following
+table.
+
+========  =====  =====  =====  =====  =====  =====
+Band      INV    NAND2  NOR2   AO22   BUF    SDFH
+========  =====  =====  =====  =====  =====  =====
+north     6      6      6      3      3      3
+slab      23     28     29     14     17     17
+compute   27     27     28     14     14     14
+south     6      7      9      5      4      5
 ========  =====  =====  =====  =====  =====  =====

@@ -8,3 +8,6 @@ run8,2026-12-22,a5408ad,build folder run8,whole sign-off --record from an empty 
 run9,2026-12-22,be240a4 (release 1.0),build folder run9 from a clean clone,whole sign-off then --release then handoff,0.0228,0,0.0126,0,0,36055 synthesized,6623.2,PASS (31 passed with rebuilt and record); --release PASS; own check-views fails at 7 AXI4-Lite inputs (17.6 ps at SS)
 run10,2026-12-23,af197b3 (release 1.1 candidate),build folder run10 from an empty folder,make signoff of both releases with --record for ovd_1_1,0.0229,0,0.0122,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 FAIL on rebuilt only (views/1.1 not yet committed); own check-views fails in both (17.6 ps at SS)
 run11,2026-12-23,2b199b6 (release 1.1),build folder run11 from a clean clone,make signoff then --release of ovd_1_1 then handoff RELEASE=1.1,0.0229,0,0.0122,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 PASS (31); --release PASS; own check-views fails in both (17.6 ps at SS)
+run12,2026-12-23,working tree of the release 1.2 sources (e0a97a9 and e100f0b),build folder run12 with releases 1.0 and 1.1 rebuilt,release 1.2 metal change then whole sign-off of ovd_1_2 twice (the second with --record),0.0231,0,0.0119,0,0,43136 placed (0 added by the change),6623.2,ovd_1_2 FAIL on rebuilt and record before views/1.2 and its rows were committed; PASS (30) with --record; own check-views of views/1.2 passes (6.3 ps at SS)
+run13,2026-12-23,0992de9 (first release run of 1.2),build folder run13 from a clean clone,make signoff of three releases then --release of ovd_1_2 then handoff of each release,0.0231,0,0.0119,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 PASS (31); ovd_1_2 PASS (31); --release PASS; own check-views passes for 1.2 (6.3 ps at SS) and fails for 1.0 and 1.1 (17.6 ps at SS); the 1.2 hand-off manifest named release 1.0 as the base of its changed layers
+run14,2026-12-23,03ed887 (release 1.2),build folder run14 from a clean clone,make signoff of three releases then --release of ovd_1_2 then handoff of each release,0.0231,0,0.0119,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 PASS (31); ovd_1_2 PASS (31); --release PASS; every figure of run13; own check-views passes for 1.2 (6.3 ps at SS) and fails for 1.0 and 1.1 (17.6 ps at SS); handoff of 1.2 names its changed layers from release 1.1

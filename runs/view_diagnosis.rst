@@ -46,7 +46,7 @@ arc for inputs that switch together: OpenSTA takes the tables of one pin, and
 the router applies a model of its own for joined inputs, which reads the
 falling ``A2``-to-``Y`` arc of ``_46558_`` at 32.3 ps, below every entry of
 the cell's tables at that slew. ``s_axi_arvalid`` enters ``_46764_`` on
-another pin, and its tied pair (``A2`` and ``A3`` on an address register's
+``B2``, and its tied pair (``A2`` and ``A3`` on an address register's
 net) lies off the port's path.
 
 2 One cell untied
