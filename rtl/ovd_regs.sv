@@ -53,6 +53,10 @@ module ovd_regs #(
   localparam int HEAD_WEIGHT_WORDS = 40;
   localparam int HEAD_COUNT        = 20;
 
+  // Geometry check and INFO revision
+  localparam logic [7:0] ROW_COUNT_LIMIT = 8'd200;
+  localparam logic [3:0] REVISION        = 4'd1;
+
   // Word addresses, in units of 32 bits
   localparam int CTRL_WORD        = 'h000 / 4;
   localparam int STATUS_WORD      = 'h004 / 4;
@@ -134,9 +138,11 @@ module ovd_regs #(
   // --------------------------------------------------------------------------
 
   logic start_bit;
+  logic row_count_invalid;
   logic error;
 
   assign start_bit = host_wdata[0] && host_wstrb[0];
+  assign row_count_invalid = host_wstrb[1] && (host_wdata[15:8] == 0 || host_wdata[15:8] > ROW_COUNT_LIMIT);
 
   always_comb begin
     error = !mapped;
@@ -150,6 +156,9 @@ module ovd_regs #(
       error = 1'b1;
     end
     if (busy && host_write && ctrl_select && start_bit) begin
+      error = 1'b1;
+    end
+    if (host_write && geometry_select && row_count_invalid) begin
       error = 1'b1;
     end
   end
@@ -206,7 +215,7 @@ module ovd_regs #(
 
   ovd_clock_gate u_geometry_gate (
     .clk         (clk),
-    .enable      (parameter_write && geometry_select),
+    .enable      (parameter_write && geometry_select && !row_count_invalid),
     .test_enable (scan_en),
     .gated_clk   (geometry_clk)
   );
@@ -303,6 +312,7 @@ module ovd_regs #(
     end
     if (info_select) begin
       read_value[3:0] = 4'(ARRAY_WIDTH);
+      read_value[7:4] = REVISION;
     end
     for (int channel = 0; channel < REQUANT_COUNT; channel++) begin
       if (requant_select[channel]) begin

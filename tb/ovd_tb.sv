@@ -660,8 +660,12 @@ module ovd_tb;
   endtask
 
   task automatic write_parameter(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
-    write_register(address, data, strobe, RESP_OKAY);
-    note_write(address, data, strobe);
+    if (address == GEOMETRY_ADDRESS && geometry_refused(data, strobe)) begin
+      write_register(address, data, strobe, RESP_SLVERR);
+    end else begin
+      write_register(address, data, strobe, RESP_OKAY);
+      note_write(address, data, strobe);
+    end
   endtask
 
   task automatic check_shadow();
@@ -685,16 +689,21 @@ module ovd_tb;
 
   int array_width = 0;
 
+  // The revision in bits 7:4 is checked where INFO is compared whole
   task automatic read_array_width();
     logic [31:0] info;
 
     read_register(INFO_ADDRESS, RESP_OKAY, info);
     array_width = int'(info[3:0]);
     watchdog_scale = array_width == 4 ? 1 : 2;
-    if (info[31:4] != 0 || !(array_width == 2 || array_width == 4)) begin
+    if (info[31:8] != 0 || !(array_width == 2 || array_width == 4)) begin
       fail($sformatf("INFO reads %08h", info));
     end
   endtask
+
+  function automatic logic [31:0] info_value();
+    return {24'h0, REVISION, 4'(array_width)};
+  endfunction
 
   task automatic write_config();
     for (int i = 0; i < config_count; i++) begin
@@ -1163,6 +1172,12 @@ module ovd_tb;
       end
     end
 
+    // ROW_COUNT bounds
+    foreach (ROW_COUNT_BOUNDS[i]) begin
+      write_parameter(GEOMETRY_ADDRESS, {16'h0, ROW_COUNT_BOUNDS[i], 8'h0}, 4'h2);
+      check_register(GEOMETRY_ADDRESS, register_shadow[GEOMETRY_ADDRESS[10:2]][31:0]);
+    end
+
     // Address bits 1:0 are ignored
     first = next_random(state);
     write_parameter(HEAD_BIAS_BASE + 12'd7, first, 4'hF);
@@ -1170,7 +1185,7 @@ module ovd_tb;
 
     // INFO, CTRL and STATUS while idle
     write_register(INFO_ADDRESS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
-    check_register(INFO_ADDRESS, 32'(array_width));
+    check_register(INFO_ADDRESS, info_value());
     write_register(CTRL_ADDRESS, 32'h0, 4'hF, RESP_OKAY);
     write_register(CTRL_ADDRESS, 32'h1, 4'hE, RESP_OKAY);
     write_register(STATUS_ADDRESS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
@@ -1211,6 +1226,9 @@ module ovd_tb;
       first = (address == GEOMETRY_ADDRESS ? register_shadow[address[10:2]][31:0]
                : weight_shadow[60][i][31:0]);
       second = next_random(state) & register_mask(address);
+      if (address == GEOMETRY_ADDRESS) begin
+        second[15:8] = 8'(1 + int'(second[15:8]) % MAX_ROWS);
+      end
       fork
         master.write(address, second, 4'hF, write_response, write_accept, write_aborted);
         master.read(address, data, read_response, read_accept, read_aborted);
@@ -1250,7 +1268,7 @@ module ovd_tb;
     write_register(CTRL_ADDRESS, 32'h0, 4'hF, RESP_OKAY);
     write_register(STATUS_ADDRESS, 32'h3, 4'hF, RESP_OKAY);
     write_register(INFO_ADDRESS, 32'h0, 4'hF, RESP_SLVERR);
-    check_register(INFO_ADDRESS, 32'(array_width));
+    check_register(INFO_ADDRESS, info_value());
     check_unmapped(12'h1A0);
     check_register(STATUS_ADDRESS, 32'h1);
     check_register(CTRL_ADDRESS, 32'h0);
@@ -1291,7 +1309,7 @@ module ovd_tb;
     axi_phase_stuck = 1'b1;
     stuck_end = edge_index + 600;
     while (edge_index < stuck_end) begin
-      check_register(INFO_ADDRESS, 32'(array_width));
+      check_register(INFO_ADDRESS, info_value());
       check_register(GEOMETRY_ADDRESS, register_shadow[GEOMETRY_ADDRESS[10:2]][31:0]);
       check_register(STATUS_ADDRESS, 32'h1);
     end
@@ -1306,6 +1324,57 @@ module ovd_tb;
     write_register(STATUS_ADDRESS, 32'h0, 4'hF, RESP_OKAY);
     finish_frame();
     check_shadow();
+  endtask
+
+  // Misses here are held rather than fatal. A block that takes the refused
+  // writes then goes on to start its frame with ROW_COUNT 0, which never ends.
+  task automatic check_geometry_refused(input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] geometry;
+    logic [31:0] readback;
+    logic [1:0]  response;
+    longint      accept_edge;
+    bit          aborted;
+
+    geometry = register_shadow[GEOMETRY_ADDRESS[10:2]][31:0];
+    master.write(GEOMETRY_ADDRESS, data, strobe, response, accept_edge, aborted);
+    if (aborted || response !== RESP_SLVERR) begin
+      fail_later($sformatf("GEOMETRY write of %08h with strobe %h answered %s, expected SLVERR", data, strobe,
+                           aborted ? "nothing" : response_name(response)));
+    end
+    master.read(GEOMETRY_ADDRESS, readback, response, accept_edge, aborted);
+    if (aborted || response !== RESP_OKAY || readback !== geometry) begin
+      fail_later($sformatf("GEOMETRY reads %08h (%s) after the refused write, expected %08h", readback,
+                           aborted ? "aborted" : response_name(response), geometry));
+    end
+  endtask
+
+  task automatic run_limits();
+    logic [31:0] geometry;
+    logic [31:0] info;
+    logic [1:0]  response;
+    longint      accept_edge;
+    bit          aborted;
+
+    read_array_width();
+    load_case("limits");
+    restart_models();
+    write_config();
+
+    // Out-of-range row counts, the higher one first
+    geometry = register_shadow[GEOMETRY_ADDRESS[10:2]][31:0];
+    check_geometry_refused({geometry[31:16] ^ 16'h0003, 8'd201, ~geometry[7:0]}, 4'hF);
+    check_geometry_refused({geometry[31:16], 8'd0, geometry[7:0]}, 4'h2);
+
+    // Revision and width
+    master.read(INFO_ADDRESS, info, response, accept_edge, aborted);
+    if (aborted || response !== RESP_OKAY || info !== info_value()) begin
+      fail_later($sformatf("INFO reads %08h (%s), expected %08h", info, aborted ? "aborted" : response_name(response),
+                           info_value()));
+    end
+
+    enable_models();
+    start_frame();
+    finish_frame();
   endtask
 
   task automatic run_early_neighbour();
@@ -1368,7 +1437,7 @@ module ovd_tb;
     end else if (test_name == "axi_phase_stuck") begin
       run_axi_phase_stuck();
     end else if (test_name == "limits") begin
-      run_edge("limits");
+      run_limits();
     end else if (test_name == "early_neighbour") begin
       run_early_neighbour();
     end else if (test_name == "tall") begin
@@ -1378,6 +1447,9 @@ module ovd_tb;
     end
 
     wait_edges(4);
+    if (failures_held > 0) begin
+      fail($sformatf("%0d held checks missed", failures_held));
+    end
     if (!master.idle()) begin
       fail($sformatf("AXI access left without a response: %0d %0d %0d %0d %0d", master.aw_accepted, master.w_accepted, master.b_received, master.ar_accepted, master.r_received));
     end

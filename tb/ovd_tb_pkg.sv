@@ -35,6 +35,9 @@ package ovd_tb_pkg;
   localparam logic [31:0] HEAD_WEIGHT_MASK    = 32'hFFFF_FFFF;
   localparam logic [31:0] HEAD_BIAS_MASK      = 32'h0000_FFFF;
 
+  localparam logic [3:0]  REVISION            = 4'd1;
+  localparam logic [7:0]  ROW_COUNT_BOUNDS [4] = '{8'd200, 8'd201, 8'd1, 8'd0};
+
   localparam logic [1:0]  RESP_OKAY           = 2'b00;
   localparam logic [1:0]  RESP_SLVERR         = 2'b10;
 
@@ -60,6 +63,20 @@ package ovd_tb_pkg;
     $display("BENCH FAIL %s (test %s, clk edge %0d, %0t)", reason, test_name, edge_index, $realtime);
     $fatal(1, "testbench check failed");
   endtask
+
+  // A check that lets the run go on, so that later checks still report.
+  // The run fails at its end if any of them missed.
+  int failures_held = 0;
+
+  task automatic fail_later(input string reason);
+    $display("BENCH FAIL %s (test %s, clk edge %0d, %0t)", reason, test_name, edge_index, $realtime);
+    failures_held++;
+  endtask
+
+  // A GEOMETRY write whose ROW_COUNT byte is strobed and outside 1 to MAX_ROWS
+  function automatic bit geometry_refused(input logic [31:0] data, input logic [3:0] strobe);
+    return strobe[1] && (data[15:8] == 0 || int'(data[15:8]) > MAX_ROWS);
+  endfunction
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
     state = state ^ (state << 13);
