@@ -31,7 +31,7 @@ LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # Each stage reads the database of the one before it, so that database is
 # an input of its stamp, next to the scripts and constraints.
-STAMP_layout_floorplan := flow/setup.tcl flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
+STAMP_layout_floorplan := flow/setup.tcl flow/cell_set.tcl flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
 STAMP_layout_pins      := flow/setup.tcl flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
 STAMP_layout_power     := flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
 STAMP_layout_place     := flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb

@@ -29,13 +29,20 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 # Cell choices
 # --------------------------------------------------------------------------
 
-# Every flop must map to DFFHQN, whose scan twin SDFH the layout swaps in.
-# Flops without a twin (DFFHQx4, falling edge, asynchronous set and reset)
-# and latches are barred. Clock gates come only from the RTL's wrappers.
-set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7*
-    SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
-}
+# The barred cells are shared with the layout's repair (flow/cell_set.tcl).
+# The kit's xp and x1p cells are free: their pins were seen to route
+# (runs/cell_set.rst).
+source [file join [file dirname [info script]] .. flow cell_set.tcl]
+set_dont_use $barred_cells
+
+# --------------------------------------------------------------------------
+# Clock gating
+# --------------------------------------------------------------------------
+
+# Registers that hold their value get a clock gate in place of the feedback
+# multiplexer. Synthesis ties the gate's test enable low, and the layout
+# moves it onto scan_en with the scan flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # --------------------------------------------------------------------------
 # Register policy

@@ -17,7 +17,7 @@ SLOW_LIBS := $(foreach flavor,LVT RVT SLVT, \
 # Synthesis: gatesyn
 # --------------------------------------------------------------------------
 
-STAMP_synth      := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+STAMP_synth      := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/cell_set.tcl
 STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH)
 
 $(NETLIST): $(STAMPS)/synth.sha
