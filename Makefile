@@ -128,10 +128,30 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # --------------------------------------------------------------------------
+# Joined inputs and pin footprint
+# --------------------------------------------------------------------------
+
+# No cell may have two inputs on one net, in the synthesized netlist or in
+# the final one. The footprint is release 1.2's, pin for pin.
+TIES_NETLIST  ?= $(NETLIST)
+TIES_DIR      := $(BUILD)/checks/ties
+PIN_LEF       ?= $(VIEW_LEF)
+PIN_REFERENCE := views/1.2/ovd.lef
+
+.PHONY: check-ties check-pins
+
+check-ties: $(TIES_NETLIST)
+	@mkdir -p $(TIES_DIR)
+	python3 checks/tied_inputs.py $(TIES_NETLIST) --report $(TIES_DIR)/$(basename $(notdir $(TIES_NETLIST))).txt
+
+check-pins: $(PIN_LEF)
+	python3 checks/pin_compare.py $(PIN_LEF) --reference $(PIN_REFERENCE)
+
+# --------------------------------------------------------------------------
 # Continuous integration and sign-off
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci bench-tall synth layout equivalence early floorplan-check
+CI_STEPS := signoff-ci bench-tall synth check-ties layout equivalence early floorplan-check
 
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
@@ -156,7 +176,7 @@ ci:
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment check-views floorplan-check \
-                  equivalence-routed
+                  equivalence-routed check-pins check-ties
 SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
 
 # The hand-off views are written from sign-off's extraction of each
@@ -187,7 +207,7 @@ signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.p
 	spef_tt=$(SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
-	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
+	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v TIES_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
 	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff VIEW_LIB_DIR=$(COMMITTED_VIEWS) \
 	            ABUTMENT_LIB_SS=$(COMMITTED_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(COMMITTED_VIEWS)/ovd_ff.lib \
 	            $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} \

@@ -28,6 +28,7 @@ check_constraints
 # --------------------------------------------------------------------------
 
 swap_scan_flops
+connect_gate_scan_enables
 
 # The scan nets are left alone until the chains and the enable tree are
 # built on the placed flops.

@@ -56,6 +56,51 @@ proc swap_scan_flops {} {
 }
 
 # --------------------------------------------------------------------------
+# Clock gate test enables
+# --------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates it infers low. Each is
+# moved onto scan_en, so that every gated register shifts, and a tie cell
+# left without a load goes.
+proc connect_gate_scan_enables {} {
+    set block [ord::get_db_block]
+    set scan_enable [find_net scan_en]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        set net [$test_enable getNet]
+        if {$net eq $scan_enable} continue
+        if {$net eq "NULL"} { fail "clock gate [$inst getName] has an open SE" }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        if {[llength [$net getITerms]] == 1} {
+            set tie [$driver getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+        incr moved
+    }
+
+    set open 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm SE] getNet]
+        if {$net ne $scan_enable && $net ne [[$block findBTerm test_mode] getNet]} {
+            puts "  clock gate without test enable: [$inst getName]"
+            incr open
+        }
+    }
+    puts "Clock gates: $moved test enables moved onto scan_en"
+    if {$open > 0} { fail "$open clock gates would stop their registers in shift" }
+    return $moved
+}
+
+# --------------------------------------------------------------------------
 # Chain stitching
 # --------------------------------------------------------------------------
 

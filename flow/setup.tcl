@@ -80,8 +80,9 @@ foreach flavor {R L SL} {
     }
 }
 
-# Flops without a scan twin are barred, so repair never brings one back.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* SDF*}
+# Repair keeps to the cells that synthesis may use, and adds no clock gate.
+source $flow_dir/cell_set.tcl
+set dont_use_cells [concat $barred_cells ICG*]
 
 # --------------------------------------------------------------------------
 # ECO margins
