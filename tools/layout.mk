@@ -32,15 +32,15 @@ LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 # Each stage reads the database of the one before it, so that database is
 # an input of its stamp, next to the scripts and constraints.
 STAMP_layout_floorplan := flow/setup.tcl flow/cell_set.tcl flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
-STAMP_layout_pins      := flow/setup.tcl flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
-STAMP_layout_power     := flow/setup.tcl flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
-STAMP_layout_place     := flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
-STAMP_layout_cts       := flow/setup.tcl flow/cts.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+STAMP_layout_pins      := flow/setup.tcl flow/cell_set.tcl flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
+STAMP_layout_power     := flow/setup.tcl flow/cell_set.tcl flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
+STAMP_layout_place     := flow/setup.tcl flow/cell_set.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
+STAMP_layout_cts       := flow/setup.tcl flow/cell_set.tcl flow/cts.tcl flow/scan.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                           $(LAYOUT_DIR)/place.odb
-STAMP_layout_route     := flow/setup.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
-STAMP_layout_eco       := flow/setup.tcl flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py $(ECO_CHANGES) \
+STAMP_layout_route     := flow/setup.tcl flow/cell_set.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
+STAMP_layout_eco       := flow/setup.tcl flow/cell_set.tcl flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py $(ECO_CHANGES) \
                           $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/route.odb
-STAMP_layout_finish    := flow/setup.tcl flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/eco.odb
+STAMP_layout_finish    := flow/setup.tcl flow/cell_set.tcl flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/eco.odb
 
 STAMP_TEXT_layout_floorplan := DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 STAMP_TEXT_layout_place     := PLACE_DENSITY=$(PLACE_DENSITY)
@@ -156,7 +156,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval \
     STAMP_view_$(corner) := flow/setup.tcl flow/views.tcl $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb $(VIEW_SPEF_$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval \
     $(STAMPS)/view_$(corner).sha: $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb))
-STAMP_view_lef := flow/setup.tcl flow/abstract.tcl $(LAYOUT_DIR)/finish.odb
+STAMP_view_lef := flow/setup.tcl flow/cell_set.tcl flow/abstract.tcl $(LAYOUT_DIR)/finish.odb
 $(STAMPS)/view_lef.sha: $(LAYOUT_DIR)/finish.odb
 
 $(LAYOUT_DIR)/ovd_%.lib: $(STAMPS)/view_%.sha
