@@ -184,7 +184,7 @@ SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
 # whole run can compare them with the committed views in views/. The own
 # checks then time the committed views against the whole run's extraction.
 SIGNOFF_EXTRACTION := $(BUILD)/signoff/extraction
-COMMITTED_VIEWS    := views
+COMMITTED_VIEWS    := views/2.0
 
 signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png $(VIEW_LEF)
 	@status=0; \

@@ -26,3 +26,8 @@ set barred_joined_cells {
 }
 
 set barred_cells [concat $barred_state_cells $barred_joined_cells]
+
+# Repair only: the two smallest delay cells give 10 to 16 ps at FF, less
+# than a typical hold miss, so repair strung them in chains and one ECO
+# round did not converge (runs/hold_repair.rst).
+set barred_repair_cells {HB1xp67_ASAP7* HB2xp67_ASAP7*}

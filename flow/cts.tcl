@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
 load_stage place
 
 set block [ord::get_db_block]
@@ -131,13 +132,23 @@ foreach pin $sram_clock_pins {
 detailed_placement
 
 # --------------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------------
+
+reorder_scan_chains $layout_dir/scan_chains.txt
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Repair against the built tree
 # --------------------------------------------------------------------------
+
+# Hold is repaired only in the ECO stage, on extracted wires. Repaired here
+# and at global route on estimated wires, it took 1,700 to 5,000 delay
+# cells where the extracted layout needs about 800 (runs/hold_repair.rst).
 
 read_modes
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 check_supplies

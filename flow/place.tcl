@@ -65,7 +65,7 @@ check_constraints
 # Every input that switches gets a buffer of its own at the pin, so the
 # outside drive sees one known load. Outputs leave straight from their
 # registers.
-buffer_ports -inputs -buffer_cell $signal_buffer
+buffer_ports -inputs -buffer_cell $input_buffer
 
 # --------------------------------------------------------------------------
 # Repair and detailed placement

@@ -16,9 +16,7 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 
-# Sign-off reads input hold at FF about 10 ps tighter than these wire
-# estimates, so hold is repaired with 20 ps in hand.
-repair_timing -hold -hold_margin 20
+# Hold waits for the ECO stage's extracted wires, as behind the tree.
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -183,6 +183,154 @@ proc stitch_scan_chains {order_file} {
 }
 
 # --------------------------------------------------------------------------
+# Chain order behind the clock tree
+# --------------------------------------------------------------------------
+
+# A shift hop between flops on different clock branches meets hold only
+# through hold buffers, because the derates act on the branches below
+# their common point. Once the tree is built, each chain keeps its flops
+# but takes them leaf by leaf: the nearest leaf net comes next, and within
+# a leaf the nearest flop.
+proc nearest {items x y} {
+    set best ""
+    set best_distance 0
+    foreach item $items {
+        lassign $item key item_x item_y
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $item
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc reorder_scan_chains {order_file} {
+    global chain_count
+    set block [ord::get_db_block]
+
+    set members_by_chain [dict create]
+    set handle [open $order_file]
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line chain position name
+        dict lappend members_by_chain $chain $name
+    }
+    close $handle
+    if {[dict size $members_by_chain] != $chain_count} { fail "$order_file holds [dict size $members_by_chain] chains" }
+
+    set out [open $order_file w]
+    puts $out "# Position 1 is next to scan_in. A flop at position p holds the bit"
+    puts $out "# shifted in at scan_in inverted p times, and scan_out sees the last"
+    puts $out "# flop's QN through a buffer, so a chain of odd length inverts."
+    puts $out "# Flops follow the clock tree's leaf nets."
+    puts $out "# chain position instance"
+    set lengths {}
+    set leaf_changes {}
+    set old_nets {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        # The port buffer, when there is one, drives the first flop.
+        set scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set port_loads [$scan_input getITerms]
+        if {[llength $port_loads] == 1 && [[lindex $port_loads 0] getMTerm] ne "NULL" &&
+                [[[lindex $port_loads 0] getMTerm] getName] eq "A"} {
+            set scan_input [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+        }
+        set output_buffer [$block findInst scan_out_buffer_$chain]
+        if {$output_buffer eq "NULL"} { fail "chain $chain has no output buffer" }
+
+        # Flops of the chain as stitched
+        set leaves [dict create]
+        foreach name [dict get $members_by_chain $chain] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { fail "scan flop $name of chain $chain is gone" }
+            set clock [[$inst findITerm CLK] getNet]
+            if {$clock eq "NULL"} { fail "scan flop $name has no clock" }
+            dict lappend leaves [$clock getName] [list $inst {*}[$inst getLocation]]
+        }
+
+        # Leaf by leaf from the end next to scan_in
+        set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+        set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+        set order {}
+        while {[dict size $leaves] > 0} {
+            set centres {}
+            dict for {leaf members} $leaves {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach member $members {
+                    set sum_x [expr {$sum_x + [lindex $member 1]}]
+                    set sum_y [expr {$sum_y + [lindex $member 2]}]
+                }
+                set size [llength $members]
+                lappend centres [list $leaf [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+            }
+            set leaf [lindex [nearest $centres $x $y] 0]
+            set members [dict get $leaves $leaf]
+            dict unset leaves $leaf
+            while {[llength $members] > 0} {
+                set member [nearest $members $x $y]
+                lappend order [lindex $member 0]
+                lassign [lrange $member 1 2] x y
+                set index [lsearch -exact $members $member]
+                set members [lreplace $members $index $index]
+            }
+        }
+
+        # Stitch again
+        set previous $scan_input
+        set position 0
+        set last_leaf ""
+        set changes 0
+        foreach inst $order {
+            set scan_pin [$inst findITerm SI]
+            set old_net [$scan_pin getNet]
+            if {$old_net ne "NULL"} { lappend old_nets $old_net }
+            $scan_pin disconnect
+            $scan_pin connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            set leaf [[$inst findITerm CLK] getNet]
+            if {$leaf ne $last_leaf} { incr changes }
+            set last_leaf $leaf
+            incr position
+            puts $out "$chain $position [$inst getName]"
+        }
+        set buffer_input [$output_buffer findITerm A]
+        lappend old_nets [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $previous
+        $output_buffer setLocation {*}[[lindex $order end] getLocation]
+        lappend lengths $position
+        lappend leaf_changes $changes
+    }
+    # Buffers that repair put on the old shift hops now drive nothing.
+    set removed 0
+    set old_nets [lsort -unique $old_nets]
+    while {[llength $old_nets] > 0} {
+        set net [lindex $old_nets 0]
+        set old_nets [lrange $old_nets 1 end]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 1} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$input_net ne "NULL"} { lappend old_nets $input_net }
+        incr removed
+    }
+
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set length [lindex $lengths $chain]
+        puts $out "# chain $chain length $length [expr {$length % 2 ? "inverting" : "true"}]"
+    }
+    close $out
+    puts "Scan chains behind the tree: lengths $lengths, leaf nets entered $leaf_changes, $removed shift buffers removed"
+}
+
+# --------------------------------------------------------------------------
 # Scan enable tree
 # --------------------------------------------------------------------------
 

@@ -72,6 +72,10 @@ set site_name      asap7sc7p5t
 set tap_master     TAPCELL_ASAP7_75t_R
 set tree_buffer    BUFx12f_ASAP7_75t_SL
 set signal_buffer  BUFx4f_ASAP7_75t_R
+
+# Every input must arrive about 43 ps after the mean clock at FF to meet
+# hold (runs/diagnosis_1_2.rst), so its port buffer is the delay cell.
+set input_buffer   HB4xp67_ASAP7_75t_R
 set scan_enable_root_buffer BUFx12f_ASAP7_75t_R
 set fill_masters   {}
 foreach flavor {R L SL} {
@@ -82,7 +86,7 @@ foreach flavor {R L SL} {
 
 # Repair keeps to the cells that synthesis may use, and adds no clock gate.
 source $flow_dir/cell_set.tcl
-set dont_use_cells [concat $barred_cells ICG*]
+set dont_use_cells [concat $barred_cells $barred_repair_cells ICG*]
 
 # --------------------------------------------------------------------------
 # ECO margins

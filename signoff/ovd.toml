@@ -79,6 +79,22 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 workload = "test=workload"
 
 # --------------------------------------------------------------------------
+# Release 2.0 goals
+# --------------------------------------------------------------------------
+
+# Logic power at the workload at SS: 10% below release 1.2's 12.23 mW. The
+# SRAM figure is a fixed 2.87 mW a macro and measures no design change.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 11.0
+
+# Worst setup at SS no more than 5 ps below release 1.2's +23.1 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.0181
+
+# --------------------------------------------------------------------------
 # ECO
 # --------------------------------------------------------------------------
 
@@ -97,9 +113,9 @@ reason = "the ECO stage repairs the routed database with new and resized cells o
 # The hand-off views in views/ must be those that a rebuild from the
 # checkout writes; make commit-views copies them there.
 [[rebuilt]]
-committed = "views/ovd_*.lib"
+committed = "views/2.0/ovd_*.lib"
 built     = "$build/layout/ovd_*.lib"
 
 [[rebuilt]]
-committed = "views/ovd.lef"
+committed = "views/2.0/ovd.lef"
 built     = "$build/layout/ovd.lef"
