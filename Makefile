@@ -128,7 +128,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # --------------------------------------------------------------------------
-# Joined inputs and pin footprint
+# Joined inputs, pin footprint and hold cells
 # --------------------------------------------------------------------------
 
 # No cell may have two inputs on one net, in the synthesized netlist or in
@@ -138,7 +138,7 @@ TIES_DIR      := $(BUILD)/checks/ties
 PIN_LEF       ?= $(VIEW_LEF)
 PIN_REFERENCE := views/1.2/ovd.lef
 
-.PHONY: check-ties check-pins
+.PHONY: check-ties check-pins check-hold-cells
 
 check-ties: $(TIES_NETLIST)
 	@mkdir -p $(TIES_DIR)
@@ -146,6 +146,13 @@ check-ties: $(TIES_NETLIST)
 
 check-pins: $(PIN_LEF)
 	python3 checks/pin_compare.py $(PIN_LEF) --reference $(PIN_REFERENCE)
+
+# Release 2.0 takes at most 1,600 hold repair cells, half of release 1.2's.
+HOLD_NETLIST   ?= $(LAYOUT_DIR)/$(TOP).v
+HOLD_CELLS_MAX := 1600
+
+check-hold-cells: $(HOLD_NETLIST)
+	python3 checks/hold_cells.py $(HOLD_NETLIST) --max $(HOLD_CELLS_MAX)
 
 # --------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -176,7 +183,7 @@ ci:
 SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment check-views floorplan-check \
-                  equivalence-routed check-pins check-ties
+                  equivalence-routed check-pins check-ties check-hold-cells
 SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
 
 # The hand-off views are written from sign-off's extraction of each
