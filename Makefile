@@ -140,7 +140,9 @@ PIN_REFERENCE := views/1.2/ovd.lef
 
 .PHONY: check-ties check-pins check-hold-cells
 
-check-ties: $(TIES_NETLIST)
+# The final netlist has no rule of its own, so only the synthesized one is
+# made here.
+check-ties: $(filter $(NETLIST),$(TIES_NETLIST))
 	@mkdir -p $(TIES_DIR)
 	python3 checks/tied_inputs.py $(TIES_NETLIST) --report $(TIES_DIR)/$(basename $(notdir $(TIES_NETLIST))).txt
 
@@ -151,7 +153,7 @@ check-pins: $(PIN_LEF)
 HOLD_NETLIST   ?= $(LAYOUT_DIR)/$(TOP).v
 HOLD_CELLS_MAX := 1600
 
-check-hold-cells: $(HOLD_NETLIST)
+check-hold-cells:
 	python3 checks/hold_cells.py $(HOLD_NETLIST) --max $(HOLD_CELLS_MAX)
 
 # --------------------------------------------------------------------------
