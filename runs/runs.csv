@@ -11,3 +11,6 @@ run11,2026-12-23,2b199b6 (release 1.1),build folder run11 from a clean clone,mak
 run12,2026-12-23,working tree of the release 1.2 sources (e0a97a9 and e100f0b),build folder run12 with releases 1.0 and 1.1 rebuilt,release 1.2 metal change then whole sign-off of ovd_1_2 twice (the second with --record),0.0231,0,0.0119,0,0,43136 placed (0 added by the change),6623.2,ovd_1_2 FAIL on rebuilt and record before views/1.2 and its rows were committed; PASS (30) with --record; own check-views of views/1.2 passes (6.3 ps at SS)
 run13,2026-12-23,0992de9 (first release run of 1.2),build folder run13 from a clean clone,make signoff of three releases then --release of ovd_1_2 then handoff of each release,0.0231,0,0.0119,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 PASS (31); ovd_1_2 PASS (31); --release PASS; own check-views passes for 1.2 (6.3 ps at SS) and fails for 1.0 and 1.1 (17.6 ps at SS); the 1.2 hand-off manifest named release 1.0 as the base of its changed layers
 run14,2026-12-23,03ed887 (release 1.2),build folder run14 from a clean clone,make signoff of three releases then --release of ovd_1_2 then handoff of each release,0.0231,0,0.0119,0,0,43136 placed (0 added by the change),6623.2,ovd PASS (31); ovd_1_1 PASS (31); ovd_1_2 PASS (31); --release PASS; every figure of run13; own check-views passes for 1.2 (6.3 ps at SS) and fails for 1.0 and 1.1 (17.6 ps at SS); handoff of 1.2 names its changed layers from release 1.1
+trials,2026-12-23,working tree of the release 2.0 flow (runs/hold_repair.rst),build folders trial 1 and mA to mO,layout to the finished database with one setting changed each,0.0277,0,0.0101,0,0,40172 placed in mM (788 hold cells; 5000 in trial 1),6003.7,router figures only; mO failed the ECO stage (hold misses under the margin); mC mD mE discarded (chains broken by a first reorder)
+run15,2026-12-23,5eefbae (layout sources) with the Makefile of 4b6fbe9,working build folder,make signoff with --record,0.0323,0,0.0070,0,0,40172 placed (749 added by the ECO stage),6003.7,ovd FAIL on rebuilt before views/2.0 was committed (29 passed); own check-views and check-abutment failed for the same reason and check-ties on its rule; goals pass (logic power 10.21 mW)
+run16,2026-12-23,4b6fbe9 (release 2.0),build folder run16 from a clean clone,make signoff then --release then handoff,0.0323,0,0.0070,0,0,40172 placed (749 added by the ECO stage),6003.7,ovd PASS (31); every own check passes; every figure of run15

@@ -52,7 +52,7 @@ def hold_buffer_names(netlist):
     with open(netlist) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) >= 2 and fields[0].startswith(("BUFx2_", "BUFx4_")) and fields[1].startswith("hold"):
+            if len(fields) >= 2 and fields[0].startswith(("BUF", "HB")) and fields[1].startswith("hold"):
                 names.append(fields[1])
     if not names:
         raise SystemExit(f"no hold buffer found in {netlist}")
