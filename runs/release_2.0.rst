@@ -137,6 +137,11 @@ Total                      36,360       34,055       43,136       40,172
 
 Registers behind a clock gate rose from 3,628 (42.0%) to 6,917 (80.1%).
 The registers with an RTL enable that stay ungated fell from 3,405 to 116.
+The placer puts each gate beside its registers: in the placed DEF of run 16
+the 586 gates lie a median 3.4 um (95% within 15.6 um, at most 72.2 um)
+from the centre of the registers that they clock, whose own median distance
+from that centre is 1.6 um. The measurement was a short script on
+``place.def`` and is not part of the flow.
 
 3.3 Hold cells by group
 -----------------------
