@@ -207,4 +207,55 @@ R3      ``limits``, ``axi_regions`` (release 1.1)   pass    SLVERR and GEOMETRY 
 R3 was not part of run 8. Its result comes from the patched testbench on the
 patched RTL of release 1.1, in which all eleven runs pass. The same testbench
 fails ``test=limits`` on the release 1.0 RTL, where the frame hangs until the
-watchdog ends it (``runs/release_1.1_case.rst``).
+watchdog ends it (``runs/release_1.1_case.rst``). Since commit ``2b74485`` this
+testbench and RTL are the ones in ``tb/`` and ``rtl/``.
+
+6 Findings for release 2.0
+==========================
+
+Release 1.2 was measured for the re-spin to release 2.0
+(``runs/diagnosis_1_2.rst``). Each finding below is shown on the release 1.2
+layout and sign-off of run 14, and none changes the function or the ports.
+Run 16 is the release run of release 2.0. The findings are listed in the
+following table.
+
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
++======+==============================================+========+==============================================+==========================+
+| D1   | 3,405 registers with an enable and no clock  | medium | Synthesis infers ICGx1 gates on registers    | run 16 (goals, ``rtl``,  |
+|      | gate are clocked on every edge. 88.8% of     |        | that hold their value (580 gates), and the   | ``equiv``,               |
+|      | them change in under 5% of cycles, and they  |        | place stage moves their test enables onto    | ``check-scan``)          |
+|      | draw 3.70 mW of 12.23 mW of logic power.     |        | ``scan_en``. Logic power is a sign-off goal  |                          |
+|      |                                              |        | of 11.0 mW.                                  |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| D2   | The mapper joins two or three inputs of a    | high   | The 27 complex gates that the mapper used in | ``check-ties`` in CI and |
+|      | complex gate on one net, in 10,153 cells of  |        | this way are barred in synthesis and repair. | run 16,                  |
+|      | the synthesized netlist. The router's timer  |        |                                              | ``runs/cell_set.rst``    |
+|      | and sign-off's time such a pair apart.       |        |                                              | trials                   |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| D3   | Chains stitched before the tree join flops   | medium | Behind the tree each chain keeps its flops   | ``runs/hold_repair.rst`` |
+|      | on different clock branches. A hop has       |        | and is stitched again leaf net by leaf net.  | trials, run 16           |
+|      | almost no logic and misses hold under the    |        |                                              |                          |
+|      | derates, so 1,794 hold buffers sit on SI     |        |                                              |                          |
+|      | pins.                                        |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| D4   | Repair on estimated wires places 1,493 hold  | medium | Hold is repaired only in the ECO stage, at   | ``runs/hold_repair.rst`` |
+|      | cells behind the tree (10 ps margin) and     |        | 10 ps on the router's extraction.            | trials, run 16           |
+|      | 1,655 at global route (20 ps), and the ECO   |        | ``check-hold-cells`` allows 1,600.           |                          |
+|      | stage on extracted wires needs none.         |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| D5   | The locked budgets give every input a        | medium | The budgets stay. Each input port buffer is  | ``runs/hold_repair.rst`` |
+|      | minimum delay of 0 from the mean clock       |        | an HB4xp67 delay cell (42.8 ps on            | trials, run 16           |
+|      | arrival, so an input needs about 43 ps of    |        | ``east_rx_data[5]``).                        |                          |
+|      | data delay at FF. 553 hold buffers supplied  |        |                                              |                          |
+|      | it.                                          |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| D6   | SRAM inputs need the 50 ps hold time of the  | low    | None, since the views are the kit's. The ECO | run 16 (sign-off hold)   |
+|      | typical-only views (an estimate), which 546  |        | stage repairs these inputs.                  |                          |
+|      | buffers supplied.                            |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| D7   | The ECO stage's 10 ps hold margin rested on  | medium | Compared at all 18,385 endpoints of release  | diagnosis of release     |
+|      | the worst slack alone (router 9.9 ps,        |        | 1.2, the router is at most 4.7 ps optimistic | 1.2, section 5, run 16   |
+|      | sign-off 8.0 ps, run 7), which says nothing  |        | and 3.7 ps near the margin, so 10 ps stays.  | (sign-off hold)          |
+|      | of other endpoints.                          |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+

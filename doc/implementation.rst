@@ -21,7 +21,10 @@ figures in this report come from run 8, the whole sign-off of commit
 (``runs/release_1.0.rst``). Release 1.1, a metal-only change of release
 1.0, is described in section 11 with the figures of run 10 (commit
 ``af197b3``), which the release run 11 (commit ``2b199b6``,
-``runs/release_1.1.rst``) gave again.
+``runs/release_1.1.rst``) gave again, and release 1.2 in section 12 with
+those of its release run 14 (commit ``03ed887``). Sections 2 to 10 describe
+release 1.0. Release 2.0, the only release that main builds, is described in
+section 13 with the figures of its release run 16.
 
 1.1 Size
 --------
@@ -422,7 +425,8 @@ The following were not run or not judged in run 8:
 10.3 Open items
 ---------------
 
-The following items stay open after run 14:
+The following items stayed open after run 14, for release 1.2 (the items of
+release 2.0 are in section 13.3):
 
 * ``check-views`` in ``signoff/pending`` for the released views of releases
   1.0 and 1.1, where seven AXI4-Lite inputs miss the 10 ps target by up to
@@ -452,9 +456,11 @@ and ``ROW_COUNT`` 0 or above 200 is answered with SLVERR and changes no field,
 and INFO reads ``REVISION`` 1 in bits 7:4 (0 in release 1.0). In release 1.0
 a frame started with ``ROW_COUNT`` 0 never ends. The behaviour of each
 release is given in doc/interface.rst, and the failing case on the release
-1.0 RTL in ``runs/release_1.1_case.rst``. The RTL and testbench of release
-1.1 are ``eco/ovd_1_1.patch`` applied to a copy of the frozen sources, which
-stay those of release 1.0.
+1.0 RTL in ``runs/release_1.1_case.rst``. At the release commit ``2b199b6``
+the RTL and testbench of release 1.1 were ``eco/ovd_1_1.patch`` applied to a
+copy of the frozen sources of release 1.0. Commit ``2b74485`` folded the
+patch into ``rtl/`` and ``tb/``. The scripts and change lists named in
+sections 11 and 12 stay at the release commits ``2b199b6`` and ``03ed887``.
 
 11.2 Metal-only change
 ----------------------
@@ -660,3 +666,95 @@ The largest figure is the hold of ``s_axi_arvalid``, which enters
 ``_46764_`` on ``B2`` while its ``A2`` and ``A3`` share an address register's
 net, a pair off the port's path that the change leaves as it is. The router's
 timer gives that cell's ``B2`` arc 5.7 ps faster than OpenSTA at SS.
+
+13 Release 2.0
+==============
+
+13.1 Changes
+------------
+
+Release 2.0 is the function of release 1.2 synthesized and laid out again
+at the same outline and pins. The measurement of release 1.2
+(``runs/diagnosis_1_2.rst``) found 70% of its logic power in clocking and
+3,148 hold cells, most of them on scan links or placed by repair on estimated
+wires. Its findings and their fixes are listed in doc/design_review.rst,
+section 6, the trials in ``runs/cell_set.rst`` and ``runs/hold_repair.rst``,
+and the changed flow in doc/specification.rst, sections 7, 11 and 12.5. The
+view writer states 10 fF as every output's ``max_capacitance``, as in
+release 1.2.
+
+13.2 Figures
+------------
+
+The figures of release 2.0 in run 16 and of release 1.2 in run 14 are given
+in the following table. Power, IR drop and every timing figure that touches
+an SRAM are estimates.
+
+==========================================  ==================  ==================
+Figure                                      Release 2.0         Release 1.2
+==========================================  ==================  ==================
+power at the workload, SS                   57.44 mW            59.56 mW
+logic power                                 10.21 mW            12.23 mW
+sequential, clock network, combinational    3.59, 4.35, 2.27    6.15, 2.93, 3.16
+setup, ``func``, SS                         +32.3 ps            +23.1 ps
+hold, ``func``, FF                          +7.0 ps             +12.6 ps
+setup, ``shift``, SS                        +2,431 ps           +2,455 ps
+hold, ``shift``, FF                         +7.0 ps             +11.9 ps
+synthesized cells                           34,055              36,360
+placed cells                                40,172              43,136
+hold repair cells                           788                 3,148
+placed cell area                            6,003.7 um2         6,623.2 um2
+final utilization                           56.0%               58.6%
+wire length                                 332,684 um          371,252 um
+SLVT share                                  7.44%               5.01%
+static IR drop                              0.72%               0.45%
+latest clock arrival, ``clk``, SS           295.5 ps            251.2 ps
+views against extraction, SS, TT, FF        5.6, 4.0, 3.4 ps    6.3, 4.0, 2.8 ps
+abutment, setup SS and hold FF              +467.5, +48.4 ps    +439.5, +52.0 ps
+==========================================  ==================  ==================
+
+In ``func`` setup is +125.7 ps at TT and +178.7 ps at FF, and hold is
++14.4 ps at TT and +22.1 ps at SS. Logic power fell by 2.02 mW (17%) to
+10.21 mW, within the goal of 11.0 mW. Sequential power fell by 2.56 mW,
+while the clock network rose by 1.42 mW, because the 586 gates are clocked on
+every edge and the tree is deeper. The worst hold at FF fell from +12.6 ps
+to +7.0 ps. The ECO stage holds it to 10 ps on the router's extraction,
+which sign-off reads about 3 ps lower, where the repairs of release 1.2 on
+estimated wires had left more.
+
+The 788 hold cells are 464 ``BUFx2``, 4 ``BUFx4``, 312 ``HB3xp67`` and 8
+``HB4xp67``. The ECO stage added 749 of them and moved or resized no placed
+cell, and sign-off's frozen check passed. The other 39 were placed by the
+setup repair behind the tree, which pads the hold misses that it meets. The
+16 chains hold 539 or 540 of the 8,634 flops each, and the 34 spare flops
+are on none.
+
+Run 16, ``make signoff`` from a clean checkout of the release commit
+``4b6fbe9`` with an empty build folder, gave SIGNOFF PASS with 31 checks
+and its goals, and every own check passed: views from sign-off's
+extraction, clocks, SLVT share, four-state reset, scan shift through all 16
+chains, abutment, views against extracted timing, floorplan, the routed
+netlist proved equal to the RTL by the equivalence checker, pins equal to
+release 1.2's (``check-pins``), no joined cell in the final netlist
+(``check-ties``) and 788 hold cells of at most 1,600
+(``check-hold-cells``). ``signoff run --release`` on the same build gave
+SIGNOFF PASS, and ``make handoff`` wrote the hand-off set
+(``runs/release_2.0.rst``). Run 15, on the same layout sources, failed only
+``rebuilt`` and the two checks of the views, before ``views/2.0`` was
+committed.
+
+13.3 Open items
+---------------
+
+The following items are open or weak in release 2.0:
+
+* the SRAM figures, which rest on typical-only views
+* the mutant survivors 5 and 7 of release 1.0, which are not proved
+* shift-mode timing of the clock gates' falling arc outside sign-off, as in
+  section 10.3, now for 586 gates
+* the cell set trials, which judge by the synthesis estimate
+* joined inputs, which the barred cells exclude for the present RTL only, so
+  a later RTL change can bring one back (``check-ties`` in CI catches it)
+* the clock network's power, which the gates raised from 2.93 to 4.35 mW
+* the views of releases 1.0 and 1.1, which still miss ``check-views`` at
+  seven AXI4-Lite inputs and are no longer built on main

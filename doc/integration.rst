@@ -69,15 +69,16 @@ specification. In run 8 its worst slacks were +435.0 ps for setup at SS and
 the hold slack of the links into it and off the setup slack of the links out
 of it. The chip must therefore keep the clock arrival difference between the
 ``clk`` pins of two neighbours below 52.0 ps at FF, with the chip's own
-derate included.
+derate included. For release 2.0 the bound is 48.4 ps (section 8.2).
 
 1.3 Pins
 --------
 
-The pins were read from the PINS section of the finished DEF of run 8
-(commit ``a5408ad``). Offsets are in um along the edge from the die's
-south-west corner, so they are x on the north and south edges and y on the
-west and east edges. Each group is given in the following table.
+The pins were read from the PINS section of the finished DEF of run 8 (commit
+``a5408ad``). Releases 1.1, 1.2 and 2.0 keep every pin. Offsets are in um
+along the edge from the die's south-west corner, so they are x on the north
+and south edges and y on the west and east edges. Each group is given in the
+following table.
 
 ==========================================================  ======  ========  ====  ====================
 Ports                                                       Side    Layers    Pins  Offset (um)
@@ -119,9 +120,10 @@ arrival, within the bound of section 1.2.
 -------------------
 
 The block's own tree was measured on the extracted layout of run 8 by
-``check-clocks``. The late arrivals from the ``clk`` pin to the registers are
-given in the following table, in ps. The bounds of the specification apply at
-SS.
+``check-clocks``. These figures are those of release 1.0, which releases 1.1
+and 1.2 keep. The tree of release 2.0 is later (section 8.2). The late
+arrivals from the ``clk`` pin to the registers are given in the following
+table, in ps. The bounds of the specification apply at SS.
 
 ===========  ======  =========  ========  ========  =====  =====
 Clock        Corner  Registers  Earliest  Latest    Skew   Bound
@@ -266,7 +268,8 @@ within the chip's limit less 3%, counted down to the M7 straps and along
 them between two M8 crossings. At the workload (activity of the testbench's
 workload run, SS) the block draws 59.6 mW, about 95 mA at 0.63 V, and its own
 drop is 0.450% on VDD and 0.421% on VSS (run 8). Both are estimates, since
-the SRAM power comes from typical views.
+the SRAM power comes from typical views. The figures of release 2.0 are
+given in section 8.4.
 
 5 Views
 =======
@@ -274,8 +277,10 @@ the SRAM power comes from typical views.
 ``make signoff`` builds the views below from the signed-off routed database.
 The Liberty views are written after the sign-off run, from its extraction at
 each corner, one corner a session. ``make handoff`` collects them into
-``build/handoff`` (``build/handoff_1_1`` for release 1.1) under the file names
-of the following table, with a manifest of sizes and SHA-256 sums.
+``build/handoff`` under the file names of the following table, with a
+manifest of sizes and SHA-256 sums. On main it builds release 2.0. Earlier
+releases are collected at their release commits, release 1.1 into
+``build/handoff_1_1`` and release 1.2 into ``build/handoff_1_2``.
 
 ==========  ============================  ==================================================================
 View        Files                         Content
@@ -293,15 +298,15 @@ SDC         ``ovd_func_ss.sdc`` to        stand-alone constraints of the ``func`
 ==========  ============================  ==================================================================
 
 The port setup, hold and clock-to-output of the views were compared with
-extracted block timing in OpenSTA (``check-views``). The views of release
-1.2 agree within 10 ps at every port and corner (6.3 ps at SS, 4.0 ps at TT
-and 2.8 ps at FF in run 14). In the views of releases 1.0 and 1.1 every
-output agrees within 1.5 ps and every input of ``clk`` within 10 ps, but
-seven AXI4-Lite inputs (``s_axi_awvalid``, ``s_axi_arvalid``,
-``s_axi_wdata[17]``, ``[18]``, ``[21]``, ``[23]``, ``s_axi_wstrb[2]``) read
-up to 17.6 ps pessimistic at SS and 12.4 ps at TT, against the 10 ps target,
-and within it at FF. The cause is in ``runs/view_diagnosis.rst`` and the
-change that removes it in section 7.4.
+extracted block timing in OpenSTA (``check-views``). The views of release 2.0
+agree within 10 ps at every port and corner (section 8.3), and so do those of
+release 1.2 (6.3 ps at SS, 4.0 ps at TT and 2.8 ps at FF in run 14). In the
+views of releases 1.0 and 1.1 every output agrees within 1.5 ps and every
+input of ``clk`` within 10 ps, but seven AXI4-Lite inputs (``s_axi_awvalid``,
+``s_axi_arvalid``, ``s_axi_wdata[17]``, ``[18]``, ``[21]``, ``[23]``,
+``s_axi_wstrb[2]``) read up to 17.6 ps pessimistic at SS and 12.4 ps at TT,
+against the 10 ps target, and within it at FF. The cause is in
+``runs/view_diagnosis.rst`` and the change that removes it in section 7.4.
 Both SRAMs have typical views only, so the timing of every view that depends
 on them is an estimate. ``doc/implementation.rst`` is the implementation
 report that comes with the views.
@@ -356,8 +361,10 @@ block's netlist in shift mode with these constraints must do the same.
 6 Measured figures
 ==================
 
-The figures below come from the whole sign-off run 8 and the own checks on
-its layout (``runs/signoff_run8.rst``, commit ``a5408ad``).
+The figures below are those of release 1.0, from the whole sign-off run 8
+and the own checks on its layout (``runs/signoff_run8.rst``, commit
+``a5408ad``). Releases 1.1 and 1.2 change them as sections 7.3 and 7.4 give,
+and release 2.0 replaces them with the figures of section 8.
 
 +--------------------------------------------------------------+------------------------------------------------+
 | Figure                                                       | Value                                          |
@@ -398,8 +405,9 @@ its layout (``runs/signoff_run8.rst``, commit ``a5408ad``).
 7.1 Spare cells
 ---------------
 
-The block holds 39 groups of spare cells, spread over its four bands, so that
-a later fix can be made in metal alone (doc/specification.rst, section 8.5).
+Releases 1.0 to 1.2 hold 39 groups of spare cells, spread over the four
+bands, so that a later fix can be made in metal alone (doc/specification.rst,
+section 8.5).
 Each group holds two INVx4, two NAND2x2, two NOR2x2, a BUFx4f, an AO22x2
 that serves as a 2:1 mux, an SDFHx2 on the ``clk`` tree and a TIELOx1 that
 ties their inputs. The 390 cells take 56.3 um2, 1.05% of the cell area
@@ -454,16 +462,16 @@ reset.
 The change is made in metal: 24 spare cells of the groups ``slab_5``,
 ``slab_3``, ``slab_2``, ``slab_1`` and ``compute_10`` are connected by
 ``eco/ovd_1_1.changes.tcl``, and only M2 to M7 and V1 to V6 differ from the
-release 1.0 GDS (``make eco-compare``). Every cell, fill included, keeps its
-master and place, and every net that the change does not touch keeps its
-wires. The Liberty views and the LEF abstract of release 1.1 are in
-``views/1.1``. The LEF's 734 pins are those of release 1.0, and only its
-routing obstructions on M2 to M7 differ. The table values of the SS and FF
+release 1.0 GDS (``make eco-compare`` at commit ``2b199b6``). Every cell, fill
+included, keeps its master and place, and every net that the change does not
+touch keeps its wires. The Liberty views and the LEF abstract of release 1.1
+are in ``views/1.1``. The LEF's 734 pins are those of release 1.0, and only
+its routing obstructions on M2 to M7 differ. The table values of the SS and FF
 Liberty views differ from release 1.0's by 1.5 ps at most, so a top built on
 the release 1.0 views needs no new floorplan, but its timing is closed again
-on the release 1.1 views. ``make handoff RELEASE=1.1`` writes the
-hand-off set of release 1.1 to ``build/handoff_1_1``, and its manifest names
-the changed layers.
+on the release 1.1 views. ``make handoff RELEASE=1.1`` writes the hand-off set
+of release 1.1 to ``build/handoff_1_1``, and its manifest names the changed
+layers.
 
 The spare cells left after release 1.1 are given by band in the following
 table.
@@ -511,3 +519,81 @@ slab      23     28     29     14     17     17
 compute   27     27     28     14     14     14
 south     6      7      9      5      4      5
 ========  =====  =====  =====  =====  =====  =====
+
+8 Release 2.0
+=============
+
+Release 2.0 replaces release 1.2 in the array. It is a new layout of the same
+function at the same outline, with every pin of release 1.2
+(doc/specification.rst, section 1.2). A chip therefore takes it without a
+new floorplan, but closes its timing again on the new views.
+
+8.1 Changed and kept
+--------------------
+
+What release 2.0 changes and keeps against release 1.2 is given in the
+following table.
+
+==================================  ====================================================
+Item                                Release 2.0
+==================================  ====================================================
+GDS                                 new layout
+netlists (``ovd.v``, ``ovd_pg.v``)  new, with 580 inferred clock gates and new chains
+Liberty views                       new, in ``views/2.0``
+LEF                                 outline and pins equal, obstructions differ
+SPEF and stand-alone SDC            new, written from the same constraints
+outline and place in the array      kept (83.592 x 292.572 um, pitch 83.592 um)
+pins                                kept in name, layer, size and position
+supply pins and grid layers         kept (M7 straps, M8 and M9 free for the chip)
+clock entry                         kept (``clk`` on M7 at x = 41.680 um)
+constraints and port budgets        kept
+register map and function           kept (``REVISION`` 1 in INFO)
+abutment                            kept, pin to pin with no logic between instances
+==================================  ====================================================
+
+8.2 Clock latency
+-----------------
+
+The clock gates add a stage to the branches that they drive, and the tree is
+deeper. In run 16 the insertion delay of ``clk`` at SS runs from 272.1 to
+295.5 ps and that of ``clk_axi`` from 286.2 to 290.8 ps, and at FF ``clk``
+runs from 175.2 to 187.9 ps (doc/specification.rst, section 11). The latest
+arrival at SS rose from about 251 ps to 296 ps, still within the bound of
+350 ps. A chip that balanced its clock to the latency of release 1.2 must
+time again with the views of release 2.0, which carry the new tree in their
+arcs.
+
+The abutment check of run 16 on ``views/2.0`` gave setup +467.5 ps at SS
+(``westbound_ready``) and hold +48.4 ps at FF (``eastbound_data``), where
+release 1.2 gave +439.5 ps and +52.0 ps. The difference in clock arrival
+between the ``clk`` pins of two neighbours must therefore stay below 48.4 ps
+at FF.
+
+8.3 Views
+---------
+
+As in release 1.2, the views state 10 fF as the ``max_capacitance`` of every
+output, the load that the block was signed off with, and their setup arcs at
+the handshake inputs hold for output loads up to that value. ``check-views``
+found them within 5.6 ps of extracted block timing at SS (the hold of
+``s_axi_wvalid``), 4.0 ps at TT and 3.4 ps at FF in run 16. Every figure that
+rests on the SRAMs is an estimate, because their views are typical only.
+
+The clock gate arc of section 5.2 concerns the 580 inferred gates as well.
+
+8.4 Power
+---------
+
+At the workload the block draws 57.44 mW at SS, against 59.56 mW for
+release 1.2, and its static IR drop is 0.72% (4.5 mV) on VDD and 0.68% on VSS in
+run 16. Both are estimates. A chip that holds the sum of both levels to 3%
+may let its own grid drop 2.28% at the block's M7 pins.
+
+8.5 Hand-off and spare cells
+----------------------------
+
+``make handoff`` at the release commit writes the hand-off set of section 5
+to ``build/handoff``, and its manifest names release 2.0. The block holds
+34 groups of spare cells (3 north, 16 slab, 11 compute and 4 south), each
+with the ten cells of section 7.1. All 340 are free, and
+``reports/spares.txt`` in the layout folder lists them.

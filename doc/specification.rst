@@ -56,13 +56,35 @@ Timing views                      within 10 ps of extracted block timing
 The IR-drop target counts 2 mW for each slab bank and 4 mW for the weight
 SRAM. The outline is fixed at RTL freeze.
 
+Release 2.0 is held to the further targets in the following table, each
+with its basis. Every target above stays as it is.
+
+==================================  =====================  ==================================================
+Item                                Target                 Basis
+==================================  =====================  ==================================================
+Outline and pins                    those of release 1.2   a chip that took release 1.2 keeps its floorplan
+                                                           and the abutment
+Logic power at the workload, SS     11.0 mW at most        10% below release 1.2's 12.23 mW (run 14), as
+                                                           ``power_mw - macro_power_mw``, since the SRAM
+                                                           views give a fixed power whatever the access rate
+Cells with two inputs on one net    none, in the           release 1.2 had 10,153 in its synthesized and
+                                    synthesized and the    9,975 in its final netlist. The router's timer and
+                                    final netlist          sign-off's time a joined pair apart, which caused
+                                                           the view miss that release 1.2 mended.
+Hold repair cells (``hold*``)       1,600 at most          half of release 1.2's 3,148, which were 7.3% of
+                                                           its placed cells
+Worst setup, ``func``, SS           +18.1 ps at least      release 1.2's +23.1 ps less 5 ps
+Hold, ``func``, FF                  met at sign-off        the ECO stage's 10 ps margin on the router's
+                                                           extraction (section 12.5)
+==================================  =====================  ==================================================
+
 1.2 Releases
 ------------
 
-Release 1.0 is the block as released to chip integration, built from commit
-``be240a4``. Release 1.1 is its first change, made as a metal-only ECO on the
-routed database of release 1.0. The two releases differ only in the register
-behaviour given in the following table.
+Release 1.0 is the block as first released to chip integration, built from
+commit ``be240a4``. Release 1.1 is its first change, made as a metal-only ECO
+on the routed database of release 1.0. The two releases differ only in the
+register behaviour given in the following table.
 
 =====================================================  =============  ========================
 Access                                                 Release 1.0    Release 1.1
@@ -82,9 +104,39 @@ metal-only change is built to equal this RTL. The register fields and the
 errors, including when ``ROW_COUNT`` counts as written, are specified in
 doc/interface.rst, sections 6.3 and 6.4.
 
-The sources in ``rtl/``, ``tb/``, ``flow/`` and ``constraints/`` stay those of
-release 1.0, so that make still rebuilds its database. The RTL and testbench
-of release 1.1 are a copy of them with ``eco/ovd_1_1.patch`` applied.
+Release 1.2 keeps the logic and register behaviour of release 1.1 and
+changes its metal only. Synthesis had joined two or three inputs of one cell
+on one net on 76 paths between a port and its first or last register. The
+router's timer and sign-off's time such a pair apart, so the timing views of
+releases 1.0 and 1.1 missed the 10 ps target at seven AXI4-Lite inputs. In
+release 1.2 one input of each pair moves to a constant from a spare cell,
+and the views state 10 fF as the ``max_capacitance`` of every output.
+
+Release 2.0 is a re-spin of the release 1.2 function (``REVISION`` 1 in INFO)
+at the same outline, 83.592 x 292.572 um, with every pin at release 1.2's
+name, layer, size and position. It is synthesized and laid out again to cut
+logic power and hold repair (sections 7, 11 and 12.5), and its release run
+is run 16. Its figures are given in doc/implementation.rst, section 13.
+
+Each release is built from a checkout of its release commit with ``make
+signoff`` and ``make handoff`` (``RELEASE=1.1`` or ``RELEASE=1.2`` at the two
+later commits). The release commits and the committed views are given in the
+following table.
+
+=======  ===========  ====================================  ===============
+Release  Commit       Change                                Views
+=======  ===========  ====================================  ===============
+1.0      ``be240a4``  first release                         ``views/``
+1.1      ``2b199b6``  ``ROW_COUNT`` check, metal only       ``views/1.1``
+1.2      ``03ed887``  joined port-path inputs, metal only   ``views/1.2``
+2.0      ``4b6fbe9``  re-spin at the same footprint         ``views/2.0``
+=======  ===========  ====================================  ===============
+
+Up to release 1.2 the sources in ``rtl/`` and ``tb/`` were those of release
+1.0, and the RTL and testbench of release 1.1 were a patch applied to a copy
+of them. Commit ``2b74485`` folded that patch into ``rtl/`` and ``tb/``, which
+now hold release 1.1's RTL and testbench, and main builds release 2.0 only.
+The views of the earlier releases stay in ``views/`` as they were released.
 
 2 Function and arithmetic
 =========================
@@ -520,15 +572,35 @@ once for every flop. The flops form 16 chains of about 500 flops each, from
 The chains are stitched in layout, so ``scan_in`` is unread and ``scan_out``
 is tied to zero in the RTL.
 
+The chains are first stitched by location after global placement. From
+release 2.0 each chain keeps its flops behind the clock tree but is stitched
+again leaf net by leaf net, nearest leaf first and nearest flop within a
+leaf (``reorder_scan_chains`` in ``flow/scan.tcl``). A shift hop then stays on
+one clock branch, where the derates take almost nothing from its hold. The
+tree stage writes the chain file again in the new order.
+
 The spare flops of section 8.5 are ``SDFH`` cells as well, but they take no
 part in the scan chains. Their ``D``, ``SI`` and ``SE`` inputs are tied low
 and ``QN`` is open, so they load 0 at every edge in both modes. The floorplan
 check and the scan shift check count them apart from the chained flops, and
 each fails if a spare flop is on a chain or any other scan flop is on none.
 
-Functional clock gates use ``ovd_clock_gate``, a wrapper around an ASAP7
-``ICG`` cell, with the test enable tied to ``scan_en``. They serve the large
-register groups that are rarely written, such as the parameter registers.
+The RTL's functional clock gates use ``ovd_clock_gate``, a wrapper around an
+ASAP7 ``ICG`` cell, with the test enable tied to ``scan_en``. They serve the
+large register groups that are rarely written, such as the parameter
+registers.
+
+From release 2.0 synthesis also infers ``ICGx1`` gates on registers that hold
+their value. It infers 580 gates for 3,289 register bits, which with the six
+gates of the wrappers gives 586. Bits in small sets (33) and bits whose
+enable arrives late or is not timed (113) keep their feedback multiplexer. A
+halo receive register is gated only where its enable meets its budget at the
+gate in synthesis' timing. Synthesis ties the test enable of an inferred gate
+low, and the place stage moves every such enable onto ``scan_en``
+(``connect_gate_scan_enables``), so every gated register shifts in
+``shift``. The stage fails if a gate is left with any other test enable. In
+``func`` sign-off holds ``scan_en`` at 0, and the proofs of section 14.1
+cover the gates.
 
 8 Floorplan
 ===========
@@ -767,6 +839,26 @@ The insertion delay of 300 ps is an estimate. The port register spread is
 the distance of any register on a port path from the mean clock arrival of
 those registers. Its bound of 47 ps is 5% of the ``clk`` period.
 
+Release 2.0 keeps this structure, with the SRAM clock pins on the register
+tree, and adds the 586 clock gates of section 7. The placer puts each gate
+beside its registers, and the tree builds the branches below it. The
+project's clock check measured the tree of run 16 as given in the following
+table, in ps.
+
+===========  ======  ========  ======  ====  ==============  ======
+Clock        Corner  Earliest  Latest  Skew  Port registers  Spread
+===========  ======  ========  ======  ====  ==============  ======
+``clk``      SS      272.1     295.5   23.4  848             9.7
+``clk_axi``  SS      286.2     290.8   4.5
+``clk``      FF      175.2     187.9   12.8
+===========  ======  ========  ======  ====  ==============  ======
+
+The insertion delay rose from about 251 ps in release 1.2 to 296 ps, within
+the bound of 350 ps. The gates add a stage to the branches that they drive,
+and the tree is deeper (958 clock buffers against 463). Sign-off measured a
+clock latency of 267.5 ps, a skew of 19.3 ps, a port register skew of 8.8 ps
+and a clock slew of 29.6 ps at TT.
+
 12 Budgets
 ==========
 
@@ -841,11 +933,27 @@ The two-instance abutment check confirms the link with the timing models.
 ----------
 
 The estimate of about 50,000 placed cells includes about 4,000 hold buffers at
-the SRAM inputs. The routed block of run 8 (``runs/signoff_run8.rst``) has
-43,136 cells besides fill, decap and taps, among them 3,148 hold buffers,
-2,430 timing repair buffers, 455 input port buffers and 390 spare cells. Clock insertion, skew, the port register spread and the SLVT
-share are measured by the project's own scripts (section 13), and the static
-IR drop by sign-off.
+the SRAM inputs. The cells of the routed block of release 1.2 in run 14 and of release 2.0
+in run 16 are given in the following table, counted as in
+``runs/release_2.0.rst``. Placed cells are counted besides fill, decap and taps.
+
+==================================  ==============  ==============
+Cells                               Release 1.2     Release 2.0
+==================================  ==============  ==============
+Synthesized                         36,360          34,055
+Placed                              43,136          40,172
+Hold repair cells                   3,148           788
+Timing repair buffers               2,446           3,540
+Input port buffers                  455             385
+Clock tree buffers                  463             958
+Clock gates inferred by synthesis   0               580
+Spare cells                         390             340
+==================================  ==============  ==============
+
+The rule of section 8.5 gives release 2.0 34 spare groups (3 north, 16 slab,
+11 compute and 4 south) of 49.1 um2, 1.03% of the synthesized area. Clock
+insertion, skew, the port register spread and the SLVT share are measured by
+the project's own scripts (section 13), and the static IR drop by sign-off.
 
 12.5 ECO margins
 ----------------
@@ -858,20 +966,59 @@ setup at SS, then hold at FF, then setup at SS again. ASAP7 has one set of
 extraction rules, so the maximum RC of SS and the minimum RC of FF are the
 same extraction.
 
-==============================  ======  ======  ==========================================
-Check                           Corner  Margin  Basis (routed database of run 7)
-==============================  ======  ======  ==========================================
-Setup                           SS      0 ps    router 20.8 ps, sign-off 25.7 ps
-Hold                            FF      10 ps   router 9.9 ps, sign-off 8.0 ps
+==============================  ======  ======  ==============================================
+Check                           Corner  Margin  Basis
+==============================  ======  ======  ==============================================
+Setup                           SS      0 ps    worst slack by the router 20.8 ps, by sign-off
+                                                25.7 ps (routed database of run 7)
+Hold                            FF      10 ps   slack by the router against sign-off at every
+                                                endpoint of release 1.2 (run 14), given below
 Slew and capacitance            SS, FF  0       limits of the Liberty and the SDC
-==============================  ======  ======  ==========================================
+==============================  ======  ======  ==============================================
 
 The router reads setup 4.9 ps worse than sign-off, so no setup margin is
-kept. It reads hold 1.9 ps better, and flat timing of the chip reads hold
-inside a block a few picoseconds worse than the block alone, so 10 ps of
-hold is kept. Every cell that was placed before the stage stays in place,
-new and resized cells are legalized around them, and only the nets whose
-pins changed are routed again.
+kept. Every cell that was placed before the stage stays in place, new and
+resized cells are legalized around them, and only the nets whose pins
+changed are routed again.
+
+From release 2.0 hold is repaired in this stage, and no hold repair runs
+behind the tree or at global route, where estimated wires placed 1,003 cells
+at a 0 ps margin against about 750 needed (``runs/hold_repair.rst``). The
+setup repair behind the tree still pads the few hold misses that it meets
+(39 cells in run 16).
+
+The hold margin rests on the router's hold slack at FF compared with
+sign-off's at every endpoint of release 1.2, on the same layout, constraints
+and Liberty (``runs/diagnosis_1_2.rst``, section 5). The differences are given
+in the following table, in ps. A positive difference is an optimistic
+router.
+
+===========================  ======  =====  =====  =====  =====
+Endpoints                    Count   Mean   Low    High   99%
+===========================  ======  =====  =====  =====  =====
+every endpoint               18,385  -1.30  -19.6  +4.70  +2.77
+worst 200 by sign-off        200     -0.05  -5.4   +3.71  +2.96
+worst 200 by either timer    264     -0.71  -7.0   +3.71  +2.81
+release 2.0, every endpoint  18,958  +0.56  -29.9  +8.73  +4.01
+release 2.0, worst 200 of    232     +0.94  -1.52  +4.64  +2.99
+either timer
+===========================  ======  =====  =====  =====  =====
+
+The router is at most 4.7 ps optimistic, at SRAM pins with about 36 ps of
+slack, and at most 3.7 ps near the margin. An endpoint that the stage holds
+to 10 ps therefore keeps about 6 ps at sign-off, which covers the 4 to 6 ps
+by which flat timing of a chip reads hold inside a block below the block
+alone. The last two rows repeat the comparison on the layout of run 16
+(``make diag-hold-correlation``). Near the margin the router is again at
+most 4.6 ps optimistic, and its larger optimism (8.7 ps) lies at endpoints
+with over 100 ps of slack. In run 16 the router read 10.1 ps of hold at FF
+and sign-off +7.0 ps.
+
+The port budgets set a floor for input hold. The minimum input delay is 0
+from the mean clock arrival at the port registers, so with the 5% derates
+and the 8 ps uncertainty every input needs about 43 ps of data delay at FF.
+From release 2.0 the buffer at each input pin is an ``HB4xp67`` delay cell,
+which gives it (42.8 ps measured on ``east_rx_data[5]``).
 
 13 Sign-off configuration
 =========================
@@ -883,6 +1030,20 @@ throughput goal. The level is timed in the modes ``func`` and ``shift``, with
 the clocks ``clk`` and ``clk_axi``, at the ASAP7 corners SS, TT and FF. The
 macros are ``fakeram_256x64`` and ``fakeram7_64x256``. The throughput goal is
 the figure ``bench_cycles_per_voxel * bench_array_width``, at most 220.
+
+Release 2.0 adds the goals in the following table to ``signoff/ovd.toml``.
+
+============================  ==============================  ===============
+Figure                        Value                           Bound
+============================  ==============================  ===============
+``logic_power_mw``            ``power_mw - macro_power_mw``   11.0 at most
+``setup_slack_func_SS_ns``    worst setup, ``func``, SS       0.0181 at least
+============================  ==============================  ===============
+
+The ``[frozen]`` table of the configuration holds the ECO stage to new and
+resized cells around the cells of the routed database, which keep their
+place. Its ``[[rebuilt]]`` entries require the views that the run writes to
+equal those committed in ``views/2.0``.
 
 The SRAM views are typical only (218 ps clock to output, 50 ps setup and
 hold), and sign-off times them with a 10% derate. Every timing figure that
@@ -899,6 +1060,16 @@ The project's own scripts cover what the sign-off command does not measure:
 * the Liberty models against extracted block timing, within 10 ps
 * the two-instance abutment check, which joins two ``ovd`` models west to east
   and times the halo links at SS and FF
+* no cell with two inputs on one net (``check-ties``), on the synthesized
+  netlist in CI and on the final netlist in ``make signoff``
+* the LEF's outline and pins against release 1.2's ``views/1.2/ovd.lef``
+  (``check-pins``)
+* at most 1,600 hold repair cells in the final netlist (``check-hold-cells``)
+
+Each of the last three was seen to fail on a bad input. ``check-ties``
+fails on ``tests/cases/ties/bad.v``, ``check-pins`` on a LEF with one pin
+moved by one track (``tests/cases/pins/bad_lef.py``), and ``check-hold-cells``
+on release 1.2's final netlist with 3,148.
 
 Flat timing across a hierarchy does not apply, because ``ovd`` is one level
 with no block hardened inside it. Its sign-off timing is already flat.

@@ -1,6 +1,6 @@
-===================================
+====================================
 Release 2.0 cell set and clock gates
-===================================
+====================================
 
 Release 1.2's synthesis barred every ``*xp*`` and ``*x1p*`` cell of the kit
 and inferred no clock gate. The mapper then built AND, OR and two-input
@@ -23,18 +23,18 @@ synthesis estimate (cells, area in the first library's units, slack of the
 
 Each step of the following table freed or barred cells as named.
 
-====  ================================================  ======  =======  =====  ======  ======
-Row   Change                                            Cells   Area     Slack  Gates   Joined
-====  ================================================  ======  =======  =====  ======  ======
-t0    release 1.2 script                                36,369  12,402.9 +1 ps  6       10,153
-t1    ``*xp*`` and ``*x1p*`` freed                      35,268  11,872.3 +2 ps  6       1,435
-t2    t0 with clock gates (ICGx1)                       32,707  12,122.1 +4 ps  586     7,310
-it1   t1 with clock gates                               33,174  11,765.7 +1 ps  586     1,191
-it2   it1, 13 cells that it1 joined barred              32,637  11,754.5 +1 ps  586     61
-it3   it2, 8 more barred                                33,841  11,778.2 +3 ps  586     6
-it4   it3, 4 more barred                                33,944  11,778.8 +4 ps  586     3
-it5   it4, 2 more barred (kept)                         34,064  11,783.9 +7 ps  586     0
-====  ================================================  ======  =======  =====  ======  ======
+===  ====================================  ======  ========  =====  =====  ======
+Row  Change                                Cells   Area      Slack  Gates  Joined
+===  ====================================  ======  ========  =====  =====  ======
+t0   release 1.2 script                    36,369  12,402.9  +1 ps  6      10,153
+t1   ``*xp*`` and ``*x1p*`` freed          35,268  11,872.3  +2 ps  6      1,435
+t2   t0 with clock gates (ICGx1)           32,707  12,122.1  +4 ps  586    7,310
+it1  t1 with clock gates                   33,174  11,765.7  +1 ps  586    1,191
+it2  it1, 13 cells that it1 joined barred  32,637  11,754.5  +1 ps  586    61
+it3  it2, 8 more barred                    33,841  11,778.2  +3 ps  586    6
+it4  it3, 4 more barred                    33,944  11,778.8  +4 ps  586    3
+it5  it4, 2 more barred (kept)             34,064  11,783.9  +7 ps  586    0
+===  ====================================  ======  ========  =====  =====  ======
 
 The gate count includes the six gates of the RTL's wrappers. Synthesis
 reported 580 inferred gates for 3,289 register bits, none keeping its

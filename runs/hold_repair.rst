@@ -64,7 +64,11 @@ to 454 of 2,176 (mG).
 Repair on estimated wires. Behind the tree a 0 ps margin still placed
 1,003 delay cells (mJ), where the ECO stage on the extracted layout needed
 749 in all (mM). The trees and global routes estimate hold pessimistic at
-the ends that matter, so hold is now repaired only in the ECO stage.
+the ends that matter, so the flow calls hold repair only in the ECO stage.
+The setup repair behind the tree still mends the hold misses that its own
+moves leave: in run 16 it inserted 39 hold cells there. At global route its
+setup repair inserted 316 and took the whole repair back, as it ended worse
+than it began. The ECO stage added the other 749.
 
 Input ports. The locked budgets give every input a minimum delay of 0 from
 the mean clock arrival at the port registers. With the derates and the

@@ -171,28 +171,34 @@ estimate), ``feat_*`` to ``u_lift`` (111) and scan links inside
 
 The remaining figures are compared in the following table. Slack is in ps.
 
-==================================  ==================  ==================
-Figure                              Release 1.2         Release 2.0
-==================================  ==================  ==================
-Setup ``func`` SS, TT, FF           +23.1, +118.4,      +32.3, +125.7,
-                                    +167.0              +178.7
-Hold ``func`` SS, TT, FF            +30.0, +21.6, +12.6 +22.1, +14.4, +7.0
-Setup ``shift`` SS                  +2,455.2            +2,431.3
-Hold ``shift`` SS, TT, FF           +30.0, +20.8, +11.9 +22.1, +14.4, +7.0
-Clock insertion ``clk``, SS         251.2 ps            295.5 ps
-Clock skew ``clk``, SS              16.2 ps             23.4 ps
-Port register spread, SS and FF     5.4 and 7.7 ps      9.7 and 6.1 ps
-Static IR drop                      0.45%               0.72%
-SLVT share                          5.01%               7.44%
-Wire length                         371,252 um          332,684 um
-Cell area, utilization              6,623.2 um2, 58.6%  6,003.7 um2, 56.0%
-Views against extracted timing      6.3, 4.0, 2.8 ps    5.6, 4.0, 3.4 ps
-(worst at SS, TT, FF)
-Abutment, worst setup SS, hold FF   +439.5, +52.0 ps    +467.5, +48.4 ps
-Compare points on random cycles     716 of 27,006       709 of 27,006
-==================================  ==================  ==================
+===================================================  =====================  =====================
+Figure                                               Release 1.2            Release 2.0
+===================================================  =====================  =====================
+Setup ``func`` SS, TT, FF                            +23.1, +118.4, +167.0  +32.3, +125.7, +178.7
+Hold ``func`` SS, TT, FF                             +30.0, +21.6, +12.6    +22.1, +14.4, +7.0
+Setup ``shift`` SS                                   +2,455.2               +2,431.3
+Hold ``shift`` SS, TT, FF                            +30.0, +20.8, +11.9    +22.1, +14.4, +7.0
+Clock insertion ``clk``, SS                          251.2 ps               295.5 ps
+Clock skew ``clk``, SS                               16.2 ps                23.4 ps
+Port register spread, SS and FF                      5.4 and 7.7 ps         9.7 and 6.1 ps
+Static IR drop                                       0.45%                  0.72%
+SLVT share                                           5.01%                  7.44%
+Wire length                                          371,252 um             332,684 um
+Cell area, utilization                               6,623.2 um2, 58.6%     6,003.7 um2, 56.0%
+Views against extracted timing, worst at SS, TT, FF  6.3, 4.0, 2.8 ps       5.6, 4.0, 3.4 ps
+Abutment, worst setup SS, hold FF                    +439.5, +52.0 ps       +467.5, +48.4 ps
+Compare points on random cycles                      716 of 27,006          709 of 27,006
+===================================================  =====================  =====================
 
-The ECO stage found 813 hold misses at FF under its 10 ps margin, added 749
+The worst setup path of run 16 runs from the input ``east_rx_valid`` to the
+enable of the clock gate ``clockgate$_195`` of the east halo receive
+registers, the gating check that synthesis kept only where the enable meets
+its budget; it has +32.3 ps at SS. The static IR drop is 0.72% on VDD and
+0.68% on VSS.
+
+The setup repair behind the clock tree inserted 39 hold cells for misses
+that its own moves left. The ECO stage found 813 hold misses at FF under its
+10 ps margin, added 749
 delay cells, rerouted 1,471 nets with no routing violation and changed no
 placed cell, which sign-off's ``frozen`` check confirmed. The router's hold
 slack at FF lies between 29.9 ps below and 8.7 ps above sign-off's over

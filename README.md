@@ -43,11 +43,11 @@ follow the diagnosis of release 1.2 in `runs/diagnosis_1_2.rst`:
 - The cell set is chosen on measurements (`flow/cell_set.tcl`,
   `runs/cell_set.rst`): the kit's `xp` and `x1p` cells are free, and the 27
   complex gates that the mapper used with inputs joined on one net are
-  barred. No cell has two inputs on one net, against 10,115 in release
+  barred. No cell has two inputs on one net, against 10,153 in release
   1.2's synthesized netlist.
 - Hold is repaired at its causes (`runs/hold_repair.rst`): scan chains are
   restitched leaf by leaf behind the clock tree, every input port buffer is
-  a delay cell, and hold is repaired only in the ECO stage on extracted
+  a delay cell, and hold repair is called only in the ECO stage on extracted
   wires, at the 10 ps margin that the router's measured correlation with
   sign-off supports. The block has 788 hold cells, against 3,148.
 
@@ -57,7 +57,7 @@ The release 2.0 targets of the specification (section 1.1) against release
 | Release 2.0 target | Limit | Release 1.2 (run14) | Release 2.0 (run16) |
 |---|---|---|---|
 | Logic power (`power_mw - macro_power_mw`, workload, SS) | 11.0 mW | 12.23 mW | 10.21 mW |
-| Cells with two inputs on one net, synthesized and final netlist | 0 | 10,115 and 9,975 | 0 and 0 |
+| Cells with two inputs on one net, synthesized and final netlist | 0 | 10,153 and 9,975 | 0 and 0 |
 | Hold repair cells | 1,600 | 3,148 | 788 |
 | Worst setup, `func`, SS | +18.1 ps | +23.1 ps | +32.3 ps |
 | Hold at FF, with the ECO stage's 10 ps margin on the router's extraction | met | +12.6 ps | +7.0 ps |
