@@ -226,7 +226,7 @@ OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 | `signoff/` | sign-off configuration and locked limits; open items stand in `tb/pending` |
 | `views/2.0` | committed Liberty views (SS, TT, FF) and LEF abstract of release 2.0, checked by sign-off against every rebuild |
 | `views/` | the views of release 1.0 as released, and of releases 1.1 and 1.2 in `views/1.1` and `views/1.2` |
-| `scripts/` | build helpers and the diagnosis scripts of `runs/diagnosis_1_2.rst` |
+| `scripts/` | build scripts and the diagnosis scripts of `runs/diagnosis_1_2.rst` |
 | `handoff/` | stand-alone hand-off constraints and their check |
 | `tools/` | tool-specific scripts and make includes |
 | `runs/` | table and records of the layout runs |
