@@ -9,6 +9,10 @@ CHECK_TIMEOUT  ?= 1800
 STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MACROS   ?= macros/fakeram_256x64.sv macros/fakeram7_64x256.sv
 
+# The speed grade that the period checks time, by its clk period in ps:
+# the build's own unless a rule asks for the other grade.
+CHECK_PERIOD_PS ?= $(CLK_PERIOD_PS)
+
 OPENROAD_RUN := timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -exit
 STA_RUN      := timeout $(CHECK_TIMEOUT) sta -no_init -exit
 POPPY_RUN     = timeout $(CHECK_TIMEOUT) poppy sim --seed 1 --threads $(CHECK_THREADS)
@@ -30,7 +34,7 @@ check-clocks:
 	for corner in ss ff; do \
 	    log=$(CHECKS_DIR)/clocks/$$corner.log; \
 	    if [ $$corner = ss ]; then spef='$(CLOCK_SPEF_SS)'; else spef='$(CLOCK_SPEF_FF)'; fi; \
-	    CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner \
+	    CLK_PERIOD_PS=$(CHECK_PERIOD_PS) CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner \
 	        $(OPENROAD_RUN) checks/clock_report.tcl > $$log 2>&1 || status=1; \
 	    if grep -q '^Clock report' $$log; then sed -n '/^Clock report/,$$p' $$log; \
 	    else grep -v 'STA-1212' $$log | tail -n 8; fi; \
@@ -102,7 +106,7 @@ check-abutment:
 	for corner in ss ff; do \
 	    log=$(CHECKS_DIR)/abutment/$$corner.log; \
 	    if [ $$corner = ss ]; then view=$(ABUTMENT_LIB_SS); else view=$(ABUTMENT_LIB_FF); fi; \
-	    ABUTMENT_LIB=$$view ABUTMENT_CORNER=$$corner ABUTMENT_WORK=$(CHECKS_DIR)/abutment \
+	    ABUTMENT_LIB=$$view ABUTMENT_CORNER=$$corner ABUTMENT_WORK=$(CHECKS_DIR)/abutment ABUTMENT_PERIOD=$(CHECK_PERIOD_PS) \
 	        $(STA_RUN) checks/abutment.tcl > $$log 2>&1 || status=1; \
 	    if grep -q '^Halo links' $$log; then sed -n '/^Halo links/,$$p' $$log; else tail -n 8 $$log; fi; \
 	    grep -q '^check-abutment: PASS' $$log || status=1; \
@@ -127,9 +131,9 @@ check-views:
 	@status=0; dir=$(CHECKS_DIR)/views; \
 	for corner in ss tt ff; do \
 	    case $$corner in ss) spef=$(VIEW_SPEF_SS);; tt) spef=$(VIEW_SPEF_TT);; ff) spef=$(VIEW_SPEF_FF);; esac; \
-	    VIEW_SIDE=block VIEW_CORNER=$$corner VIEW_OUT=$$dir/block_$$corner.txt VIEW_NETLIST=$(VIEW_NETLIST) \
+	    VIEW_SIDE=block VIEW_CORNER=$$corner VIEW_OUT=$$dir/block_$$corner.txt VIEW_NETLIST=$(VIEW_NETLIST) VIEW_PERIOD=$(CHECK_PERIOD_PS) \
 	        VIEW_SPEF=$$spef $(STA_RUN) checks/view_compare.tcl > $$dir/block_$$corner.log 2>&1 & \
-	    VIEW_SIDE=model VIEW_CORNER=$$corner VIEW_OUT=$$dir/model_$$corner.txt \
+	    VIEW_SIDE=model VIEW_CORNER=$$corner VIEW_OUT=$$dir/model_$$corner.txt VIEW_PERIOD=$(CHECK_PERIOD_PS) \
 	        VIEW_LIB=$(VIEW_LIB_DIR)/ovd_$$corner.lib VIEW_WRAPPER=$$dir/wrapper.v \
 	        $(STA_RUN) checks/view_compare.tcl > $$dir/model_$$corner.log 2>&1 & \
 	done; \

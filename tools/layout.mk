@@ -75,11 +75,13 @@ $(LAYOUT_DIR)/%.odb: $(STAMPS)/layout_%.sha
 # the routed database with the result.
 ECO_REPORT := $(LAYOUT_DIR)/reports/eco.rpt
 ECO_STEPS  := route:ss:eco_timing route:ff:eco_timing setup:ss:eco eco_setup:ff:eco_timing \
-              hold:ff:eco eco_hold:ss:eco_timing resetup:ss:eco eco:ss:eco_timing eco:ff:eco_timing
+              hold:ff:eco eco_hold:ss:eco_timing resetup:ss:eco eco_resetup:ff:eco_timing \
+              rehold:ff:eco eco:ss:eco_timing eco:ff:eco_timing
 
 $(LAYOUT_DIR)/eco.odb: $(STAMPS)/layout_eco.sha
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports/eco
-	rm -f $(LAYOUT_DIR)/reports/eco/* $(ECO_REPORT) $(LAYOUT_DIR)/eco_setup.* $(LAYOUT_DIR)/eco_hold.*
+	rm -f $(LAYOUT_DIR)/reports/eco/* $(ECO_REPORT) $(LAYOUT_DIR)/eco_setup.* $(LAYOUT_DIR)/eco_hold.* \
+	    $(LAYOUT_DIR)/eco_resetup.*
 	start=$$(date +%s); \
 	for step in $(ECO_STEPS); do \
 	    IFS=: read -r name corner script <<< "$$step"; \

@@ -18,7 +18,7 @@ SLOW_LIBS := $(foreach flavor,LVT RVT SLVT, \
 # --------------------------------------------------------------------------
 
 STAMP_synth      := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/cell_set.tcl
-STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH)
+STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
