@@ -14,6 +14,14 @@ export FLOW_HOME
 LAYOUT_THREADS ?= $(THREADS)
 export THREADS LAYOUT_THREADS
 
+# One layout serves both speed grades. It is synthesized and closed at
+# the 1.2 GHz grade, whose budgets are the tighter, and signed off at
+# 1.2 GHz (ovd_1200) and at 1.066 GHz (ovd). The functional constraints
+# take the period of clk in ps from CLK_PERIOD_PS, and a check of the
+# 1.066 GHz grade sets it on its own command line.
+LAYOUT_PERIOD_PS := 833
+export CLK_PERIOD_PS := $(LAYOUT_PERIOD_PS)
+
 # The die outline is frozen with the RTL. flow/floorplan.tcl derives it
 # from the synthesized area at 53% starting utilization and aspect 3.5:1
 # (doc/specification.rst, section 8.4); these are the figures it gave at
@@ -49,7 +57,13 @@ SYNTH_DIR  := $(BUILD)/synth
 NETLIST    := $(SYNTH_DIR)/$(TOP).synth.v
 LAYOUT_DIR := $(BUILD)/layout
 BENCH_DIR  := $(BUILD)/bench
-SIGNOFF    := signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS)
+SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
+
+# The two sign-off configurations of the one layout and the clk period in
+# ps that each grade's own checks time. The 1.2 GHz grade comes first.
+CONFIGS        := ovd_1200 ovd
+PERIOD_ovd_1200 := 833
+PERIOD_ovd      := 938
 
 # A stamp holds the hash of its stage's inputs and changes only with them.
 # Each stage lists its inputs as STAMP_<stage> and depends on the stamp.
@@ -123,9 +137,14 @@ layout: $(PLACED_DEF)
 # The placed netlist, scan chains stitched, against the RTL
 equivalence: $(EQUIVALENCE_PASS)
 
-# Constraints and taps of the placed design, at every mode and corner
+# Constraints and taps of the placed design, at every mode and corner of
+# both grades
 early: $(PLACED_DEF)
-	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	@status=0; \
+	for config in $(CONFIGS); do \
+	    $(call SIGNOFF_RUN,$$config) --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$config || status=1; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Joined inputs, pin footprint and hold cells
@@ -162,8 +181,13 @@ check-hold-cells:
 
 CI_STEPS := signoff-ci bench-tall synth check-ties layout equivalence early floorplan-check
 
+# Coverage and mutants do not depend on the clock, so the 1.2 GHz grade
+# runs its lock, design file and bench only.
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	@status=0; \
+	$(call SIGNOFF_RUN,ovd) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_ovd || status=1; \
+	$(call SIGNOFF_RUN,ovd_1200) --only lock,design,bench --out $(BUILD)/signoff/ci_ovd_1200 || status=1; \
+	exit $$status
 
 # Each step runs on after a failure, as far as its own inputs allow, so that
 # one run shows every stage that broke.
@@ -182,24 +206,33 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci_summary.txt; \
 	[[ $$failed -eq 0 ]]
 
-SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS  ?=
-OWN_CHECKS     := check-clocks check-vt check-xprop check-scan check-abutment check-views floorplan-check \
-                  equivalence-routed check-pins check-ties check-hold-cells
-SIGNOFF_SPEF   := $(SIGNOFF_OUT)/parasitics
+SIGNOFF_SPEF   := $(BUILD)/signoff/ovd_1200/parasitics
+
+# Checks that time the layout against a clock run once for each grade, in
+# a folder of the grade's own. The others run once.
+PERIOD_CHECKS  := check-clocks check-abutment check-views
+OWN_CHECKS     := check-vt check-xprop check-scan floorplan-check equivalence-routed check-pins check-ties \
+                  check-hold-cells
 
 # The hand-off views are written from sign-off's extraction of each
 # corner, taken in a first run of its parasitics check alone, so that the
-# whole run can compare them with the committed views in views/. The own
-# checks then time the committed views against the whole run's extraction.
+# whole runs can compare them with the committed views in views/. The own
+# checks then time the committed views against the extraction of the
+# 1.2 GHz run, which equals that of the 1.066 GHz run.
 SIGNOFF_EXTRACTION := $(BUILD)/signoff/extraction
-COMMITTED_VIEWS    := views/2.0
+COMMITTED_VIEWS    := views/3.0
+
+OWN_CHECK_ARGS = SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v TIES_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
+    CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff VIEW_LIB_DIR=$(COMMITTED_VIEWS) \
+    ABUTMENT_LIB_SS=$(COMMITTED_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(COMMITTED_VIEWS)/ovd_ff.lib \
+    $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}
 
 signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png $(VIEW_LEF)
 	@status=0; \
 	: > $(BUILD)/signoff_summary.txt; \
 	git rev-parse --short HEAD > $(BUILD)/commit.txt; \
-	$(SIGNOFF) --only parasitics --out $(SIGNOFF_EXTRACTION) || status=1; \
+	$(call SIGNOFF_RUN,ovd_1200) --only parasitics --out $(SIGNOFF_EXTRACTION) || status=1; \
 	extraction=$(SIGNOFF_EXTRACTION)/parasitics; \
 	if [[ -f $$extraction/SS.spef && -f $$extraction/TT.spef && -f $$extraction/FF.spef ]] && \
 	        $(MAKE) --no-print-directory views VIEW_SPEF_ss=$$extraction/SS.spef \
@@ -208,19 +241,32 @@ signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.p
 	else \
 	    echo "FAIL views from sign-off's extraction" >> $(BUILD)/signoff_summary.txt; status=1; \
 	fi; \
-	start=$$SECONDS; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	echo "signoff run $$((SECONDS - start)) s" >> $(BUILD)/signoff_summary.txt; \
+	for config in $(CONFIGS); do \
+	    start=$$SECONDS; \
+	    if $(call SIGNOFF_RUN,$$config) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS); then \
+	        echo "PASS signoff $$config ($$((SECONDS - start)) s)" >> $(BUILD)/signoff_summary.txt; \
+	    else \
+	        echo "FAIL signoff $$config ($$((SECONDS - start)) s)" >> $(BUILD)/signoff_summary.txt; status=1; \
+	    fi; \
+	done; \
 	spef_ss=$(SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
 	spef_ff=$(SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
 	spef_tt=$(SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
+	for config in $(CONFIGS); do \
+	    case $$config in ovd_1200) period=$(PERIOD_ovd_1200);; ovd) period=$(PERIOD_ovd);; esac; \
+	    for check in $(PERIOD_CHECKS); do \
+	        echo "=== $$check $$config"; \
+	        if $(MAKE) --no-print-directory $$check CHECK_PERIOD_PS=$$period CHECKS_DIR=$(BUILD)/checks/$$config \
+	                $(OWN_CHECK_ARGS); then \
+	            echo "PASS $$check $$config" >> $(BUILD)/signoff_summary.txt; \
+	        else \
+	            echo "FAIL $$check $$config" >> $(BUILD)/signoff_summary.txt; status=1; \
+	        fi; \
+	    done; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
-	    if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v TIES_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
-	            CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff VIEW_LIB_DIR=$(COMMITTED_VIEWS) \
-	            ABUTMENT_LIB_SS=$(COMMITTED_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(COMMITTED_VIEWS)/ovd_ff.lib \
-	            $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} \
-	            $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}; then \
+	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS); then \
 	        echo "PASS $$check" >> $(BUILD)/signoff_summary.txt; \
 	    else \
 	        echo "FAIL $$check" >> $(BUILD)/signoff_summary.txt; status=1; \
@@ -249,7 +295,7 @@ commit-views:
 # Everything that chip integration takes, from the signed-off build, with a
 # manifest of sizes and SHA-256 sums. Earlier releases are built from their
 # release commits.
-RELEASE        := 2.0
+RELEASE        := 3.0
 HANDOFF_RUN    ?= $(notdir $(realpath $(BUILD)))
 HANDOFF_DIR    := $(BUILD)/handoff
 HANDOFF_LAYOUT := $(LAYOUT_DIR)
@@ -280,7 +326,9 @@ handoff: $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_LAYOUT)/finish.def
 	cp $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/$(TOP).v $(HANDOFF_DIR)/
 	cp $(HANDOFF_SPEF)/SS.spef $(HANDOFF_DIR)/$(TOP).spef
 	handoff/standalone_sdc $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR) \
-	    $(HANDOFF_WORK) $$(cat $(BUILD)/commit.txt) $(HANDOFF_RUN) $(THREADS) func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+	    $(HANDOFF_WORK) $$(cat $(BUILD)/commit.txt) $(HANDOFF_RUN) $(THREADS) \
+	    func_1200=$(FUNC_SDC)@$(PERIOD_ovd_1200) shift_1200=$(SHIFT_SDC)@$(PERIOD_ovd_1200) \
+	    func_1066=$(FUNC_SDC)@$(PERIOD_ovd) shift_1066=$(SHIFT_SDC)@$(PERIOD_ovd)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(HANDOFF_LAYOUT) OUTPUT=$(HANDOFF_DIR)/$(TOP)_pg.v \
 	    openroad -no_splash -exit flow/handoff_netlist.tcl > $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log; exit 1; }

@@ -6,7 +6,18 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk -period 938 [get_ports clk]
+# The speed grade is chosen by CLK_PERIOD_PS: 938 for 1.066 GHz, 833 for
+# 1.2 GHz. Both sign-off configurations and every make rule set it, and a
+# read without it stops rather than time the wrong grade.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "ovd_func.sdc: CLK_PERIOD_PS is not set (938 or 833)"
+}
+set clock_period $::env(CLK_PERIOD_PS)
+if {$clock_period ni {938 833}} {
+    error "ovd_func.sdc: CLK_PERIOD_PS is $clock_period, not a speed grade (938 or 833)"
+}
+
+create_clock -name clk -period $clock_period [get_ports clk]
 
 # The divider's clock gate passes every second clk pulse, so clk_axi rises
 # on clk edges 1, 5, 9 and so on and falls with clk in between.
@@ -76,8 +87,10 @@ set_input_delay  {*}$core_clock -min 0   [get_ports rec_ready]
 set_output_delay {*}$core_clock -max 420 [get_ports {rec_valid rec_data*}]
 set_output_delay {*}$core_clock -min 0   [get_ports {rec_valid rec_data*}]
 
-# Halo links. The neighbour's own path takes 330 ps of the link, so 580 ps
-# is charged outside and this side keeps to 330 ps as well.
+# Halo links. The neighbour's own path takes 330 ps of the link, so the
+# rest of the period less uncertainty is charged outside (580 ps at
+# 1.066 GHz, 475 ps at 1.2 GHz) and this side keeps to 330 ps as well.
+set halo_outside [expr {$clock_period - 330 - 28}]
 set halo_inputs [get_ports {
     west_rx_valid west_rx_data* west_tx_ready
     east_rx_valid east_rx_data* east_tx_ready
@@ -86,9 +99,9 @@ set halo_outputs [get_ports {
     west_rx_ready west_tx_valid west_tx_data*
     east_rx_ready east_tx_valid east_tx_data*
 }]
-set_input_delay  {*}$core_clock -max 580 $halo_inputs
+set_input_delay  {*}$core_clock -max $halo_outside $halo_inputs
 set_input_delay  {*}$core_clock -min 0   $halo_inputs
-set_output_delay {*}$core_clock -max 580 $halo_outputs
+set_output_delay {*}$core_clock -max $halo_outside $halo_outputs
 set_output_delay {*}$core_clock -min 0   $halo_outputs
 
 # AXI4-Lite, on clk_axi

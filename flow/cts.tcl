@@ -142,11 +142,15 @@ detailed_placement
 # Repair against the built tree
 # --------------------------------------------------------------------------
 
-# Hold is repaired only in the ECO stage, on extracted wires. Repaired here
-# and at global route on estimated wires, it took 1,700 to 5,000 delay
-# cells where the extracted layout needs about 800 (runs/hold_repair.rst).
+# Hold is repaired mainly in the ECO stage, on extracted wires. Repaired
+# here and at global route as a pass of its own on estimated wires, it took
+# 1,700 to 5,000 delay cells where the extracted layout needs about 800
+# (runs/hold_repair.rst). The setup repair below still pads the few hold
+# ends that its own changes to the clock tree break, and its log counts
+# them (RSZ-0032).
 
 read_modes
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -8,16 +8,18 @@ source [file join [file dirname [info script]] setup.tcl]
 # budgets take their reference register over all loaded corners: with both
 # loaded, hold at FF read 3 ps better than at FF alone, where it agrees with
 # sign-off. The setup round at SS applies the change list and repairs
-# setup, slew and load, the hold round at FF repairs hold, and a last round
-# at SS repairs what hold buffers took from setup. Each round routes what it
-# changed.
+# setup, slew and load, the hold round at FF repairs hold, a round at SS
+# repairs what hold buffers took from setup, and a last round at FF pads
+# the hold ends that the setup buffers moved under the margin. Each round
+# routes what it changed.
 if {[llength $timing_corners] != 1} { fail "ECO round with corners $timing_corners, one expected" }
 set corner [lindex $timing_corners 0]
 set round  [setting ECO_ROUND setup]
 switch $round {
-    setup   { set start route;     set result eco_setup; set kinds {setup slew capacitance} }
-    hold    { set start eco_setup; set result eco_hold;  set kinds {hold slew capacitance} }
-    resetup { set start eco_hold;  set result eco;       set kinds {setup slew capacitance} }
+    setup   { set start route;       set result eco_setup;   set kinds {setup slew capacitance} }
+    hold    { set start eco_setup;   set result eco_hold;    set kinds {hold slew capacitance} }
+    resetup { set start eco_hold;    set result eco_resetup; set kinds {setup slew capacitance} }
+    rehold  { set start eco_resetup; set result eco;         set kinds {hold slew capacitance} }
     default { fail "unknown ECO round $round" }
 }
 load_stage_modes $start
@@ -217,12 +219,7 @@ foreach name $touched {
 }
 global_route -end_incremental
 
-# The router writes its violations left at the end, and nothing when clean.
-set drc_report $eco_dir/${round}_route_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report
-if {![file exists $drc_report]} { fail "the router wrote no violation report" }
-if {[file size $drc_report] > 0} { fail "routing violations after ECO round $round, see $drc_report" }
+route_clean $eco_dir/${round}_route_drc.rpt "ECO round $round"
 
 set antenna_count [check_antennas -report_file $eco_dir/${round}_antenna.rpt]
 if {$antenna_count > 0} { fail "$antenna_count antenna violations after ECO round $round" }

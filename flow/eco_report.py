@@ -141,7 +141,7 @@ def main():
     lines.append(f"{'round':<9}{'corner':>7}{'worst':>9}{'misses':>8}{'added':>7}{'removed':>8}"
                  f"{'resized':>8}{'moved':>7}{'nets':>7}")
     rounds = (("setup", "route", "ss", "setup"), ("hold", "eco_setup", "ff", "hold"),
-              ("resetup", "eco_hold", "ss", "setup"))
+              ("resetup", "eco_hold", "ss", "setup"), ("rehold", "eco_resetup", "ff", "hold"))
     for name, start, corner, kind in rounds:
         figures = read_figures(eco_dir / f"{start}_{corner}.txt", corner)
         found = sum(count for (figure, _), (_, count) in figures.items()
@@ -163,7 +163,8 @@ def main():
                 ("nets changed", 7))))
     lines.append("")
     lines.append("A round repairs the misses found by the timing of the database before it, at its corner:")
-    lines.append("setup, slew and load at SS, then hold, slew and load at FF, then setup again at SS.")
+    lines.append("setup, slew and load at SS, then hold, slew and load at FF, then setup again at SS")
+    lines.append("and hold again at FF.")
     lines.append("Misses are counted for each mode, so an endpoint that misses in both counts twice.")
     lines.append("")
     if misses_after:

@@ -71,8 +71,19 @@ buffer_ports -inputs -buffer_cell $input_buffer
 # Repair and detailed placement
 # --------------------------------------------------------------------------
 
+# The constraints hold scan_en constant, so the timer gives its tree
+# neither wires nor slew, while sign-off times slew on it. The tree is
+# repaired with the enable free, with a margin for the extracted wires, and
+# kept as built from here on: later repair saw no slew on it and cut its
+# root and half buffers from BUFx12f to BUFx2.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_dont_touch [get_nets scan_enable*]
+set_dont_touch [get_cells scan_enable*]
 detailed_placement
 improve_placement
 check_placement -verbose

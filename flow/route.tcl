@@ -16,7 +16,9 @@ global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 
-# Hold waits for the ECO stage's extracted wires, as behind the tree.
+# Hold waits for the ECO stage's extracted wires, as behind the tree, but
+# for the ends that this setup repair's own changes to the clock tree break
+# (RSZ-0032 in the log).
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -27,7 +29,7 @@ report_tns
 # Detailed routing
 # --------------------------------------------------------------------------
 
-detailed_route -output_drc $report_dir/route_drc.rpt
+route_clean $report_dir/route_drc.rpt "detailed routing" 1
 check_supplies
 
 # --------------------------------------------------------------------------

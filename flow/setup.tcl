@@ -188,6 +188,73 @@ proc save_stage {stage} {
 }
 
 # --------------------------------------------------------------------------
+# Detailed routing to a clean result
+# --------------------------------------------------------------------------
+
+# The router writes its violations left at the end, and nothing when clean.
+# A violation can sit where an old wire or a crowded pin blocks the fix, so
+# the nets that a report names, and those of the cells that it names, are
+# routed again from their guides, at most twice. Where cells may move, the
+# cells that a report names first get a site of room on each side, since
+# some abutted pairs leave a pin with no clean access.
+proc route_clean {report label {may_move 0}} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $report
+        detailed_route -output_drc $report
+        if {![file exists $report]} { fail "the router wrote no violation report" }
+        if {[file size $report] == 0} return
+        if {$attempt == 3} { fail "routing violations after $label in $attempt passes, see $report" }
+
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        set named [dict create]
+        set cells {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            dict set named [string map {\\ {}} $name] 1
+        }
+        foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
+            set inst [$block findInst [string map {\\ {}} $name]]
+            if {$inst eq "NULL"} { fail "violation report names instance $name, which the block lacks" }
+            lappend cells $inst
+        }
+        if {[dict size $named] == 0 && [llength $cells] == 0} {
+            fail "routing violations on no net or cell after $label, see $report"
+        }
+        file copy -force $report [file rootname $report]_$attempt.rpt
+
+        if {$may_move && [llength $cells] > 0} {
+            set before [dict create]
+            foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+            foreach inst [lsort -unique $cells] {
+                set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+            }
+            detailed_placement
+            foreach inst [$block getInsts] {
+                if {[dict get $before [$inst getName]] ne [$inst getLocation]} { lappend cells $inst }
+            }
+        }
+        foreach inst [lsort -unique $cells] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set named [$net getName] 1 }
+            }
+        }
+
+        puts "$label: routing [dict size $named] nets again after violations: [dict keys $named]"
+        global_route -start_incremental
+        foreach name [dict keys $named] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { fail "violation report names net $name, which the block lacks" }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+    }
+}
+
+# --------------------------------------------------------------------------
 # Bands
 # --------------------------------------------------------------------------
 

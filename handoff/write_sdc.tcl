@@ -65,6 +65,7 @@ if {![regexp {^#\s+\S+\s+(.+)$} [lindex $source_lines 1] -> description]} {
     fail "$source_sdc has no banner"
 }
 
+set grade_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : "not set"}]
 set name   [file tail $output_file]
 set rule   "# [string repeat = 74]"
 set header [list $rule \
@@ -73,6 +74,7 @@ set header [list $rule \
     "" \
     "# Written by make handoff from $source_sdc of commit $commit," \
     "# on the routed layout and extraction of run $run. Do not edit." \
+    "# Speed grade: clk period $grade_period ps (CLK_PERIOD_PS)." \
     "#" \
     "# Each port delay counts from the clock arrival at the register clock pin" \
     "# nearest the mean arrival at $corner, which -reference_pin names. That" \

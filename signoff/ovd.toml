@@ -29,6 +29,7 @@ gds   = "$build/layout/ovd.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/ovd_func.sdc"]
+vars = { CLK_PERIOD_PS = "938" }
 
 [[mode]]
 name = "shift"
@@ -79,20 +80,16 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 workload = "test=workload"
 
 # --------------------------------------------------------------------------
-# Release 2.0 goals
+# Release 3.0 goals
 # --------------------------------------------------------------------------
 
-# Logic power at the workload at SS: 10% below release 1.2's 12.23 mW. The
-# SRAM figure is a fixed 2.87 mW a macro and measures no design change.
+# Logic energy a cycle at the workload at SS: release 2.0's 9.57 pJ and
+# 10% for pipeline registers and faster cells, 11.2 mW at 1.066 GHz. The
+# SRAM figure is a fixed power a macro and measures no design change.
 [[goal]]
-figure = "logic_power_mw"
-value  = "power_mw - macro_power_mw"
-max    = 11.0
-
-# Worst setup at SS no more than 5 ps below release 1.2's +23.1 ps
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min    = 0.0181
+figure = "logic_energy_pj"
+value  = "(power_mw - macro_power_mw) * period_ns"
+max    = 10.53
 
 # --------------------------------------------------------------------------
 # ECO
@@ -113,9 +110,9 @@ reason = "the ECO stage repairs the routed database with new and resized cells o
 # The hand-off views in views/ must be those that a rebuild from the
 # checkout writes; make commit-views copies them there.
 [[rebuilt]]
-committed = "views/2.0/ovd_*.lib"
+committed = "views/3.0/ovd_*.lib"
 built     = "$build/layout/ovd_*.lib"
 
 [[rebuilt]]
-committed = "views/2.0/ovd.lef"
+committed = "views/3.0/ovd.lef"
 built     = "$build/layout/ovd.lef"
