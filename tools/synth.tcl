@@ -42,7 +42,10 @@ set_dont_use $barred_cells
 # Registers that hold their value get a clock gate in place of the feedback
 # multiplexer. Synthesis ties the gate's test enable low, and the layout
 # moves it onto scan_en with the scan flops.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# The least register bits behind one gate is the make variable
+# CLOCK_GATE_MIN_BITS, chosen by the trial in runs/speed_grade.rst.
+set gate_min_bits [expr {[info exists env(CLOCK_GATE_MIN_BITS)] ? $env(CLOCK_GATE_MIN_BITS) : 0}]
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_min_bits
 
 # --------------------------------------------------------------------------
 # Register policy

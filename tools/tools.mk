@@ -17,8 +17,13 @@ SLOW_LIBS := $(foreach flavor,LVT RVT SLVT, \
 # Synthesis: gatesyn
 # --------------------------------------------------------------------------
 
+# Least register bits behind an inferred clock gate, from the trial of
+# runs/speed_grade.rst (0 lets synthesis decide)
+CLOCK_GATE_MIN_BITS ?= 16
+export CLOCK_GATE_MIN_BITS
+
 STAMP_synth      := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/cell_set.tcl
-STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH) CLK_PERIOD_PS=$(CLK_PERIOD_PS) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS)
 
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
