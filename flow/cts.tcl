@@ -73,9 +73,14 @@ clock_tree_synthesis \
     -sink_clustering_size 24
 
 # Each SRAM clock pin gets a buffer of its own beside the nearest leaf
-# buffer of the register tree that no clock gate drives, fed from that
-# leaf's input. The SRAM then sits at the depth of the registers, and its
-# pin does not load the leaf, whose slew at typical would exceed 60 ps.
+# buffer of the register tree that no clock gate drives, so that its pin
+# does not load the leaf, whose slew at typical would exceed 60 ps. The
+# buffer copies the leaf's driver and is fed from that driver's input, one
+# level above the registers. Fed at the registers' depth, the SRAMs were
+# clocked a mean 24 ps after the registers that launch their inputs, and
+# 353 delay cells met the macros' 50 ps hold time (runs/speed_grade.rst);
+# the SRAM input paths have the setup slack to take an earlier clock, and
+# the paths from the SRAM outputs gain it.
 proc ungated {buffer} {
     while {1} {
         set driver [[[$buffer findITerm A] getNet] getFirstOutput]
@@ -114,19 +119,23 @@ foreach pin $sram_clock_pins {
         }
     }
     if {$best eq ""} { fail "no clock leaf for [[$pin getInst] getName]" }
+    set parent [[[[$best findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} {
+        fail "clock leaf [$best getName] is driven by [$parent getName], not a buffer"
+    }
 
     # Netlist readers refuse a cell and a net of one name.
     set name clock_sram_buffer_$sram_index
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set buffer [odb::dbInst_create $block [$parent getMaster] $name]
     set net [odb::dbNet_create $block clock_sram_$sram_index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation {*}[$best getLocation]
     $buffer setPlacementStatus PLACED
-    puts [format "  %s clk from %s beside %s, %.1f um away" [[$pin getInst] getName] $name [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    puts [format "  %s clk from %s beside %s, %.1f um away, fed as %s" [[$pin getInst] getName] $name \
+        [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$parent getName]]
     incr sram_index
 }
 detailed_placement
