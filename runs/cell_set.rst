@@ -55,7 +55,9 @@ fewer cells, 5.0% less area and 6 ps more slack by the estimate.
 repair of the layout, with the reason for each group:
 
 * scan and state cells without a scan twin, and latches, as in release 1.2
-* the 27 complex gates that the trials joined
+* the 27 complex gates that the trials joined, and from release 3.0
+  ``AO221x2``, which synthesis at 0.833 ns joined in three cells (inputs
+  ``A1`` and ``B1``, found by ``check-ties`` in CI)
 * for repair alone, ``HB1xp67`` and ``HB2xp67`` (``runs/hold_repair.rst``)
 
 The ``xp`` and ``x1p`` cells had been barred as the platform bars them.
@@ -70,3 +72,7 @@ set are those of run 15. Power was not estimated per trial. Each barring
 round could make the mapper join inputs of a cell that it had not used
 before, so a later RTL change can bring a joined cell back. CI runs
 ``check-ties`` on the synthesized netlist, which fails in that case.
+
+Release 3.0 showed this: its first synthesis at 0.833 ns with at least 16
+bits behind a clock gate joined ``A1`` and ``B1`` of three ``AO221x2``
+cells, and CI's ``check-ties`` failed on it. ``AO221x2`` is barred since.
