@@ -10,7 +10,8 @@ DIAG_DIR     ?= $(BUILD)/diagnosis
 DIAG_ROUTER         := laypnr -no_splash -threads 4 -exit
 DIAG_ROUTER_EXTRACT := -for_timing
 
-.PHONY: diag-power diag-registers diag-hold-buffers diag-hold-correlation diag-all diag-speed-grade
+.PHONY: diag-power diag-registers diag-hold-buffers diag-hold-correlation diag-all diag-speed-grade \
+        diag-shift-gates
 
 diag-power:
 	scripts/diagnosis/power_split.py $(DIAG_LAYOUT) $(DIAG_SIGNOFF) --out $(DIAG_DIR)
@@ -37,3 +38,21 @@ diag-speed-grade:
 	    laypnr -no_splash -threads 4 -exit scripts/diagnosis/speed_grade.tcl \
 	    > $(DIAG_DIR)/speed_grade_$(DIAG_STAGE).log 2>&1 || { tail -n 20 $(DIAG_DIR)/speed_grade_$(DIAG_STAGE).log; exit 1; }
 	python3 scripts/diagnosis/speed_grade.py $(DIAG_DIR)/speed_grade_$(DIAG_STAGE) | tee $(DIAG_DIR)/speed_grade_$(DIAG_STAGE).txt
+
+# Shift timing of the registers behind the clock gates, one corner a
+# session, against sign-off's shift timing. DIAG_SHIFT_DEF names a DEF to
+# time in place of the finish database, such as the one that sign-off
+# exported, so that both timers read the same layout.
+DIAG_SHIFT_DEF ?=
+
+diag-shift-gates:
+	mkdir -p $(DIAG_DIR)/shift_gates
+	for corner in ss ff; do \
+	    log=$(DIAG_DIR)/shift_gates/$$corner.log; \
+	    env $(LAYOUT_ENV) LAYOUT_DIR=$(DIAG_LAYOUT) SDC=$(SHIFT_SDC) TIMING_CORNERS=$$corner \
+	        SHIFT_DEF=$(DIAG_SHIFT_DEF) DIAG_OUT=$(DIAG_DIR)/shift_gates \
+	        laypnr -no_splash -threads 4 -exit scripts/diagnosis/shift_gates.tcl \
+	        > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done
+	python3 scripts/diagnosis/shift_gates.py $(DIAG_DIR)/shift_gates $(DIAG_SIGNOFF)/timing/shift \
+	    | tee $(DIAG_DIR)/shift_gates.txt
