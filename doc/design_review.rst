@@ -259,3 +259,97 @@ following table.
 |      | sign-off 8.0 ps, run 7), which says nothing  |        | and 3.7 ps near the margin, so 10 ps stays.  | (sign-off hold)          |
 |      | of other endpoints.                          |        |                                              |                          |
 +------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+
+7 Findings for release 3.0
+==========================
+
+Release 3.0 adds the 1.2 GHz speed grade to the release 2.0 function at the
+same footprint. Its plan, limits and work order were reviewed by reading,
+against release 2.0's reports at 1.066 GHz, before any run at the new
+period. The port shares, the divided clock, the shift entries, the IR-drop
+figures, the outline goal and the configuration names were found
+consistent. The faults found are listed in the following table.
+
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
++======+==============================================+========+==============================================+==========================+
+| SG1  | A multiplier split that registers the        | high   | Both grades are held to one logic energy a   | goals of ovd_1200 and    |
+|      | carry-save pair adds about 1,024 registers   |        | cycle, 10.53 pJ (release 2.0's 9.57 pJ and   | ovd in run 18            |
+|      | clocked on every edge, about 0.8 mW at 1.066 |        | 10%), that is 12.6 mW at 1.2 GHz and 11.2 mW |                          |
+|      | GHz, which gives 11.0 and 12.3 mW against    |        | at 1.066 GHz, as the goal logic_energy_pj of |                          |
+|      | logic power goals of 11.0 and 12.0 mW.       |        | both configurations.                         |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| SG2  | Sign-off runs the bench at the design file's | high   | ovd_1200 names design_1200.json, equal to    | bench and power of       |
+|      | first clock, 0.938 ns, and wants the         |        | design.json but for clk at 0.833 ns.         | ovd_1200 in run 18,      |
+|      | workload at the constraints' period within   |        |                                              | bench of ovd_1200 in CI  |
+|      | 1%, so the power check of a 1.2 GHz          |        |                                              |                          |
+|      | configuration that shares design.json fails  |        |                                              |                          |
+|      | and measures the wrong clock.                |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| SG3  | At 0.833 ns a register budget of 0.75 ns of  | medium | 0.73 ns of logic within one branch and 0.65  | trial A by path group    |
+|      | logic misses by 28 ps within one branch and  |        | ns between distant branches (specification,  | (runs/speed_grade.rst),  |
+|      | by about 68 ps between distant branches,     |        | section 12.1). The port register spread      | setup of ovd_1200 in run |
+|      | after the 5% derate, the 35 ps setup time    |        | keeps its 25 ps target against sign-off's    | 18                       |
+|      | and the early capture clock.                 |        | 41.7 ps.                                     |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| SG4  | The slab bank address path has +29.9 ps at   | medium | The SRAM inputs are a path group of the      | runs/speed_grade.rst,    |
+|      | 1.066 GHz through a 126 ps hold cell that    |        | trial. Their hold cells came from a clock    | setup and hold of both   |
+|      | the SRAM's 50 ps hold time needs at any      |        | that reached the SRAMs a mean 24 ps after    | configurations on the    |
+|      | period, so it misses by about 75 ps at 0.833 |        | the launching registers, so each SRAM clock  | SRAM pins in run 18      |
+|      | ns, and neither SLVT cells nor the           |        | buffer is fed one tree level above the       |                          |
+|      | multiplier split reach it.                   |        | registers (T2).                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| SG5  | The work order let a miss at 1.2 GHz stand   | medium | After three different attempts a miss would  | none: the grade closed,  |
+|      | while it required --release for both         |        | stand in tb/pending under ovd_1200 with its  | and --release ran for    |
+|      | configurations, which allows nothing open.   |        | best figure and cause, --release would run   | both configurations in   |
+|      |                                              |        | for ovd alone, and the README would say that | run 18                   |
+|      |                                              |        | the 1.2 GHz grade is not signed off.         |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+
+The trial of the release 2.0 sources at 0.833 ns (``runs/speed_grade.rst``)
+found the further faults in the following table. Run 18 is the release run
+of release 3.0.
+
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
++======+==============================================+========+==============================================+==========================+
+| T1   | Sign-off found 0.356 to 0.362 ns of slew at  | high   | The place stage repairs the tree with the    | electrical of both       |
+|      | SS on 17 pins of the scan enable tree (limit |        | enable free and a 20% margin, then keeps its | configurations in run 18 |
+|      | 0.32 ns). The constraints hold scan_en       |        | cells and nets untouched.                    |                          |
+|      | constant, so the router's timer gives the    |        |                                              |                          |
+|      | tree no wires and no slew, and setup repair  |        |                                              |                          |
+|      | behind the tree cut its root and half        |        |                                              |                          |
+|      | buffers from BUFx12f to BUFx2.               |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| T2   | 353 of 836 hold cells sat on SRAM inputs.    | medium | Each SRAM clock buffer copies its leaf's     | check-hold-cells and     |
+|      | The SRAM clock buffer copied a leaf at the   |        | driver and is fed from that driver's input.  | sign-off hold in run 18  |
+|      | registers' depth, so the SRAMs were clocked  |        | The same netlist took 523 hold cells in all  |                          |
+|      | a mean 24.0 ps after the registers that      |        | against 721.                                 |                          |
+|      | launch their inputs.                         |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| T3   | The 586 clock gates of release 2.0 serve     | medium | Synthesis puts at least 16 register bits     | runs/speed_grade.rst     |
+|      | about six registers each. At 0.833 ns the    |        | behind an inferred gate (198 gates), which   | trials, goals in run 18  |
+|      | clock network drew 4.90 mW of 11.73 mW of    |        | measured best of 8 to 128 bits: clock        |                          |
+|      | logic power.                                 |        | network 3.01 mW, logic 10.12 mW.             |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| T4   | The ECO stage's second setup round left one  | low    | A last hold round at FF follows it.          | the ECO report of run 18 |
+|      | hold end at 7.5 ps, under its 10 ps margin,  |        |                                              |                          |
+|      | so the stage failed.                         |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| T5   | Detailed routing left two Lef58EolKeepOut    | low    | The route stage gives the cells that a       | routing of both          |
+|      | markers on M2 where an OAI31xp67 abutted a   |        | violation names a site of room on each side  | configurations in run 18 |
+|      | scan flop, in every pass and with other      |        | and routes their nets again. The ECO stage   |                          |
+|      | seeds.                                       |        | routes the named nets again without moving   |                          |
+|      |                                              |        | cells.                                       |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+
+
+Two weaknesses stay open. The ECO stage times an input port against a
+reference register that it picks with both modes loaded, so in build F it
+read hold on ``scan_in[0]`` at 10.0 ps where sign-off read 2.5 ps, more
+than the 4.7 ps of the comparison that set the ECO margin (specification,
+section 12.5, and ``runs/shift_gates.rst``). The stage also times hold at
+FF only, while the feature inputs into the gated ``u_lift.write_data``
+registers have their least hold slack at SS (+18.4 ps in run 18), and a
+coarser gating of 32 bits missed there by 7.4 ps. Run 18 meets hold at
+every corner with +6.7 ps.

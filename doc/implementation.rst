@@ -758,3 +758,91 @@ The following items are open or weak in release 2.0:
 * the clock network's power, which the gates raised from 2.93 to 4.35 mW
 * the views of releases 1.0 and 1.1, which still miss ``check-views`` at
   seven AXI4-Lite inputs and are no longer built on main
+
+14 Release 3.0
+==============
+
+14.1 Changes
+------------
+
+Release 3.0 is the function of release 2.0 synthesized and laid out again at
+0.833 ns, the 1.2 GHz speed grade, at the same outline and pins, and the one
+layout is signed off at 1.2 GHz and at 1.066 GHz (doc/specification.rst,
+section 1.3). The trial of the release 2.0 sources at 0.833 ns
+(``runs/speed_grade.rst``) showed that synthesis at the new period leaves
+every register group within 16 ps of it before repair, so no RTL change was
+needed, and found the causes of the fixes below. Each is listed in
+doc/design_review.rst, section 7.
+
+- The functional constraints read the ``clk`` period from ``CLK_PERIOD_PS``
+  (938 or 833), and the halo outside delay follows as the period less
+  0.358 ns. The layout is synthesized and closed at 833.
+- At least 16 register bits stand behind an inferred clock gate, which drew
+  the least logic power in a measured trial of 8 to 128 bits.
+- Each SRAM clock buffer is fed one tree level above the registers.
+- The scan enable tree is repaired with the enable free and then kept.
+- ``AO221x2`` is barred, a last hold round ends the ECO stage, and detailed
+  routing is repeated on the nets and cells that a violation names.
+
+14.2 Figures
+------------
+
+The figures of release 3.0 in run 18 at both grades and of release 2.0 in
+run 16 are given in the following table. Power, IR drop and every timing
+figure that touches an SRAM are estimates.
+
+==========================================  ==================  ==================  ==================
+Figure                                      3.0 at 1.2 GHz      3.0 at 1.066 GHz    2.0 at 1.066 GHz
+==========================================  ==================  ==================  ==================
+power at the workload, SS                   63.12 mW            56.21 mW            57.44 mW
+logic power                                 10.03 mW            8.96 mW             10.21 mW
+logic energy a cycle                        8.35 pJ             8.41 pJ             9.57 pJ
+sequential, clock network, combinational    4.36, 3.04, 2.62    3.89, 2.73, 2.35    3.59, 4.35, 2.27
+setup, ``func``, SS                         +26.4 ps            +37.0 ps            +32.3 ps
+setup, ``func``, TT and FF                  +122.7, +173.4 ps   +128.0, +178.9 ps   +125.7, +178.7 ps
+hold, ``func``, SS, TT and FF               +18.4, +15.0,       +18.4, +15.0,       +22.1, +14.4,
+                                            +6.7 ps             +6.7 ps             +7.0 ps
+setup, ``shift``, SS                        +2,475.5 ps         +2,475.5 ps         +2,431 ps
+hold, ``shift``, FF                         +6.7 ps             +6.7 ps             +7.0 ps
+synthesized cells                           34,463              34,463              34,055
+placed cells                                40,008              40,008              40,172
+hold repair cells                           594                 594                 788
+placed cell area                            5,860.1 um2         5,860.1 um2         6,003.7 um2
+final utilization                           55.4%               55.4%               56.0%
+wire length                                 344,094 um          344,094 um          332,684 um
+SLVT share                                  8.02%               8.02%               7.44%
+static IR drop, VDD                         0.58%               0.51%               0.72%
+latest clock arrival, ``clk``, SS           298.3 ps            298.3 ps            295.5 ps
+views against extraction, SS, TT, FF        6.3, 4.0, 3.2 ps    6.3, 4.0, 3.2 ps    5.6, 4.0, 3.4 ps
+abutment, setup SS and hold FF              +316.0, +50.1 ps    +421.0, +50.1 ps    +467.5, +48.4 ps
+==========================================  ==================  ==================  ==================
+
+The worst setup at 1.2 GHz is the feature input path from ``feat_valid`` to
+``u_lift.beat[0]``, and at 1.066 GHz the halo input path from
+``east_rx_data[24]`` to ``u_east_rx.port_data[24]``. The worst hold at FF is
+the scan link from ``u_window.staging[1][12]`` to ``u_regs.row_count[3]``.
+The ECO stage added 458 of the 594 hold cells and moved or resized no placed
+cell, and sign-off's frozen check passed at both grades. The 16 chains hold
+539 or 540 of the 8,634 flops each, and the 34 spare flops are on none.
+
+Run 18, ``make signoff`` from a clean checkout of the release commit
+``4558087`` with an empty build folder, gave SIGNOFF PASS for ``ovd_1200``
+and for ``ovd`` with 30 checks each and their goals, and all 15 own checks
+passed, among them clocks, abutment and views at each grade.
+``signoff run --release`` gave SIGNOFF PASS for both configurations, and
+``make handoff`` wrote the hand-off set with the stand-alone constraints of
+both grades (``runs/release_3.0.rst``). Run 17, on the same layout sources,
+failed only ``rebuilt`` and the two checks of the views, before
+``views/3.0`` was committed.
+
+14.3 Open items
+---------------
+
+The following items are open or weak in release 3.0:
+
+- The ECO stage times an input port against a reference register that it
+  picks with both modes loaded, and times hold at FF only. Both are listed
+  with their figures in doc/design_review.rst, section 7.
+- The SRAM timing and power figures rest on typical-only views and are
+  estimates.
+- The mutant survivors of release 2.0 remain, within the sign-off bars.

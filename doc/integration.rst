@@ -597,3 +597,106 @@ to ``build/handoff``, and its manifest names release 2.0. The block holds
 34 groups of spare cells (3 north, 16 slab, 11 compute and 4 south), each
 with the ten cells of section 7.1. All 340 are free, and
 ``reports/spares.txt`` in the layout folder lists them.
+
+9 Release 3.0
+=============
+
+Release 3.0 replaces release 2.0 in the array and adds a second speed grade.
+It is a new layout of the same function at the same outline and pins, and
+the one GDS serves a chip whose NPU runs at either memory grade: ``clk`` at
+1.066 GHz with ``clk_axi`` at 533 MHz (LPDDR5X-8533), or ``clk`` at 1.2 GHz
+with ``clk_axi`` at 600 MHz (LPDDR5X-9600). The AXI4-Lite clock is divided
+inside the block in both cases, and ``axi_phase`` keeps its meaning
+(section 2). All five instances of an array run at the same grade.
+
+9.1 Changed and kept
+--------------------
+
+What release 3.0 changes and keeps against release 2.0 is given in the
+following table.
+
+==================================  ====================================================
+Item                                Release 3.0
+==================================  ====================================================
+GDS                                 new layout
+netlists (``ovd.v``, ``ovd_pg.v``)  new, with 192 inferred clock gates of at least
+                                    16 bits and new chains
+Liberty views                       new, in ``views/3.0``, one set for both grades
+LEF                                 outline and pins equal, obstructions differ
+SPEF                                new, one extraction for every corner and grade
+stand-alone SDC                     one file for each grade, mode and corner
+                                    (``ovd_<mode>_<grade>_<corner>.sdc``, grade
+                                    ``1200`` or ``1066``)
+committed constraints               one functional file for both grades, which reads
+                                    the ``clk`` period in ps from ``CLK_PERIOD_PS``
+                                    (938 or 833) and stops without it
+outline and place in the array      kept (83.592 x 292.572 um, pitch 83.592 um)
+pins                                kept in name, layer, size and position
+supply pins and grid layers         kept (M7 straps, M8 and M9 free for the chip)
+clock entry                         kept (``clk`` on M7 at x = 41.680 um)
+register map and function           kept (``REVISION`` 1 in INFO)
+abutment                            kept, pin to pin with no logic between instances
+==================================  ====================================================
+
+9.2 Constraints at each grade
+-----------------------------
+
+The external delays are the chip's share of each port path and are the same
+at both grades (feature stream 0.470 ns, records 0.420 ns, AXI4-Lite
+0.940 ns, other ports 0.470 ns). The block's own share therefore shrinks
+with the period, and at 1.2 GHz it is 0.335 ns for the feature and core
+ports, 0.385 ns for the records and 0.698 ns for AXI4-Lite. The halo links
+keep 0.330 ns on each side at both grades, so the halo external delay is
+0.580 ns at 1.066 GHz and 0.475 ns at 1.2 GHz. A chip that reads the
+committed functional constraints sets ``CLK_PERIOD_PS`` to its grade's
+period in ps. The stand-alone files of ``make handoff`` have the grade
+resolved and name it in their header.
+
+9.3 Clock latency
+-----------------
+
+The tree of release 3.0 has 692 buffers against 958, and the SRAMs are
+clocked one tree level above the registers. In run 18 the insertion delay
+of ``clk`` at SS runs from 274.4 to 298.3 ps and that of ``clk_axi`` from
+283.9 to 291.6 ps, and at FF ``clk`` runs from 175.8 to 193.4 ps. The
+latest arrival at SS rose by 2.8 ps from release 2.0, within the bound of
+350 ps, and is the same at both grades. A chip that balanced its clock to
+release 2.0 must time again with ``views/3.0``.
+
+The abutment check of run 18 on ``views/3.0`` gave setup +316.0 ps at SS
+(``westbound_ready``) at 1.2 GHz and +421.0 ps at 1.066 GHz, and hold
++50.1 ps at FF (``eastbound_data``) at both grades. The difference in clock
+arrival between the ``clk`` pins of two neighbours must therefore stay below
+50.1 ps at FF.
+
+9.4 Views
+---------
+
+One set of views serves both grades, because its arcs (setup, hold and
+clock to output at every port) do not depend on the period. ``check-views``
+timed them against the extracted block at each grade's period and found
+them within 6.3 ps at SS (the hold of ``feat_valid``), 4.0 ps at TT and
+3.2 ps at FF in run 18, with equal figures at both grades. As before, the
+views state 10 fF as the ``max_capacitance`` of every output. Every figure
+that rests on the SRAMs is an estimate.
+
+9.5 Power
+---------
+
+At the workload the block draws 63.12 mW at SS at 1.2 GHz and 56.21 mW at
+1.066 GHz, against 57.44 mW for release 2.0 at 1.066 GHz. Its logic draws
+10.03 mW and 8.96 mW, which is 8.35 pJ and 8.41 pJ a cycle, against 9.57 pJ
+in release 2.0. The SRAM views give 53.09 mW at 1.2 GHz and 47.25 mW at
+1.066 GHz. The static IR drop is 0.58% on VDD and 0.56% on VSS at 1.2 GHz,
+counted with 2.26 mW a slab bank and 4.51 mW for the weight SRAM, and
+0.51% and 0.50% at 1.066 GHz. All of these are estimates. A chip that holds
+the sum of both levels to 3% may let its own grid drop 2.42% at the block's
+M7 pins at 1.2 GHz.
+
+9.6 Hand-off
+------------
+
+``make handoff`` at the release commit writes the hand-off set of section 5
+to ``build/handoff``, with the stand-alone constraints of both grades, and
+its manifest names release 3.0. The spare cells are those of section 8.5:
+34 groups, all 340 cells free.

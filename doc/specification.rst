@@ -16,7 +16,9 @@ record is sent for every voxel whose class is not free.
 
 The block is an ASAP7 hard macro with the top module ``ovd``. It runs its core
 at 1.066 GHz, the LPDDR5X-8533 command clock, and its AXI4-Lite port at
-533 MHz on a clock divided from the core clock. It contains nine SRAM macros
+533 MHz on a clock divided from the core clock. From release 3.0 the same
+layout also serves a 1.2 GHz speed grade, the LPDDR5X-9600 command clock,
+with its AXI4-Lite port at 600 MHz (section 1.3). It contains nine SRAM macros
 and is hardened as a single level. The RTL is SystemVerilog and every record
 is bit-exact against the reference model in ``model/``.
 
@@ -118,6 +120,12 @@ name, layer, size and position. It is synthesized and laid out again to cut
 logic power and hold repair (sections 7, 11 and 12.5), and its release run
 is run 16. Its figures are given in doc/implementation.rst, section 13.
 
+Release 3.0 is the 1.2 GHz speed grade of the release 2.0 function
+(section 1.3) at the same outline and pins. It is synthesized and laid out
+again at 0.833 ns, and the one layout is signed off at 1.2 GHz and at
+1.066 GHz. Its release run is run 18, and its figures are given in
+doc/implementation.rst, section 14.
+
 Each release is built from a checkout of its release commit with ``make
 signoff`` and ``make handoff`` (``RELEASE=1.1`` or ``RELEASE=1.2`` at the two
 later commits). The release commits and the committed views are given in the
@@ -130,13 +138,67 @@ Release  Commit       Change                                Views
 1.1      ``2b199b6``  ``ROW_COUNT`` check, metal only       ``views/1.1``
 1.2      ``03ed887``  joined port-path inputs, metal only   ``views/1.2``
 2.0      ``4b6fbe9``  re-spin at the same footprint         ``views/2.0``
+3.0      ``4558087``  1.2 GHz speed grade, same footprint   ``views/3.0``
 =======  ===========  ====================================  ===============
 
 Up to release 1.2 the sources in ``rtl/`` and ``tb/`` were those of release
 1.0, and the RTL and testbench of release 1.1 were a patch applied to a copy
 of them. Commit ``2b74485`` folded that patch into ``rtl/`` and ``tb/``, which
-now hold release 1.1's RTL and testbench, and main builds release 2.0 only.
+now hold release 1.1's RTL and testbench. Main builds the latest release
+only, release 3.0.
 The views of the earlier releases stay in ``views/`` as they were released.
+
+1.3 Speed grades
+----------------
+
+From release 3.0 one layout serves two speed grades, each ratio-locked to
+the command clock of an LPDDR5X memory. It is synthesized and closed at
+1.2 GHz, whose budgets are the tighter, and signed off at both grades
+(section 13). The function, the throughput, the outline, the pins and the
+testbench are those of release 2.0. The targets of the two grades are given
+side by side in the following table, each with its basis.
+
+===================================  ====================  ====================  ==========================================
+Item                                 1.066 GHz (``ovd``)   1.2 GHz               Basis
+                                                           (``ovd_1200``)
+===================================  ====================  ====================  ==========================================
+``clk`` period                       0.938 ns              0.833 ns              memory command clock
+``clk_axi`` period                   1.876 ns              1.666 ns              ``clk`` / 2
+Uncertainty, setup and hold          28 ps, 8 ps           28 ps, 8 ps           targets of section 1.1
+Register to register, one branch     0.85 ns of logic      0.73 ns of logic      period less uncertainty, setup time and
+                                                                                 the 5% derate (section 12.1)
+Register to register, distant        0.75 ns of logic      0.65 ns of logic      the same, less 80 ps of skew
+branches
+Feature and core ports, own share    0.440 ns              0.335 ns              period - 0.470 - 0.028
+Records, own share                   0.490 ns              0.385 ns              period - 0.420 - 0.028
+AXI4-Lite, own share                 0.908 ns              0.698 ns              ``clk_axi`` period - 0.940 - 0.028
+Halo link, own share                 0.330 ns              0.330 ns              each side keeps 330 ps, so the outside
+                                                                                 delay is period - 0.358 ns
+Port register spread                 25 ps (sign-off       25 ps (sign-off       5% of the period
+                                     47 ps)                41.7 ps)
+SRAM power for IR drop               2 mW a bank, 4 mW     2.26 mW, 4.51 mW      scaled by 1.2 / 1.066, rounded up
+                                     the weight SRAM
+Insertion delay and skew             350 ps (420 ps        the same              the neighbours budget against a known
+                                     behind the divider),                        latency, so these stay absolute
+                                     80 ps
+SLVT share                           35% of cells          35% of cells          targets of section 1.1
+Logic energy a cycle, workload, SS   10.53 pJ (11.2 mW)    10.53 pJ (12.6 mW)    release 2.0's 9.57 pJ and 10% for
+                                                                                 pipeline registers and faster cells
+Hold repair cells                    1,600                 1,600                 release 2.0's bound
+Cells with two inputs on one net     none                  none                  release 2.0's bound
+Outline and pins                     those of release 1.2  those of release 1.2  a chip keeps its floorplan and abutment
+Timing views                         within 10 ps          within 10 ps          targets of section 1.1, one set of views
+                                                                                 for both grades
+===================================  ====================  ====================  ==========================================
+
+Logic energy is ``power_mw - macro_power_mw`` times the ``clk`` period, from
+sign-off's power at the workload, which the bench runs at each grade's own
+clock. The external delays of the targets are the chip's share of each port
+path and stay as given, so the block's own share shrinks with the period,
+but for the halo links, where both sides are copies of the block. The
+functional constraints take the grade from ``CLK_PERIOD_PS`` (938 or 833),
+which each sign-off configuration and every make rule sets. A read of the
+constraints without it stops.
 
 2 Function and arithmetic
 =========================
@@ -420,12 +482,15 @@ is a read-modify-write of one 256-bit word.
 The block has the two clocks below. Their names are fixed, because the
 sign-off limits use them.
 
-===========  =====================================  ========  ======================
-Clock        Source                                 Period    Domain
-===========  =====================================  ========  ======================
-``clk``      input port ``clk``                     0.938 ns  all but AXI4-Lite
-``clk_axi``  output of the divider clock gate       1.876 ns  ``ovd_axi_slave``
-===========  =====================================  ========  ======================
+===========  =====================================  =========  =========  ======================
+Clock        Source                                 1.066 GHz  1.2 GHz    Domain
+===========  =====================================  =========  =========  ======================
+``clk``      input port ``clk``                     0.938 ns   0.833 ns   all but AXI4-Lite
+``clk_axi``  output of the divider clock gate       1.876 ns   1.666 ns   ``ovd_axi_slave``
+===========  =====================================  =========  =========  ======================
+
+The divider works alike at both speed grades, so ``clk_axi`` is always half
+the ``clk`` frequency.
 
 5.1 Clock divider
 -----------------
@@ -557,12 +622,14 @@ must be reset and started again as a whole (doc/integration.rst, section 3).
 
 The block has two timing modes, given in the following table.
 
-=========  =============  ===========  ==========  ===============================
-Mode       ``test_mode``  ``scan_en``  ``clk``     ``clk_axi``
-=========  =============  ===========  ==========  ===============================
-``func``   0              0            0.938 ns    divided from ``clk``
-``shift``  1              1            5.0 ns      every ``clk`` pulse passes
-=========  =============  ===========  ==========  ===============================
+=========  =============  ===========  ==============  ===============================
+Mode       ``test_mode``  ``scan_en``  ``clk``         ``clk_axi``
+=========  =============  ===========  ==============  ===============================
+``func``   0              0            0.938 ns        divided from ``clk``
+                                       (0.833 ns at
+                                       1.2 GHz)
+``shift``  1              1            5.0 ns          every ``clk`` pulse passes
+=========  =============  ===========  ==============  ===============================
 
 In ``shift`` the test enable of the divider gate lets every ``clk`` pulse
 through, so all flops shift on one clock. Every flop is an ASAP7 scan flop of
@@ -591,8 +658,13 @@ large register groups that are rarely written, such as the parameter
 registers.
 
 From release 2.0 synthesis also infers ``ICGx1`` gates on registers that hold
-their value. It infers 580 gates for 3,289 register bits, which with the six
-gates of the wrappers gives 586. Bits in small sets (33) and bits whose
+their value. Release 2.0 inferred 580 gates for 3,289 register bits, which
+with the six gates of the wrappers gave 586. From release 3.0 a gate must
+serve at least 16 register bits, the bound that drew the least logic power
+in the trial of ``runs/speed_grade.rst``. Synthesis then infers 192 gates,
+and with the six of the wrappers 6,627 of the 8,634 registers (76.8%) are
+behind a gate. The figures below for release 2.0 are those of its own
+netlist. Bits in small sets (33) and bits whose
 enable arrives late or is not timed (113) keep their feedback multiplexer. A
 halo receive register is gated only where its enable meets its budget at the
 gate in synthesis' timing. Synthesis ties the test enable of an inferred gate
@@ -839,6 +911,16 @@ The insertion delay of 300 ps is an estimate. The port register spread is
 the distance of any register on a port path from the mean clock arrival of
 those registers. Its bound of 47 ps is 5% of the ``clk`` period.
 
+Each SRAM clock pin is driven by a buffer of its own, placed beside the
+nearest leaf buffer of the register tree that no gate drives. Up to release
+2.0 that buffer was a copy of the leaf, fed from the leaf's input, so the
+SRAMs were clocked at the registers' depth, a mean 24 ps after the
+registers that launch their inputs. From release 3.0 the buffer copies the
+leaf's driver and is fed from that driver's input, one tree level above the
+registers. The SRAM inputs then need less hold delay before the macros'
+50 ps hold time, and the paths from the SRAM outputs gain the same time
+(``runs/speed_grade.rst``, section 2).
+
 Release 2.0 keeps this structure, with the SRAM clock pins on the register
 tree, and adds the 586 clock gates of section 7. The placer puts each gate
 beside its registers, and the tree builds the branches below it. The
@@ -852,6 +934,24 @@ Clock        Corner  Earliest  Latest  Skew  Port registers  Spread
 ``clk_axi``  SS      286.2     290.8   4.5
 ``clk``      FF      175.2     187.9   12.8
 ===========  ======  ========  ======  ====  ==============  ======
+
+Release 3.0 keeps the structure with 198 clock gates and the SRAM clocks
+one level above the registers. The project's clock check measured its tree
+in run 18 as given in the following table, in ps. The tree is the same at
+both speed grades.
+
+===========  ======  ========  ======  ====  ==============  ======
+Clock        Corner  Earliest  Latest  Skew  Port registers  Spread
+===========  ======  ========  ======  ====  ==============  ======
+``clk``      SS      274.4     298.3   23.9  880             10.9
+``clk_axi``  SS      283.9     291.6   7.6   114             3.9
+``clk``      FF      175.8     193.4   17.5  880             4.9
+===========  ======  ========  ======  ====  ==============  ======
+
+The tree of release 3.0 has 692 buffers. Sign-off measured a clock latency
+of 266.6 ps, a skew of 21.2 ps, a port register skew of 12.2 ps and a clock
+slew of 26.6 ps at TT. The text below on release 2.0 gives that release's
+figures.
 
 The insertion delay rose from about 251 ps in release 1.2 to 296 ps, within
 the bound of 350 ps. The gates add a stage to the branches that they drive,
@@ -873,21 +973,23 @@ uncertainty, less the skew between its clock pins, and less the 5% derate on
 data and on the part of the clock path that the two registers do not have in
 common. The derivation is given in the following table, in nanoseconds.
 
-=========================================  ===========  ==================
-Term                                       One branch   Distant branches
-=========================================  ===========  ==================
-Period                                     0.938        0.938
-Setup uncertainty                          -0.028       -0.028
-Skew                                       0            -0.080
-Derate on the separate clock paths         -0.015       -0.030
-Remaining                                  0.895        0.800
-Divided by 1.05 for the data derate        0.852        0.762
-Budget (clock to output, logic, setup)     0.85         0.75
-=========================================  ===========  ==================
+=========================================  ===========  ==================  ===========  ==================
+Term                                       1.066 GHz,   1.066 GHz,          1.2 GHz,     1.2 GHz,
+                                           one branch   distant branches    one branch   distant branches
+=========================================  ===========  ==================  ===========  ==================
+Period                                     0.938        0.938               0.833        0.833
+Setup uncertainty                          -0.028       -0.028              -0.028       -0.028
+Skew                                       0            -0.080              0            -0.080
+Derate on the separate clock paths         -0.015       -0.030              -0.015       -0.030
+Remaining                                  0.895        0.800               0.790        0.695
+Divided by 1.05 for the data derate        0.852        0.762               0.752        0.662
+Budget (clock to output, logic, setup)     0.85         0.75                0.73         0.65
+=========================================  ===========  ==================  ===========  ==================
 
 The clock derate is 5% of about 0.15 ns of separate clock path for each of the
 two registers on one branch, and of about 0.30 ns for each of two registers on
-distant branches.
+distant branches. At 1.2 GHz the budget also leaves room for a setup time
+of up to 35 ps within the figure of the last row.
 
 12.2 Port paths
 ---------------
@@ -895,18 +997,19 @@ distant branches.
 The internal part of a port path (pin to setup, or clock to pin) gets the
 port clock period less the external delay in the constraints and less the
 setup uncertainty. The figures are derived in the following table, in
-nanoseconds.
+nanoseconds, the first three columns at 1.066 GHz and the last three at
+1.2 GHz.
 
-=====================================  ======  ==============  ========
-Ports                                  Period  External delay  Internal
-=====================================  ======  ==============  ========
-halo links                             0.938   0.580           0.330
-feature stream                         0.938   0.470           0.440
-records                                0.938   0.420           0.490
-core and test inputs in ``func``       0.938   0.470           0.440
-AXI4-Lite                              1.876   0.940           0.908
-every port in ``shift``                5.000   2.000           2.972
-=====================================  ======  ==============  ========
+=====================================  ======  ========  ========  ======  ========  ========
+Ports                                  Period  External  Internal  Period  External  Internal
+=====================================  ======  ========  ========  ======  ========  ========
+halo links                             0.938   0.580     0.330     0.833   0.475     0.330
+feature stream                         0.938   0.470     0.440     0.833   0.470     0.335
+records                                0.938   0.420     0.490     0.833   0.420     0.385
+core and test inputs in ``func``       0.938   0.470     0.440     0.833   0.470     0.335
+AXI4-Lite                              1.876   0.940     0.908     1.666   0.940     0.698
+every port in ``shift``                5.000   2.000     2.972     5.000   2.000     2.972
+=====================================  ======  ========  ========  ======  ========  ========
 
 The spread of the port registers about their mean arrival (section 11) comes
 out of the internal figure.
@@ -922,8 +1025,10 @@ at the sender, pin to setup at the receiver) within 0.330 ns::
    external delay = 0.938 - 0.330 - 0.028 = 0.580 ns
    two sides      = 0.330 + 0.330         = 0.660 ns  <  0.910 ns
 
-The constraints set the halo external delays to 0.580 ns. The limits accept
-it, because a larger external delay is stricter. Block sign-off then holds
+The constraints set the halo external delays to 0.580 ns at 1.066 GHz and
+to 0.833 - 0.330 - 0.028 = 0.475 ns at 1.2 GHz, which is also the figure of
+the 1.2 GHz limits. The limits accept 0.580 ns at 1.066 GHz, because a
+larger external delay is stricter. Block sign-off then holds
 each side to its share, and the 0.250 ns left over covers the difference in
 clock arrival between two neighbours. Two copies that each used 0.330 ns as an
 external delay could take 0.580 ns each, which needs 1.160 ns across the link.
@@ -933,22 +1038,22 @@ The two-instance abutment check confirms the link with the timing models.
 ----------
 
 The estimate of about 50,000 placed cells includes about 4,000 hold buffers at
-the SRAM inputs. The cells of the routed block of release 1.2 in run 14 and of release 2.0
-in run 16 are given in the following table, counted as in
-``runs/release_2.0.rst``. Placed cells are counted besides fill, decap and taps.
+the SRAM inputs. The cells of the routed block of release 1.2 in run 14, of
+release 2.0 in run 16 and of release 3.0 in run 18 are given in the
+following table, counted as in ``runs/release_2.0.rst``. Placed cells are counted besides fill, decap and taps.
 
-==================================  ==============  ==============
-Cells                               Release 1.2     Release 2.0
-==================================  ==============  ==============
-Synthesized                         36,360          34,055
-Placed                              43,136          40,172
-Hold repair cells                   3,148           788
-Timing repair buffers               2,446           3,540
-Input port buffers                  455             385
-Clock tree buffers                  463             958
-Clock gates inferred by synthesis   0               580
-Spare cells                         390             340
-==================================  ==============  ==============
+==================================  ==============  ==============  ==============
+Cells                               Release 1.2     Release 2.0     Release 3.0
+==================================  ==============  ==============  ==============
+Synthesized                         36,360          34,055          34,463
+Placed                              43,136          40,172          40,008
+Hold repair cells                   3,148           788             594
+Timing repair buffers               2,446           3,540           3,453
+Input port buffers                  455             385             398
+Clock tree buffers                  463             958             692
+Clock gates inferred by synthesis   0               580             192
+Spare cells                         390             340             340
+==================================  ==============  ==============  ==============
 
 The rule of section 8.5 gives release 2.0 34 spare groups (3 north, 16 slab,
 11 compute and 4 south) of 49.1 um2, 1.03% of the synthesized area. Clock
@@ -962,7 +1067,9 @@ The ECO stage (``flow/eco.tcl``) times the routed block on the router's own
 extraction with one corner loaded in each session, because the port budgets
 take their reference register over all loaded corners. It repairs the
 endpoints that fall short of the margins in the following table, first
-setup at SS, then hold at FF, then setup at SS again. ASAP7 has one set of
+setup at SS, then hold at FF, then setup at SS again, and from release 3.0
+hold at FF again, since the second setup round can move a hold end under
+the margin. ASAP7 has one set of
 extraction rules, so the maximum RC of SS and the minimum RC of FF are the
 same extraction.
 
@@ -984,8 +1091,9 @@ changed are routed again.
 From release 2.0 hold is repaired in this stage, and no hold repair runs
 behind the tree or at global route, where estimated wires placed 1,003 cells
 at a 0 ps margin against about 750 needed (``runs/hold_repair.rst``). The
-setup repair behind the tree still pads the few hold misses that it meets
-(39 cells in run 16).
+setup repairs behind the tree and at global route still pad the hold ends
+that their own changes to the clock tree break (39 cells in run 16; 19 and
+117 cells in run 18, of release 3.0's 594).
 
 The hold margin rests on the router's hold slack at FF compared with
 sign-off's at every endpoint of release 1.2, on the same layout, constraints
@@ -1002,6 +1110,9 @@ worst 200 by either timer    264     -0.71  -7.0   +3.71  +2.81
 release 2.0, every endpoint  18,958  +0.56  -29.9  +8.73  +4.01
 release 2.0, worst 200 of    232     +0.94  -1.52  +4.64  +2.99
 either timer
+release 3.0, every endpoint  18,570  +0.55  -22.2  +7.48  +3.91
+release 3.0, worst 200 of    220     +0.66  -1.73  +3.64  +2.90
+either timer
 ===========================  ======  =====  =====  =====  =====
 
 The router is at most 4.7 ps optimistic, at SRAM pins with about 36 ps of
@@ -1012,7 +1123,10 @@ alone. The last two rows repeat the comparison on the layout of run 16
 (``make diag-hold-correlation``). Near the margin the router is again at
 most 4.6 ps optimistic, and its larger optimism (8.7 ps) lies at endpoints
 with over 100 ps of slack. In run 16 the router read 10.1 ps of hold at FF
-and sign-off +7.0 ps.
+and sign-off +7.0 ps. The last two rows of release 3.0 come from the layout
+of run 17, which run 18 rebuilt byte for byte, timed at 1.2 GHz. Near the
+margin the router is at most 3.6 ps optimistic, and it read 10.1 ps of hold
+where sign-off read +6.7 ps.
 
 The port budgets set a floor for input hold. The minimum input delay is 0
 from the mean clock arrival at the port registers, so with the 5% derates
@@ -1023,10 +1137,15 @@ which gives it (42.8 ps measured on ``east_rx_data[5]``).
 13 Sign-off configuration
 =========================
 
-The sign-off level is ``ovd``, configured in ``signoff/ovd.toml``. It includes
-the specification's limits in ``signoff/ovd.limits.toml``, which hold the
-clocks, port budgets, routing layers, IR drop, the cell ceiling and the
-throughput goal. The level is timed in the modes ``func`` and ``shift``, with
+The sign-off level is ``ovd``. From release 3.0 the one layout is signed off
+twice: at 1.2 GHz as ``ovd_1200`` (``signoff/ovd_1200.toml``, which includes
+``signoff/ovd_1200.limits.toml`` and names the design file
+``design_1200.json``, whose ``clk`` is 0.833 ns) and at 1.066 GHz as
+``ovd`` (``signoff/ovd.toml``, which includes ``signoff/ovd.limits.toml``).
+The limits hold the clocks, port budgets, routing layers, IR drop, the cell
+ceiling and the throughput goal. Each configuration sets ``CLK_PERIOD_PS``
+for the functional constraints, 833 or 938, and the shift constraints are
+the same at both grades. The level is timed in the modes ``func`` and ``shift``, with
 the clocks ``clk`` and ``clk_axi``, at the ASAP7 corners SS, TT and FF. The
 macros are ``fakeram_256x64`` and ``fakeram7_64x256``. The throughput goal is
 the figure ``bench_cycles_per_voxel * bench_array_width``, at most 220.
@@ -1040,10 +1159,15 @@ Figure                        Value                           Bound
 ``setup_slack_func_SS_ns``    worst setup, ``func``, SS       0.0181 at least
 ============================  ==============================  ===============
 
-The ``[frozen]`` table of the configuration holds the ECO stage to new and
+Release 3.0 replaces these goals in both configurations with one goal of
+logic energy a cycle, ``logic_energy_pj`` = ``(power_mw - macro_power_mw) *
+period_ns``, at most 10.53 pJ (section 1.3). The worst setup is held by the
+slack check at each grade.
+
+The ``[frozen]`` table of each configuration holds the ECO stage to new and
 resized cells around the cells of the routed database, which keep their
 place. Its ``[[rebuilt]]`` entries require the views that the run writes to
-equal those committed in ``views/2.0``.
+equal those committed in ``views/3.0``, which serve both grades.
 
 The SRAM views are typical only (218 ps clock to output, 50 ps setup and
 hold), and sign-off times them with a 10% derate. Every timing figure that
@@ -1053,13 +1177,15 @@ The project's own scripts cover what the sign-off command does not measure:
 
 * a scan shift simulation through all 16 chains
 * a four-state simulation in which no control output is unknown after reset
-* clock insertion, skew and the port register spread at SS and FF
+* clock insertion, skew and the port register spread at SS and FF, at
+  each grade
 * the SLVT share
 * utilization and the floorplan rules (outline, keep-outs, pin sides, macro
   orientation, chains and routing layers)
-* the Liberty models against extracted block timing, within 10 ps
+* the Liberty models against extracted block timing, within 10 ps, at each
+  grade's period
 * the two-instance abutment check, which joins two ``ovd`` models west to east
-  and times the halo links at SS and FF
+  and times the halo links at SS and FF, at each grade's period
 * no cell with two inputs on one net (``check-ties``), on the synthesized
   netlist in CI and on the final netlist in ``make signoff``
 * the LEF's outline and pins against release 1.2's ``views/1.2/ovd.lef``

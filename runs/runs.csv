@@ -14,3 +14,7 @@ run14,2026-12-23,03ed887 (release 1.2),build folder run14 from a clean clone,mak
 trials,2026-12-23,working tree of the release 2.0 flow (runs/hold_repair.rst),build folders trial 1 and mA to mO,layout to the finished database with one setting changed each,0.0277,0,0.0101,0,0,40172 placed in mM (788 hold cells; 5000 in trial 1),6003.7,router figures only; mO failed the ECO stage (hold misses under the margin); mC mD mE discarded (chains broken by a first reorder)
 run15,2026-12-23,5eefbae (layout sources) with the Makefile of 4b6fbe9,working build folder,make signoff with --record,0.0323,0,0.0070,0,0,40172 placed (749 added by the ECO stage),6003.7,ovd FAIL on rebuilt before views/2.0 was committed (29 passed); own check-views and check-abutment failed for the same reason and check-ties on its rule; goals pass (logic power 10.21 mW)
 run16,2026-12-23,4b6fbe9 (release 2.0),build folder run16 from a clean clone,make signoff then --release then handoff,0.0323,0,0.0070,0,0,40172 placed (749 added by the ECO stage),6003.7,ovd PASS (31); every own check passes; every figure of run15
+trialA,2026-12-23,507d699 (working tree),working build folder,release 2.0 sources at 0.833 ns to the finished database then whole sign-off of ovd_1200,0.0083,0,0.0081,0,0,41141 placed (836 hold cells),6068.1,ovd_1200 FAIL on electrical only (17 scan enable pins at 0.356 to 0.362 ns of slew); rebuilt and record not yet possible
+grade trials,2026-12-23,507d699 to 36372cc (runs/speed_grade.rst),build folders exp1 sram1 cg8 cg16 cg32 cgs32 cgs64 cgs128,layout to the finished database then sign-off of ovd_1200 with --only power slack electrical,0.0039 to 0.0284,0,-0.0074 to 0.0085,0,0,465 to 943 hold cells,n/a,power per clock gate bound; cgs32 failed hold at SS by 7.4 ps; cgs64 failed the ECO stage
+run17,2026-12-23,f82f594 (release 3.0 layout sources),working build folder,make signoff of ovd_1200 and ovd with --record,0.0264,0,0.0067,0,0,40008 placed (594 hold cells),5860.1,ovd_1200 and ovd FAIL on rebuilt only before views/3.0 was committed (29 passed each); own check-abutment and check-views failed for the same reason
+run18,2026-12-23,4558087 (release 3.0),build folder ovd-run18 from a clean clone,make signoff of ovd_1200 and ovd then --release of both then handoff,0.0264,0,0.0067,0,0,40008 placed (594 hold cells),5860.1,ovd_1200 PASS (30) and ovd PASS (30); --release PASS for both; 15 own checks pass; every figure of run17; lock not applicable in the clone

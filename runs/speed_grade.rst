@@ -86,7 +86,7 @@ the ``hold*`` cells of the finished netlist (``check-hold-cells``).
 Build  Change against the build before                  Gate   Hold     Setup   Hold   Logic   Energy    Sign-off
                                                         bits   cells    (ps)    (ps)   (mW)    (pJ)      checks
 =====  ===============================================  =====  =======  ======  =====  ======  ========  ==========
-A      release 2.0 flow at 0.833 ns, first whole run    any    838      +8.3    +8.1   11.68   9.73      all but
+A      release 2.0 flow at 0.833 ns, first whole run    any    836      +8.3    +8.1   11.68   9.73      all but
                                                                                                          electrical
 B      scan enable tree repaired free and kept          any    721      +24.6   +7.5   11.73   9.78      slack,
                                                                                                          electrical,
@@ -121,7 +121,7 @@ no wires. The place stage now repairs the tree with the enable free and a
 on. Build B passed ``electrical`` with the buffers at BUFx12f.
 
 SRAM clock arrival (build B to C). The hold diagnosis of build A
-(``make diag-hold-buffers``) found 353 of its 838 hold cells on SRAM
+(``make diag-hold-buffers``) found 353 of its 836 hold cells on SRAM
 inputs, where the mean miss before repair was made of the macros' 50 ps
 hold time, 8 ps of uncertainty, 14.3 ps of OCV and 24.0 ps of skew: the
 SRAMs were clocked later than the registers that launch their inputs,
