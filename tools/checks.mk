@@ -2,8 +2,8 @@
 # checks.mk    Project checks beside sign-off
 # ==========================================================================
 
-CHECKS_DIR     ?= $(BUILD)/checks
-CHECKS_LAYOUT  ?= $(BUILD)/layout
+CHECKS_DIR     ?= $(BLOCK_BUILD)/checks
+CHECKS_LAYOUT  ?= $(LAYOUT_DIR)
 CHECK_THREADS  ?= 2
 CHECK_TIMEOUT  ?= 1800
 STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -4,9 +4,6 @@
 
 LAYOUT_THREADS ?= 8
 PYTHON_EXE     ?= python3
-PLACE_DENSITY  ?= 0.60
-DIE_WIDTH      ?=
-DIE_HEIGHT     ?=
 ECO_CHANGES      ?= flow/eco_changes.tcl
 ECO_SETUP_MARGIN ?=
 ECO_HOLD_MARGIN  ?=
@@ -18,9 +15,8 @@ PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 FINAL_GDS      := $(LAYOUT_DIR)/ovd.gds
 
 LAYOUT_HOOKS   := tools/layout
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(NETLIST) \
+LAYOUT_ENV = BLOCK=$(BLOCK) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) NETLIST=$(NETLIST) \
     SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-    PLACE_DENSITY=$(PLACE_DENSITY) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
     ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
     ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
@@ -30,31 +26,37 @@ LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 # --------------------------------------------------------------------------
 
 # Each stage reads the database of the one before it, so that database is
-# an input of its stamp, next to the scripts and constraints.
-STAMP_layout_floorplan := flow/setup.tcl flow/cell_set.tcl flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
-STAMP_layout_pins      := flow/setup.tcl flow/cell_set.tcl flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
-STAMP_layout_power     := flow/setup.tcl flow/cell_set.tcl flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
-STAMP_layout_place     := flow/setup.tcl flow/cell_set.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
-STAMP_layout_cts       := flow/setup.tcl flow/cell_set.tcl flow/cts.tcl flow/scan.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+# an input of its stamp, next to the scripts, the block's settings and the
+# constraints. The stamps of a block's layout lie in its own build folder.
+BLOCK_SETTINGS := flow/blocks/$(BLOCK)
+LAYOUT_COMMON  := flow/setup.tcl flow/cell_set.tcl $(BLOCK_SETTINGS)/outline.tcl
+
+STAMP_layout_floorplan := $(LAYOUT_COMMON) flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
+STAMP_layout_pins      := $(LAYOUT_COMMON) flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
+STAMP_layout_power     := $(LAYOUT_COMMON) flow/power.tcl $(FUNC_SDC) $(LAYOUT_DIR)/pins.odb
+STAMP_layout_place     := $(LAYOUT_COMMON) $(BLOCK_SETTINGS)/place.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl \
+                          $(FUNC_SDC) $(LAYOUT_DIR)/power.odb
+STAMP_layout_cts       := $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                           $(LAYOUT_DIR)/place.odb
-STAMP_layout_route     := flow/setup.tcl flow/cell_set.tcl flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
-STAMP_layout_eco       := flow/setup.tcl flow/cell_set.tcl flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py $(ECO_CHANGES) \
+STAMP_layout_route     := $(LAYOUT_COMMON) flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
+STAMP_layout_eco       := $(LAYOUT_COMMON) flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py $(ECO_CHANGES) \
                           $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/route.odb
-STAMP_layout_finish    := flow/setup.tcl flow/cell_set.tcl flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/eco.odb
+STAMP_layout_finish    := $(LAYOUT_COMMON) flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/eco.odb
 
-STAMP_TEXT_layout_floorplan := DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
-STAMP_TEXT_layout_place     := PLACE_DENSITY=$(PLACE_DENSITY)
 STAMP_TEXT_layout_eco       := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-                               ECO_METAL_ONLY=$(ECO_METAL_ONLY)
+                               ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_STEPS=$(ECO_STEPS)
 
-$(STAMPS)/layout_floorplan.sha: $(NETLIST)
-$(STAMPS)/layout_pins.sha:      $(LAYOUT_DIR)/floorplan.odb
-$(STAMPS)/layout_power.sha:     $(LAYOUT_DIR)/pins.odb
-$(STAMPS)/layout_place.sha:     $(LAYOUT_DIR)/power.odb
-$(STAMPS)/layout_cts.sha:       $(LAYOUT_DIR)/place.odb
-$(STAMPS)/layout_route.sha:     $(LAYOUT_DIR)/cts.odb
-$(STAMPS)/layout_eco.sha:       $(LAYOUT_DIR)/route.odb
-$(STAMPS)/layout_finish.sha:    $(LAYOUT_DIR)/eco.odb
+$(LAYOUT_STAMPS)/%.sha: FORCE
+	@STAMP_TEXT='$(STAMP_TEXT_$*)' scripts/content_stamp $@ $(STAMP_$*)
+
+$(LAYOUT_STAMPS)/layout_floorplan.sha: $(NETLIST)
+$(LAYOUT_STAMPS)/layout_pins.sha:      $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_STAMPS)/layout_power.sha:     $(LAYOUT_DIR)/pins.odb
+$(LAYOUT_STAMPS)/layout_place.sha:     $(LAYOUT_DIR)/power.odb
+$(LAYOUT_STAMPS)/layout_cts.sha:       $(LAYOUT_DIR)/place.odb
+$(LAYOUT_STAMPS)/layout_route.sha:     $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_STAMPS)/layout_eco.sha:       $(LAYOUT_DIR)/route.odb
+$(LAYOUT_STAMPS)/layout_finish.sha:    $(LAYOUT_DIR)/eco.odb
 
 # --------------------------------------------------------------------------
 # Stages
@@ -62,7 +64,7 @@ $(STAMPS)/layout_finish.sha:    $(LAYOUT_DIR)/eco.odb
 
 # A stage writes its database and DEF, and its log is then searched for
 # constraints that matched nothing.
-$(LAYOUT_DIR)/%.odb: $(STAMPS)/layout_%.sha
+$(LAYOUT_DIR)/%.odb: $(LAYOUT_STAMPS)/layout_%.sha
 	mkdir -p $(LAYOUT_DIR)/logs
 	start=$$(date +%s); status=0; \
 	$(LAYPNR) -log $(LAYOUT_DIR)/logs/$*.log flow/$*.tcl > $(LAYOUT_DIR)/logs/$*.out 2>&1 || status=$$?; \
@@ -78,7 +80,7 @@ ECO_STEPS  := route:ss:eco_timing route:ff:eco_timing setup:ss:eco eco_setup:ff:
               hold:ff:eco eco_hold:ss:eco_timing resetup:ss:eco eco_resetup:ff:eco_timing \
               rehold:ff:eco eco:ss:eco_timing eco:ff:eco_timing
 
-$(LAYOUT_DIR)/eco.odb: $(STAMPS)/layout_eco.sha
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_STAMPS)/layout_eco.sha
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports/eco
 	rm -f $(LAYOUT_DIR)/reports/eco/* $(ECO_REPORT) $(LAYOUT_DIR)/eco_setup.* $(LAYOUT_DIR)/eco_hold.* \
 	    $(LAYOUT_DIR)/eco_resetup.*
@@ -155,20 +157,20 @@ $(VIEW_SDC): $(FUNC_SDC)
 # default, or sign-off's, which make signoff passes as VIEW_SPEF_<corner>.
 $(foreach corner,$(VIEW_CORNERS),$(eval VIEW_SPEF_$(corner) ?= $(LAYOUT_DIR)/ovd.spef))
 $(foreach corner,$(VIEW_CORNERS),$(eval \
-    STAMP_view_$(corner) := flow/setup.tcl flow/views.tcl $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb $(VIEW_SPEF_$(corner))))
+    STAMP_view_$(corner) := $(LAYOUT_COMMON) flow/views.tcl $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb $(VIEW_SPEF_$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval \
-    $(STAMPS)/view_$(corner).sha: $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb))
-STAMP_view_lef := flow/setup.tcl flow/cell_set.tcl flow/abstract.tcl $(LAYOUT_DIR)/finish.odb
-$(STAMPS)/view_lef.sha: $(LAYOUT_DIR)/finish.odb
+    $(LAYOUT_STAMPS)/view_$(corner).sha: $(VIEW_SDC) $(LAYOUT_DIR)/finish.odb))
+STAMP_view_lef := $(LAYOUT_COMMON) flow/abstract.tcl $(LAYOUT_DIR)/finish.odb
+$(LAYOUT_STAMPS)/view_lef.sha: $(LAYOUT_DIR)/finish.odb
 
-$(LAYOUT_DIR)/ovd_%.lib: $(STAMPS)/view_%.sha
+$(LAYOUT_DIR)/ovd_%.lib: $(LAYOUT_STAMPS)/view_%.sha
 	env $(LAYOUT_ENV) SDC=$(VIEW_SDC) TIMING_CORNERS=$* VIEW_SPEF=$(VIEW_SPEF_$*) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
 	    -log $(LAYOUT_DIR)/logs/view_$*.log flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_$*.out; rm -f $@; exit 1; }
 	test -s $@
 	scripts/view_header $@
 
-$(VIEW_LEF): $(STAMPS)/view_lef.sha
+$(VIEW_LEF): $(LAYOUT_STAMPS)/view_lef.sha
 	env $(LAYOUT_ENV) TIMING_CORNERS=ss laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
 	    -log $(LAYOUT_DIR)/logs/view_lef.log flow/abstract.tcl > $(LAYOUT_DIR)/logs/view_lef.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_lef.out; rm -f $@; exit 1; }

@@ -108,15 +108,15 @@ $(EQUIVALENCE_PASS): $(STAMPS)/eqcheck.sha
 # so they reach no compared point, and a spare that an ECO connects is
 # proved with the rest.
 ROUTED_NETLIST      ?= $(LAYOUT_DIR)/$(TOP).v
-EQCHECK_ROUTED_DIR  := $(BUILD)/eqcheck_routed
+EQCHECK_ROUTED_DIR  := $(BLOCK_BUILD)/eqcheck_routed
 EQCHECK_ROUTED_WALL ?= 900
 
 STAMP_eqcheck_routed      := $(RTL_FILES) $(ROUTED_NETLIST) tools/eqcheck.yaml tools/strip_outputs.py
 STAMP_TEXT_eqcheck_routed := ARRAY_WIDTH=$(ARRAY_WIDTH)
 
-$(STAMPS)/eqcheck_routed.sha: $(NETLIST)
+$(LAYOUT_STAMPS)/eqcheck_routed.sha: $(NETLIST)
 
-$(EQCHECK_ROUTED_DIR)/pass: $(STAMPS)/eqcheck_routed.sha
+$(EQCHECK_ROUTED_DIR)/pass: $(LAYOUT_STAMPS)/eqcheck_routed.sha
 	$(call prove_against_rtl,$(EQCHECK_ROUTED_DIR),$(ROUTED_NETLIST),$(SYNTH_DIR)/stages,$(EQCHECK_ROUTED_WALL))
 	touch $@
 
