@@ -22,12 +22,19 @@ export THREADS LAYOUT_THREADS
 LAYOUT_PERIOD_PS := 833
 export CLK_PERIOD_PS := $(LAYOUT_PERIOD_PS)
 
-# The die outline is frozen with the RTL. flow/floorplan.tcl derives it
-# from the synthesized area at 53% starting utilization and aspect 3.5:1
-# (doc/specification.rst, section 8.4); these are the figures it gave at
-# the freeze, so that later netlists keep the outline the neighbours abut.
-DIE_WIDTH  ?= 83.592
-DIE_HEIGHT ?= 292.572
+# Two blocks share the RTL, the synthesized netlist and the stage scripts:
+# the full-size block ovd (release 3.0) and the compact derivative
+# ovd_compact (release 4.0). Each has its outline, band plan and stage
+# settings in flow/blocks/BLOCK, and its layout, checks and hand-off set in
+# a build folder of its own. Rules that take a layout build BLOCK's.
+BLOCKS := ovd ovd_compact
+BLOCK  ?= ovd
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK is $(BLOCK), not one of $(BLOCKS))
+endif
+BLOCK_BUILD_ovd         := $(BUILD)
+BLOCK_BUILD_ovd_compact := $(BUILD)/ovd_compact
+BLOCK_BUILD             := $(BLOCK_BUILD_$(BLOCK))
 
 SHELL := bash
 .SHELLFLAGS := -euo pipefail -c
@@ -55,7 +62,8 @@ SHIFT_SDC := constraints/ovd_shift.sdc
 STAMPS     := $(BUILD)/stamps
 SYNTH_DIR  := $(BUILD)/synth
 NETLIST    := $(SYNTH_DIR)/$(TOP).synth.v
-LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_DIR := $(BLOCK_BUILD)/layout
+LAYOUT_STAMPS := $(BLOCK_BUILD)/stamps
 BENCH_DIR  := $(BUILD)/bench
 SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
 

@@ -19,7 +19,6 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 # Outline from the synthesized area
 # --------------------------------------------------------------------------
 
-set target_utilization 0.53
 set macro_halo         0.54
 set trunk_channel      6.0
 set aspect_ratio       3.5
@@ -53,8 +52,8 @@ set die_width  [expr {2 * $site_width * round($die_width / (2 * $site_width))}]
 set die_height [expr {$a * $die_width}]
 
 # A frozen outline overrides the formula.
-set die_width  [setting DIE_WIDTH  $die_width]
-set die_height [setting DIE_HEIGHT $die_height]
+set frozen [expr {[llength $die_size] == 2}]
+if {$frozen} { lassign $die_size die_width die_height }
 
 puts "Floorplan derivation"
 puts [format "  standard cells       %10.1f um2" $cell_area]
@@ -87,20 +86,22 @@ set record [open $layout_dir/outline.txt w]
 puts $record "cell_area_um2      $cell_area"
 puts $record "macro_area_um2     $macro_area"
 puts $record "target_utilization $target_utilization"
-puts $record "frozen             [expr {[setting DIE_WIDTH ""] ne ""}]"
+puts $record "frozen             $frozen"
 puts $record "macro_halo_um      $macro_halo"
 puts $record "trunk_channel_um   $trunk_channel"
-close $record
 
 # --------------------------------------------------------------------------
 # Bands, north to south
 # --------------------------------------------------------------------------
 
 set bands [band_bounds $core_y0 $core_y1]
+puts $record "band_density_max   $band_density_max"
 dict for {band bounds} $bands {
     lassign $bounds band_bottom($band) band_top($band)
     puts [format "  band %-8s        %10.1f to %.1f um" $band $band_bottom($band) $band_top($band)]
+    puts $record [format "band_%-13s %.4f %.4f" $band $band_bottom($band) $band_top($band)]
 }
+close $record
 
 proc snap {value pitch origin} {
     return [expr {$origin + $pitch * round(($value - $origin) / $pitch)}]

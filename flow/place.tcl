@@ -39,7 +39,7 @@ set_dont_touch $scan_nets
 # Global placement
 # --------------------------------------------------------------------------
 
-set place_density [setting PLACE_DENSITY 0.60]
+block_settings place
 global_placement -timing_driven -density $place_density
 write_def $layout_dir/global_place.def
 

@@ -5,6 +5,11 @@
 set design_top ovd
 set flow_dir   [file dirname [file normalize [info script]]]
 
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -21,6 +26,24 @@ set thread_count [setting LAYOUT_THREADS 8]
 file mkdir $layout_dir $layout_dir/reports
 
 set_thread_count $thread_count
+
+# --------------------------------------------------------------------------
+# Block settings
+# --------------------------------------------------------------------------
+
+# The full-size block and the compact derivative share every stage script.
+# Each has its outline, band plan and stage settings in a folder of its own.
+set block_name [setting BLOCK ""]
+set block_dir  $flow_dir/blocks/$block_name
+if {$block_name eq "" || ![file isdirectory $block_dir]} { fail "BLOCK '$block_name' names no folder in $flow_dir/blocks" }
+
+proc block_settings {stage} {
+    set file $::block_dir/$stage.tcl
+    if {![file exists $file]} { fail "block $::block_name has no $stage settings ($file)" }
+    uplevel #0 [list source $file]
+}
+
+block_settings outline
 
 # --------------------------------------------------------------------------
 # Physical views
@@ -258,10 +281,8 @@ proc route_clean {report label {may_move 0}} {
 # Bands
 # --------------------------------------------------------------------------
 
-# First-cut heights north to south in um for a 300 um core, scaled to the
-# real core height.
-set band_plan {north 20 slab 175 compute 75 south 30}
-
+# The block's band plan gives heights north to south, scaled to the real
+# core height.
 proc band_bounds {core_y0 core_y1} {
     set plan_height 0.0
     foreach {band height} $::band_plan { set plan_height [expr {$plan_height + $height}] }
@@ -311,7 +332,3 @@ proc run_hook {name} {
     }
 }
 
-proc fail {message} {
-    puts "FAIL: $message"
-    exit 1
-}
