@@ -39,12 +39,12 @@ STAMP_layout_place     := $(LAYOUT_COMMON) $(BLOCK_SETTINGS)/place.tcl flow/plac
 STAMP_layout_cts       := $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl $(LAYOUT_HOOKS)/clock_trunk.tcl $(FUNC_SDC) $(SHIFT_SDC) \
                           $(LAYOUT_DIR)/place.odb
 STAMP_layout_route     := $(LAYOUT_COMMON) flow/route.tcl $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/cts.odb
-STAMP_layout_eco       := $(LAYOUT_COMMON) flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py $(ECO_CHANGES) \
+STAMP_layout_eco       := $(LAYOUT_COMMON) $(BLOCK_SETTINGS)/eco.mk flow/eco.tcl flow/eco_timing.tcl flow/eco_report.py $(ECO_CHANGES) \
                           $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_DIR)/route.odb
 STAMP_layout_finish    := $(LAYOUT_COMMON) flow/finish.tcl $(FUNC_SDC) $(LAYOUT_DIR)/eco.odb
 
 STAMP_TEXT_layout_eco       := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-                               ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_STEPS=$(ECO_STEPS)
+                               ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 
 $(LAYOUT_STAMPS)/%.sha: FORCE
 	@STAMP_TEXT='$(STAMP_TEXT_$*)' scripts/content_stamp $@ $(STAMP_$*)
@@ -72,30 +72,34 @@ $(LAYOUT_DIR)/%.odb: $(LAYOUT_STAMPS)/layout_%.sha
 	if [[ $$status -ne 0 ]]; then tail -n 30 $(LAYOUT_DIR)/logs/$*.out; rm -f $@; exit 1; fi
 	tools/layout/check_log.sh $(LAYOUT_DIR)/logs/$*.log || { rm -f $@; exit 1; }
 
-# The ECO stage times the routed block one corner a session, repairs in
-# rounds at SS, FF and SS again, and times the result. Its report compares
-# the routed database with the result.
+# The ECO stage times the routed block one corner a session and repairs it
+# in rounds, as the block's plan in flow/blocks/BLOCK/eco.mk lists them.
+# Its report compares the routed database with the result.
+include $(BLOCK_SETTINGS)/eco.mk
 ECO_REPORT := $(LAYOUT_DIR)/reports/eco.rpt
-ECO_STEPS  := route:ss:eco_timing route:ff:eco_timing setup:ss:eco eco_setup:ff:eco_timing \
-              hold:ff:eco eco_hold:ss:eco_timing resetup:ss:eco eco_resetup:ff:eco_timing \
-              rehold:ff:eco eco:ss:eco_timing eco:ff:eco_timing
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_STAMPS)/layout_eco.sha
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports/eco
-	rm -f $(LAYOUT_DIR)/reports/eco/* $(ECO_REPORT) $(LAYOUT_DIR)/eco_setup.* $(LAYOUT_DIR)/eco_hold.* \
-	    $(LAYOUT_DIR)/eco_resetup.*
+	rm -f $(LAYOUT_DIR)/reports/eco/* $(ECO_REPORT) $(LAYOUT_DIR)/eco_*.odb $(LAYOUT_DIR)/eco_*.def
 	start=$$(date +%s); \
 	for step in $(ECO_STEPS); do \
-	    IFS=: read -r name corner script <<< "$$step"; \
-	    log=$(LAYOUT_DIR)/logs/eco_$${name}_$$corner; \
+	    IFS=: read -r action name corners mode kind from result <<< "$$step"; \
+	    case $$action in \
+	        time)   log=$(LAYOUT_DIR)/logs/eco_$${name}_$${corners}_$$mode; \
+	                settings="ECO_STAGE=$$name"; script=eco_timing ;; \
+	        repair) log=$(LAYOUT_DIR)/logs/eco_$${name}_$${corners/+/_}_$$mode; \
+	                settings="ECO_ROUND=$$name ECO_KIND=$$kind ECO_START=$$from ECO_RESULT=$$result"; script=eco ;; \
+	        *)      echo "unknown ECO step $$step"; exit 1 ;; \
+	    esac; \
 	    status=0; \
-	    env TIMING_CORNERS=$$corner ECO_STAGE=$$name ECO_ROUND=$$name \
+	    env TIMING_CORNERS="$${corners//+/ }" ECO_MODE=$$mode $$settings \
 	        $(LAYPNR) -log $$log.log flow/$$script.tcl > $$log.out 2>&1 || status=$$?; \
 	    if [[ $$status -ne 0 ]]; then tail -n 30 $$log.out; rm -f $@; exit 1; fi; \
 	    tools/layout/check_log.sh $$log.log || { rm -f $@; exit 1; }; \
 	done; \
 	echo "eco $$(( $$(date +%s) - start )) s exit 0" >> $(LAYOUT_DIR)/logs/times.txt
-	python3 flow/eco_report.py --layout $(LAYOUT_DIR) --output $(ECO_REPORT) || { rm -f $@; exit 1; }
+	python3 flow/eco_report.py --layout $(LAYOUT_DIR) --steps "$(ECO_STEPS)" --output $(ECO_REPORT) \
+	    || { rm -f $@; exit 1; }
 
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
 
