@@ -4,26 +4,35 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The stage runs in rounds, each with one corner loaded, because the port
-# budgets take their reference register over all loaded corners: with both
-# loaded, hold at FF read 3 ps better than at FF alone, where it agrees with
-# sign-off. The setup round at SS applies the change list and repairs
-# setup, slew and load, the hold round at FF repairs hold, a round at SS
-# repairs what hold buffers took from setup, and a last round at FF pads
-# the hold ends that the setup buffers moved under the margin. Each round
-# routes what it changed.
-if {[llength $timing_corners] != 1} { fail "ECO round with corners $timing_corners, one expected" }
+# The stage runs in rounds, each a session that repairs one kind of miss
+# at one corner, from the timing of the database before it at that corner
+# alone. The port budgets take their reference register over all loaded
+# corners: with both loaded, hold at FF read 3 ps better than at FF alone,
+# where it agrees with sign-off. A block's ECO plan may load the SS corner
+# beside the round's own, so that hold repair at FF or TT sees the setup
+# paths at SS that its buffers would break. Each round routes what it
+# changed.
 set corner [lindex $timing_corners 0]
-set round  [setting ECO_ROUND setup]
-switch $round {
-    setup   { set start route;       set result eco_setup;   set kinds {setup slew capacitance} }
-    hold    { set start eco_setup;   set result eco_hold;    set kinds {hold slew capacitance} }
-    resetup { set start eco_hold;    set result eco_resetup; set kinds {setup slew capacitance} }
-    rehold  { set start eco_resetup; set result eco;         set kinds {hold slew capacitance} }
-    default { fail "unknown ECO round $round" }
+if {[llength $timing_corners] > 1 && [lrange $timing_corners 1 end] ne "ss"} {
+    fail "ECO round with corners $timing_corners: only SS may be loaded beside the round's corner"
 }
-load_stage_modes $start
+set round  [setting ECO_ROUND ""]
+set mode   [setting ECO_MODE both]
+set start  [setting ECO_START ""]
+set result [setting ECO_RESULT ""]
+switch [setting ECO_KIND ""] {
+    setup   { set kinds {setup slew capacitance} }
+    hold    { set kinds {hold slew capacitance} }
+    default { fail "ECO round '$round' has no kind (setup or hold)" }
+}
+if {$round eq "" || $start eq "" || $result eq ""} { fail "ECO round needs a name, a start and a result" }
 
+# With SS loaded beside it, the reference register is chosen over both
+# corners, and hold at FF read up to 4.2 ps better than at FF alone in the
+# derivative's first trial (runs/compact.rst). Such a round pads hold to
+# 5 ps above the margin.
+if {[llength $timing_corners] > 1} { set eco_hold_margin [expr {$eco_hold_margin + 5}] }
+load_eco_stage $start $mode
 set block      [ord::get_db_block]
 set eco_dir    $layout_dir/reports/eco
 set changes    [setting ECO_CHANGES $flow_dir/eco_changes.tcl]
@@ -33,7 +42,13 @@ set metal_only [setting ECO_METAL_ONLY 0]
 # Misses at this corner
 # --------------------------------------------------------------------------
 
-set file $eco_dir/${start}_$corner.txt
+if {$mode eq "both"} {
+    set file $eco_dir/${start}_$corner.txt
+    set expected 6
+} else {
+    set file $eco_dir/${start}_${corner}_$mode.txt
+    set expected 4
+}
 if {![file exists $file]} { fail "$file is missing: $start was not timed at $corner" }
 set misses [dict create setup 0 hold 0 slew 0 capacitance 0]
 set handle [open $file]
@@ -46,7 +61,7 @@ while {[gets $handle line] >= 0} {
     incr lines
 }
 close $handle
-if {$lines != 6} { fail "$file holds $lines figures, 6 expected" }
+if {$lines != $expected} { fail "$file holds $lines figures, $expected expected" }
 puts "Misses at $corner: $misses"
 
 # --------------------------------------------------------------------------

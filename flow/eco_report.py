@@ -51,7 +51,7 @@ def read_def(path):
     return cells, nets
 
 
-def read_figures(path, corner):
+def read_figures(path, corner, modes):
     if not path.is_file():
         fail(f"missing {path}")
     figures = {}
@@ -61,9 +61,33 @@ def read_figures(path, corner):
             fail(f"{path}: unread line '{line}'")
         kind, mode, _, worst, count = fields
         figures[(kind, mode)] = (None if worst == "-" else float(worst), int(count))
-    if len(figures) != 6:
-        fail(f"{path}: {len(figures)} figures, 6 expected")
+    expected = 2 + 2 * len(modes)
+    if len(figures) != expected:
+        fail(f"{path}: {len(figures)} figures, {expected} expected")
     return figures
+
+
+def figure_file(eco_dir, stage, corner, mode):
+    """Timing of both modes shares a file; a mode timed alone has its own."""
+    if mode == "both":
+        return eco_dir / f"{stage}_{corner}.txt", ("func", "shift")
+    return eco_dir / f"{stage}_{corner}_{mode}.txt", (mode,)
+
+
+def read_steps(text):
+    timed = []
+    rounds = []
+    for step in text.split():
+        fields = step.split(":")
+        if fields[0] == "time" and len(fields) == 4:
+            timed.append(tuple(fields[1:]))
+        elif fields[0] == "repair" and len(fields) == 7:
+            rounds.append(tuple(fields[1:]))
+        else:
+            fail(f"unread ECO step '{step}'")
+    if not rounds:
+        fail("the ECO plan has no repair round")
+    return timed, rounds
 
 
 def read_margins(path):
@@ -83,8 +107,10 @@ def read_margins(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", type=Path, required=True)
+    parser.add_argument("--steps", required=True, help="the block's ECO plan, as make gives it")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
+    timed, rounds = read_steps(args.steps)
     eco_dir = args.layout / "reports" / "eco"
 
     before_cells, before_nets = read_def(args.layout / "route.def")
@@ -102,23 +128,38 @@ def main():
 
     lines = ["ECO stage: routed database (route) against the ECO's result (eco)", ""]
     margins = read_margins(eco_dir / "margins.txt")
-    lines.append(f"margins: setup {margins['setup']:g} ps at SS, hold {margins['hold']:g} ps at FF")
+    lines.append(f"margins: setup {margins['setup']:g} ps, hold {margins['hold']:g} ps")
     lines.append("")
     lines.append(f"{'figure':<28}{'route':>12}{'eco':>12}")
     misses_after = []
-    for corner, kinds in (("ss", ("setup",)), ("ff", ("hold",)), ("ss", ("slew", "capacitance")),
-                          ("ff", ("slew", "capacitance"))):
-        before = read_figures(eco_dir / f"route_{corner}.txt", corner)
-        after = read_figures(eco_dir / f"eco_{corner}.txt", corner)
-        for kind, mode in sorted(before):
+
+    # Setup at SS, hold at every corner at which the plan times it, slew
+    # and load everywhere
+    final = [(corner, mode) for stage, corner, mode in timed if stage == "eco"]
+    if not final:
+        fail("the ECO plan does not time its result")
+    for corner, mode in final:
+        if (("route", corner, mode)) not in timed:
+            fail(f"the ECO plan times the result at {corner} {mode} but not the routed database")
+        before_path, modes = figure_file(eco_dir, "route", corner, mode)
+        after_path, _ = figure_file(eco_dir, "eco", corner, mode)
+        before = read_figures(before_path, corner, modes)
+        after = read_figures(after_path, corner, modes)
+        # Release 3.0's plan repairs hold at FF alone, so its report judges
+        # setup at SS and hold at FF only.
+        if mode == "both":
+            kinds = ("setup", "slew", "capacitance") if corner == "ss" else ("hold", "slew", "capacitance")
+        else:
+            kinds = ("setup", "hold", "slew", "capacitance") if corner == "ss" else ("hold", "slew", "capacitance")
+        for kind, figure_mode in sorted(before):
             if kind not in kinds:
                 continue
-            worst_before, count_before = before[(kind, mode)]
-            worst_after, count_after = after[(kind, mode)]
+            worst_before, count_before = before[(kind, figure_mode)]
+            worst_after, count_after = after[(kind, figure_mode)]
             if worst_before is not None:
-                label = f"{kind} {mode} {corner.upper()} worst (ps)"
+                label = f"{kind} {figure_mode} {corner.upper()} worst (ps)"
                 lines.append(f"{label:<28}{worst_before:>12.2f}{worst_after:>12.2f}")
-            label = f"{kind} {mode} {corner.upper()} misses"
+            label = f"{kind} {figure_mode} {corner.upper()} misses"
             lines.append(f"{label:<28}{count_before:>12}{count_after:>12}")
             if count_after:
                 misses_after.append(label)
@@ -138,12 +179,12 @@ def main():
         lines.append("")
         lines.append("The ECO stage changed nothing: no miss at the margins and no change listed.")
     lines.append("")
-    lines.append(f"{'round':<9}{'corner':>7}{'worst':>9}{'misses':>8}{'added':>7}{'removed':>8}"
+    lines.append(f"{'round':<14}{'corner':>7}{'mode':>6}{'worst':>9}{'misses':>8}{'added':>7}{'removed':>8}"
                  f"{'resized':>8}{'moved':>7}{'nets':>7}")
-    rounds = (("setup", "route", "ss", "setup"), ("hold", "eco_setup", "ff", "hold"),
-              ("resetup", "eco_hold", "ss", "setup"), ("rehold", "eco_resetup", "ff", "hold"))
-    for name, start, corner, kind in rounds:
-        figures = read_figures(eco_dir / f"{start}_{corner}.txt", corner)
+    for name, corners, mode, kind, start, _ in rounds:
+        corner = corners.split("+")[0]
+        path, modes = figure_file(eco_dir, start, corner, mode)
+        figures = read_figures(path, corner, modes)
         found = sum(count for (figure, _), (_, count) in figures.items()
                     if figure in (kind, "slew", "capacitance"))
         worst = min(value for (figure, _), (value, _) in figures.items() if figure == kind)
@@ -157,15 +198,14 @@ def main():
                 counts[match.group(1)] = int(match.group(2))
         if len(counts) != 5:
             fail(f"{path}: counts missing")
-        lines.append(f"{name:<9}{corner.upper():>7}{worst:>9.2f}{found:>8}" + "".join(
+        lines.append(f"{name:<14}{corner.upper():>7}{mode:>6}{worst:>9.2f}{found:>8}" + "".join(
             f"{counts[key]:>{width}}" for key, width in (
                 ("cells added", 7), ("cells removed", 8), ("cells resized", 8), ("cells moved", 7),
                 ("nets changed", 7))))
     lines.append("")
-    lines.append("A round repairs the misses found by the timing of the database before it, at its corner:")
-    lines.append("setup, slew and load at SS, then hold, slew and load at FF, then setup again at SS")
-    lines.append("and hold again at FF.")
-    lines.append("Misses are counted for each mode, so an endpoint that misses in both counts twice.")
+    lines.append("A round repairs the misses found by the timing of the database before it, at its corner")
+    lines.append("and in its mode (both: the two modes in one session). Misses are counted for each mode,")
+    lines.append("so an endpoint that misses in both counts twice.")
     lines.append("")
     if misses_after:
         lines.append("FAIL: misses after the ECO: " + ", ".join(misses_after))

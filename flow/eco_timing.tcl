@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] setup.tcl]
 if {[llength $timing_corners] != 1} { fail "timed with corners $timing_corners, one expected" }
 set corner [lindex $timing_corners 0]
 set stage  [setting ECO_STAGE route]
-load_stage_modes $stage
+set mode   [setting ECO_MODE both]
+load_eco_stage $stage $mode
 
 # ASAP7 has one set of extraction rules, so maximum and minimum RC are the
 # same extraction at every corner.
@@ -51,8 +52,17 @@ puts $margins "setup $eco_setup_margin"
 puts $margins "hold $eco_hold_margin"
 close $margins
 
-set figures [open $eco_dir/${stage}_$corner.txt w]
-foreach {mode scene} [list func $corner shift shift_$corner] {
+# Both modes share a file, named as in release 3.0; a mode timed alone
+# has a file of its own.
+if {$mode eq "both"} {
+    set figure_file $eco_dir/${stage}_$corner.txt
+    set scenes [list func $corner shift shift_$corner]
+} else {
+    set figure_file $eco_dir/${stage}_${corner}_$mode.txt
+    set scenes [list $mode $corner]
+}
+set figures [open $figure_file w]
+foreach {mode scene} $scenes {
     lassign [endpoint_slacks $scene max $eco_setup_margin] worst count
     puts $figures "setup $mode $corner $worst $count"
     lassign [endpoint_slacks $scene min $eco_hold_margin] worst count
@@ -67,6 +77,6 @@ puts $figures "slew all $corner - [sta::max_slew_violation_count]"
 puts $figures "capacitance all $corner - [sta::max_capacitance_violation_count]"
 close $figures
 
-report_check_types -max_slew -max_capacitance -violators > $eco_dir/${stage}_${corner}_limits.rpt
+report_check_types -max_slew -max_capacitance -violators > [file rootname $figure_file]_limits.rpt
 puts "Extracted timing of $stage at $corner"
-puts [exec cat $eco_dir/${stage}_$corner.txt]
+puts [exec cat $figure_file]

@@ -205,6 +205,31 @@ proc load_stage_modes {stage} {
     read_modes
 }
 
+# A mode read alone picks its port budgets' reference register from its
+# own clock arrivals. Read after the functional mode, the shift constraints
+# took it from the functional arrivals.
+proc load_stage_mode {stage mode} {
+    read_db [stage_file $stage odb]
+    set_parasitics
+    set_dont_use $::dont_use_cells
+    set ::clock_tree_built 1
+    switch $mode {
+        func    { read_sdc $::sdc_file }
+        shift   { read_sdc $::shift_sdc }
+        default { fail "unknown mode $mode" }
+    }
+    set_propagated_clock [all_clocks]
+}
+
+# Both modes, or one, as an ECO session names them
+proc load_eco_stage {stage mode} {
+    if {$mode eq "both"} {
+        load_stage_modes $stage
+    } else {
+        load_stage_mode $stage $mode
+    }
+}
+
 proc save_stage {stage} {
     write_db  [stage_file $stage odb]
     write_def [stage_file $stage def]
