@@ -16,6 +16,15 @@ REFERENCE = "views/1.2/ovd.lef"
 CHANGED = 1
 BROKEN = 2
 
+# A west halo pin sits level with its east partner on the same layer.
+HALO_PAIRS = (("west_rx_", "east_tx_"), ("west_tx_", "east_rx_"))
+LEVEL = Decimal("0.0005")
+SUPPLY = ("POWER", "GROUND")
+
+# A new outline moves every pin along an edge at once, so the order mode
+# lists only the first of its differences.
+FAULTS_SHOWN = 20
+
 
 def broken(message):
     print(f"check-pins: ERROR: {message}")
@@ -291,12 +300,178 @@ def count_on(macro, layer):
     return sum(count for (shape_layer, kind, points), count in macro.obstructions.items() if shape_layer == layer)
 
 
+# --------------------------------------------------------------------------
+# Comparison by edge, layer and order
+# --------------------------------------------------------------------------
+
+def shapes_of(pin):
+    return [shape for port in pin.ports for shape in port]
+
+
+def layers_of(pin):
+    return " ".join(sorted({layer for layer, kind, points in shapes_of(pin)}))
+
+
+def extent(pin):
+    xs = [value for layer, kind, points in shapes_of(pin) for value in points[0::2]]
+    ys = [value for layer, kind, points in shapes_of(pin) for value in points[1::2]]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def edge_of(macro, pin):
+    """Die edge that every shape of a signal pin touches, or None."""
+    west, south = -macro.origin[0], -macro.origin[1]
+    east, north = west + macro.size[0], south + macro.size[1]
+    edges = set()
+    for shape in shapes_of(pin):
+        xs, ys = shape[2][0::2], shape[2][1::2]
+        touched = [edge for edge, hit in (("west", min(xs) <= west), ("east", max(xs) >= east),
+                                          ("south", min(ys) <= south), ("north", max(ys) >= north)) if hit]
+        if len(touched) != 1:
+            return None
+        edges.add(touched[0])
+    return edges.pop() if len(edges) == 1 else None
+
+
+def along(edge, pin):
+    """Centre of a pin along its edge: y on west and east, x on north and south."""
+    x0, y0, x1, y1 = extent(pin)
+    return (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+
+
+def edge_order(macro, edges, edge):
+    names = [name for name, side in edges.items() if side == edge]
+    return sorted(names, key=lambda name: (along(edge, macro.pins[name]), name))
+
+
+def compare_order(reference, block, size, reference_path):
+    faults = []
+    notes = []
+    if block.size != size:
+        faults.append(f"SIZE {' BY '.join(text([value]) for value in size)}, "
+                      f"now {' BY '.join(text([value]) for value in block.size)}")
+    if block.origin != reference.origin:
+        faults.append(f"ORIGIN {text(reference.origin)}, now {text(block.origin)}")
+    for keyword in sorted(set(reference.notes) | set(block.notes)):
+        if reference.notes.get(keyword) != block.notes.get(keyword):
+            notes.append(f"{keyword} '{reference.notes.get(keyword, '')}', now '{block.notes.get(keyword, '')}'")
+    if len(block.pins) != len(reference.pins):
+        faults.append(f"{len(reference.pins)} pins, now {len(block.pins)}")
+    for name in sorted(set(reference.pins) - set(block.pins)):
+        faults.append(f"{name}: missing")
+    for name in sorted(set(block.pins) - set(reference.pins)):
+        faults.append(f"{name}: added")
+
+    # Edge and layer of each pin
+    reference_edges = {}
+    block_edges = {}
+    supplies = []
+    for name in sorted(reference.pins):
+        before = reference.pins[name]
+        if before.use in SUPPLY:
+            supplies.append(name)
+        elif not shapes_of(before) or edge_of(reference, before) is None:
+            broken(f"{reference_path}: PIN {name} lies on no single edge")
+        else:
+            reference_edges[name] = edge_of(reference, before)
+        if name not in block.pins:
+            continue
+        after = block.pins[name]
+        for field in ("direction", "use"):
+            if getattr(before, field) != getattr(after, field):
+                faults.append(f"{name}: {field.upper()} {getattr(before, field)}, now {getattr(after, field)}")
+        if not shapes_of(after):
+            faults.append(f"{name}: no shape")
+            continue
+        if layers_of(before) != layers_of(after):
+            faults.append(f"{name}: layer {layers_of(before)}, now {layers_of(after)}")
+        if name not in reference_edges:
+            continue
+        edge = edge_of(block, after)
+        if edge is None:
+            faults.append(f"{name}: on no single edge ({text(extent(after))})")
+        elif edge != reference_edges[name]:
+            faults.append(f"{name}: {reference_edges[name]} edge, now {edge}")
+        else:
+            block_edges[name] = edge
+    if supplies:
+        notes.append(f"{', '.join(supplies)}: supply straps, layer compared, edge and order not")
+
+    # Order along each edge, from the south or west end
+    for edge in ("west", "east", "north", "south"):
+        expected = [name for name in edge_order(reference, reference_edges, edge) if name in block_edges]
+        found = edge_order(block, block_edges, edge)
+        moved = [index for index, (want, have) in enumerate(zip(expected, found)) if want != have]
+        if moved:
+            first = moved[0]
+            faults.append(f"{edge} edge: {len(moved)} of {len(expected)} pins out of order, first at position "
+                          f"{first + 1}: {found[first]} where the reference has {expected[first]}")
+
+    # West halo pins level with their east partners
+    pairs = 0
+    for name, pin in sorted(block.pins.items()):
+        if not name.startswith("west_"):
+            continue
+        partner = next((east + name[len(west):] for west, east in HALO_PAIRS if name.startswith(west)), None)
+        if partner is None or partner not in block.pins:
+            faults.append(f"{name}: no east partner {partner or ''}".rstrip())
+            continue
+        pairs += 1
+        other = block.pins[partner]
+        if not shapes_of(pin) or not shapes_of(other):
+            continue
+        height, other_height = along("west", pin), along("east", other)
+        if abs(height - other_height) > LEVEL or layers_of(pin) != layers_of(other):
+            faults.append(f"{name}: y {text([height])} on {layers_of(pin)}, "
+                          f"{partner} y {text([other_height])} on {layers_of(other)}")
+
+    notes.append(f"OBS not compared, {sum(block.obstructions.values())} shapes")
+    return faults, notes, pairs
+
+
+def order(arguments, size):
+    reference = read_lef(arguments.reference, arguments.macro)
+    block = read_lef(arguments.lef, arguments.macro or reference.name)
+    if not reference.pins:
+        broken(f"{arguments.reference}: MACRO {reference.name} has no pins")
+    faults, notes, pairs = compare_order(reference, block, size, arguments.reference)
+
+    shapes = sum(len(port) for pin in block.pins.values() for port in pin.ports)
+    print(f"check-pins: {arguments.lef} against {arguments.reference} by edge, layer and order, "
+          f"MACRO {block.name}, {len(block.pins)} pins, {shapes} port shapes")
+    for note in notes:
+        print(f"  note: {note}")
+    for fault in faults[:FAULTS_SHOWN]:
+        print(f"  {fault}")
+    if len(faults) > FAULTS_SHOWN:
+        print(f"  and {len(faults) - FAULTS_SHOWN} more")
+    if faults:
+        print(f"check-pins: FAIL: {len(faults)} difference{'' if len(faults) == 1 else 's'}")
+        sys.exit(CHANGED)
+    print(f"check-pins: PASS: SIZE {' BY '.join(text([value]) for value in block.size)}, "
+          f"every pin on the reference's edge and layer and in its order, {pairs} halo pairs level")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef", help="abstract of the block")
     parser.add_argument("--reference", default=REFERENCE)
     parser.add_argument("--macro", help="macro to compare, when a file holds several")
+    parser.add_argument("--placement", choices=("exact", "order"), default="exact",
+                        help="exact: every pin as in the reference; order: the reference's edge, layer and order")
+    parser.add_argument("--size", nargs=2, metavar=("WIDTH", "HEIGHT"), help="expected SIZE in order mode")
     arguments = parser.parse_args()
+    if arguments.placement == "order":
+        if arguments.size is None:
+            parser.error("--placement order needs --size WIDTH HEIGHT")
+        try:
+            size = tuple(Decimal(value) for value in arguments.size)
+        except InvalidOperation:
+            parser.error(f"--size {' '.join(arguments.size)} is not two numbers")
+        order(arguments, size)
+        return
+    if arguments.size is not None:
+        parser.error("--size applies to --placement order")
 
     reference = read_lef(arguments.reference, arguments.macro)
     block = read_lef(arguments.lef, arguments.macro or reference.name)

@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import BAND_PLAN, read_def, read_lef_macros  # noqa: E402
+from check_floorplan import band_plan, read_def, read_lef_macros, read_record  # noqa: E402
 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
@@ -30,6 +30,7 @@ def main():
     parser = argparse.ArgumentParser(description="Area and density of each band at a placement.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--outline", required=True, help="outline record of the floorplan")
     parser.add_argument("--row-height", type=float, default=0.27, help="row height in um")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
@@ -46,12 +47,14 @@ def main():
     x1 = max(row[2] for row in rows)
     y0 = min(row[1] for row in rows)
     y1 = max(row[1] for row in rows) + args.row_height
-    scale = (y1 - y0) / sum(height for _, height in BAND_PLAN)
-    bands = []
-    top = y1
-    for band, height in BAND_PLAN:
-        bands.append((band, top - height * scale, top))
-        top -= height * scale
+
+    # Bands as the floorplan recorded them
+    _, band_lines, _ = read_record(args.outline)
+    plan, faults = band_plan(band_lines, y0, y1)
+    if faults:
+        print(f"band_report: {args.outline}: {'; '.join(faults)}")
+        return 1
+    bands = [(band, low, high) for band, (low, high) in plan.items()]
 
     # Cells count in the band of their centre, macros by their overlap.
     totals = {band: {"macro": 0.0, "synth": 0.0, "placed": 0.0, "count": 0} for band, _, _ in bands}

@@ -21,8 +21,9 @@ EDGE_LAYERS = {"M5", "M7"}
 SIGNAL_LAYERS = ("M2", "M7")
 CHAIN_COUNT = 16
 ASPECT = 3.5
-BAND_PLAN = (("north", 20), ("slab", 175), ("compute", 75), ("south", 30))
-BAND_DENSITY = 0.60
+BAND_NAMES = ("north", "slab", "compute", "south")
+BAND_TOLERANCE = 0.01
+ROW_HEIGHT = 0.27
 BANK = "fakeram_256x64"
 WEIGHTS = "fakeram7_64x256"
 SPARE_PREFIX = "spare_"
@@ -106,13 +107,58 @@ def read_def(path):
 
 
 def read_record(path):
+    """Values, band lines and unparsed lines of the floorplan's outline record."""
     record = {}
+    bands = []
+    unparsed = []
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             words = line.split()
-            if len(words) == 2:
-                record[words[0]] = float(words[1])
-    return record
+            if not words:
+                continue
+            try:
+                if words[0].startswith("band_") and words[0] != "band_density_max":
+                    if len(words) != 3:
+                        raise ValueError(words[0])
+                    bands.append((words[0][len("band_"):], float(words[1]), float(words[2])))
+                elif len(words) == 2:
+                    record[words[0]] = float(words[1])
+                else:
+                    raise ValueError(words[0])
+            except ValueError:
+                unparsed.append(f"line {number} '{line.strip()}'")
+    return record, bands, unparsed
+
+
+def band_plan(band_lines, core_y0, core_y1):
+    """Bands by name, north to south, and the ways in which they fail to tile the rows."""
+    faults = []
+    bands = {}
+    for name, bottom, top in sorted(band_lines, key=lambda band: -band[2]):
+        if name in bands:
+            faults.append(f"{name} given twice")
+            continue
+        bands[name] = (bottom, top)
+    if not bands:
+        return bands, ["no band lines in the outline record"]
+    if tuple(bands) != BAND_NAMES:
+        faults.append(f"bands {' '.join(bands)} from the top, expected {' '.join(BAND_NAMES)}")
+
+    # Walk up from the lowest row
+    edge = core_y0
+    below = "bottom row"
+    for name, (bottom, top) in reversed(list(bands.items())):
+        if top - bottom < BAND_TOLERANCE:
+            faults.append(f"{name} {bottom:.2f} to {top:.2f} has no height")
+        if bottom > edge + BAND_TOLERANCE:
+            faults.append(f"gap of {bottom - edge:.2f} um from {below} to {name}")
+        elif bottom < edge - BAND_TOLERANCE:
+            faults.append(f"{name} overlaps {below} by {edge - bottom:.2f} um")
+        edge = top
+        below = name
+    if abs(edge - core_y1) > BAND_TOLERANCE:
+        faults.append(f"{below} ends at {edge:.2f}, rows end at {core_y1:.2f}")
+    return bands, faults
 
 
 def read_chains(path):
@@ -173,14 +219,13 @@ class Report:
             self.failures += 1
 
 
-def check(args):
+def check(args, report):
     platform = args.platform
     lefs = [os.path.join(platform, "lef", name) for name in sorted(os.listdir(os.path.join(platform, "lef")))
             if name.endswith(".lef") and ("28_" in name or name.startswith("fakeram"))]
     macros = read_lef_macros(lefs)
     design = read_def(args.def_file)
-    record = read_record(args.outline)
-    report = Report()
+    record, band_lines, unparsed = read_record(args.outline)
 
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     die_width = die_x1 - die_x0
@@ -188,7 +233,7 @@ def check(args):
     core_x0 = min(row[0] for row in design["rows"])
     core_x1 = max(row[2] for row in design["rows"])
     core_y0 = min(row[1] for row in design["rows"])
-    core_y1 = max(row[3] for row in design["rows"]) + 0.27
+    core_y1 = max(row[3] for row in design["rows"]) + ROW_HEIGHT
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
 
     # Outline
@@ -203,6 +248,8 @@ def check(args):
     else:
         report.rule("utilization", abs(start - target) < 0.01,
                     f"start {100 * start:.1f}% of {core_area:.0f} um2 core, target {100 * target:.0f}%")
+    if unparsed:
+        report.rule("outline record", False, f"{len(unparsed)} unread, {', '.join(unparsed[:3])}")
 
     components = design["components"]
     placed_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
@@ -216,14 +263,27 @@ def check(args):
     report.rule("macro count", len(banks) == 8 and len(weights) == 1,
                 f"{len(banks)} slab banks, {len(weights)} weight SRAM")
 
-    scale = (core_y1 - core_y0) / sum(height for _, height in BAND_PLAN)
-    bands = {}
-    top = core_y1
-    for band, height in BAND_PLAN:
-        bands[band] = (top - height * scale, top)
-        top -= height * scale
+    # Bands as the floorplan recorded them
+    bands, faults = band_plan(band_lines, core_y0, core_y1)
+    report.rule("band plan", not faults,
+                "; ".join(faults) if faults else
+                ", ".join(f"{band} {low:.2f} to {high:.2f}" for band, (low, high) in bands.items())
+                + f" um over rows {core_y0:.2f} to {core_y1:.2f}")
+    slab = bands.get("slab")
+    compute = bands.get("compute")
+
+    bound = record.get("band_density_max")
+    if bound is None:
+        bound_text = "no band_density_max in the outline record"
+    elif 0 < bound <= 1:
+        bound_text = f"bound {100 * bound:.0f}%"
+    else:
+        bound_text = f"bound {bound} is not a fraction"
+        bound = None
 
     # Band density: cells by their origin, macros by their overlap
+    if not bands:
+        report.rule("band density", False, "no bands to measure")
     for band, (low, high) in bands.items():
         free = (core_x1 - core_x0) * (high - low)
         cells = 0.0
@@ -236,8 +296,8 @@ def check(args):
             elif low <= component["y"] < high:
                 cells += width * height
         density = cells / free if free > 0 else 1.0
-        report.rule("band density", density <= BAND_DENSITY,
-                    f"{band:<8} {100 * density:.1f}% of {free:.0f} um2 beside the macros")
+        report.rule("band density", bound is not None and density <= bound,
+                    f"{band:<8} {100 * density:.1f}% of {free:.0f} um2 beside the macros, {bound_text}")
 
     middle = (die_x0 + die_x1) / 2
     west = sorted((n for n, c in banks.items() if c["x"] < middle), key=lambda n: -components[n]["y"])
@@ -253,8 +313,11 @@ def check(args):
                     f"{name} {ORIENT_NAMES[components[name]['orient']]}, pins {pin_side(components[name], macros)}")
     for name in banks:
         box = placed_box(components[name], macros)
-        report.rule("bank band", box[1] >= bands["slab"][0] - 0.01 and box[3] <= bands["slab"][1] + 0.01,
-                    f"{name} y {box[1]:.2f} to {box[3]:.2f}, slab {bands['slab'][0]:.2f} to {bands['slab'][1]:.2f}")
+        if slab is None:
+            report.rule("bank band", False, f"{name} y {box[1]:.2f} to {box[3]:.2f}, no slab band")
+            continue
+        report.rule("bank band", box[1] >= slab[0] - 0.01 and box[3] <= slab[1] + 0.01,
+                    f"{name} y {box[1]:.2f} to {box[3]:.2f}, slab {slab[0]:.2f} to {slab[1]:.2f}")
     if west and east:
         channel = placed_box(components[east[0]], macros)[0] - placed_box(components[west[0]], macros)[2]
         report.rule("trunk channel", abs(channel - record["trunk_channel_um"]) < 0.1, f"{channel:.3f} um")
@@ -262,8 +325,8 @@ def check(args):
     for name, component in weights.items():
         box = placed_box(component, macros)
         side = pin_side(component, macros)
-        report.rule("weight SRAM", side == "west" and abs(box[2] - core_x1) < 0.06
-                    and box[1] >= bands["compute"][0] - 0.01 and box[3] <= bands["compute"][1] + 0.01,
+        report.rule("weight SRAM", side == "west" and abs(box[2] - core_x1) < 0.06 and compute is not None
+                    and box[1] >= compute[0] - 0.01 and box[3] <= compute[1] + 0.01,
                     f"{name} {ORIENT_NAMES[component['orient']]}, pins {side}, east edge at {box[2]:.3f}"
                     f" (core {core_x1:.3f}), y {box[1]:.2f} to {box[3]:.2f}")
 
@@ -294,7 +357,7 @@ def check(args):
         if name.startswith(("west_", "east_")):
             x_edge = die_x0 if name.startswith("west_") else die_x1
             ok = (abs(pin["x"] - x_edge) < 0.5 and pin["layer"] in HALO_LAYERS
-                  and bands["slab"][0] <= pin["y"] <= bands["slab"][1])
+                  and slab is not None and slab[0] <= pin["y"] <= slab[1])
         elif name.startswith(SOUTH_PREFIXES):
             ok = abs(pin["y"] - die_y0) < 0.5 and pin["layer"] in EDGE_LAYERS
         elif name.startswith(NORTH_PREFIXES):
@@ -338,8 +401,8 @@ def check(args):
     # Spare cells
     spares = {n: c for n, c in components.items() if n.startswith(SPARE_PREFIX)}
     counts = {band: sum(1 for c in spares.values() if low <= c["y"] < high) for band, (low, high) in bands.items()}
-    report.rule("spare cells", all(counts.values()),
-                f"{len(spares)} cells, " + ", ".join(f"{band} {count}" for band, count in counts.items()))
+    spread = ", ".join(f"{band} {count}" for band, count in counts.items()) or "no bands"
+    report.rule("spare cells", bool(counts) and all(counts.values()), f"{len(spares)} cells, {spread}")
 
     # Scan chains
     spare_flops = {n for n, c in spares.items() if c["master"].startswith("SDFH")}
@@ -358,9 +421,6 @@ def check(args):
     report.rule("spare flops", not on_chain,
                 f"{len(spare_flops)} spare flops, {len(on_chain)} on a chain {' '.join(on_chain[:4])}")
 
-    print(f"{report.failures} failed")
-    return 1 if report.failures else 0
-
 
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan rules.")
@@ -373,12 +433,15 @@ def main():
     for path in (args.def_file, args.outline, args.chains, args.setup):
         if not os.path.isfile(path):
             print(f"FAIL  missing input {path}")
+            print("1 failed")
             return 1
+    report = Report()
     try:
-        return check(args)
-    except (KeyError, ValueError, AttributeError, IndexError) as error:
-        print(f"FAIL  unreadable input: {error!r}")
-        return 1
+        check(args, report)
+    except (KeyError, ValueError, AttributeError, IndexError, ZeroDivisionError) as error:
+        report.rule("input", False, f"unreadable, {error!r}")
+    print(f"{report.failures} failed")
+    return 1 if report.failures else 0
 
 
 if __name__ == "__main__":

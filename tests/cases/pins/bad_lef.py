@@ -10,7 +10,7 @@ from decimal import Decimal
 
 # One M4 track: the horizontal M4 tracks of the kit are 0.048 um apart.
 M4_TRACK = Decimal("0.048")
-CHANGES = ("moved", "layer", "resized", "missing", "added", "direction", "size")
+CHANGES = ("moved", "layer", "resized", "missing", "added", "direction", "size", "swapped")
 
 
 def main():
@@ -19,6 +19,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--change", choices=CHANGES, default="moved")
     parser.add_argument("--pin", default="east_rx_data[0]")
+    parser.add_argument("--other", default="east_rx_data[2]", help="pin that trades places with --pin when swapped")
     arguments = parser.parse_args()
 
     with open(arguments.source) as handle:
@@ -51,11 +52,21 @@ def main():
     elif arguments.change == "size":
         size = next(index for index, line in enumerate(lines) if line.strip().startswith("SIZE"))
         lines[size] = re.sub(r"BY (\S+)", lambda match: f"BY {Decimal(match.group(1)) + M4_TRACK}", lines[size])
+    elif arguments.change == "swapped":
+        if f"  PIN {arguments.other}" not in lines:
+            sys.exit(f"bad_lef: no PIN {arguments.other} in {arguments.source}")
+        other_start = lines.index(f"  PIN {arguments.other}")
+        other_end = lines.index(f"  END {arguments.other}", other_start)
+        other_rects = [index for index in range(other_start, other_end) if lines[index].strip().startswith("RECT")]
+        if len(other_rects) != 1:
+            sys.exit(f"bad_lef: PIN {arguments.other} has {len(other_rects)} rectangles, expected one")
+        pin[rects[0]], lines[other_rects[0]] = lines[other_rects[0]], pin[rects[0]]
     lines[start:end + 1] = pin
 
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"bad_lef: {arguments.output}: {arguments.change} {arguments.pin}")
+    changed = f"{arguments.pin} and {arguments.other}" if arguments.change == "swapped" else arguments.pin
+    print(f"bad_lef: {arguments.output}: {arguments.change} {changed}")
 
 
 if __name__ == "__main__":
