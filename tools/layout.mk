@@ -172,11 +172,11 @@ $(LAYOUT_DIR)/ovd_%.lib: $(LAYOUT_STAMPS)/view_%.sha
 	    -log $(LAYOUT_DIR)/logs/view_$*.log flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_$*.out; rm -f $@; exit 1; }
 	test -s $@
-	scripts/view_header $@
+	scripts/view_header $@ $(RELEASE) $(DIE_SIZE)
 
 $(VIEW_LEF): $(LAYOUT_STAMPS)/view_lef.sha
 	env $(LAYOUT_ENV) TIMING_CORNERS=ss laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
 	    -log $(LAYOUT_DIR)/logs/view_lef.log flow/abstract.tcl > $(LAYOUT_DIR)/logs/view_lef.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_lef.out; rm -f $@; exit 1; }
 	test -s $@
-	scripts/view_header $@
+	scripts/view_header $@ $(RELEASE) $(DIE_SIZE)
