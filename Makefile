@@ -59,19 +59,29 @@ SHIFT_SDC := constraints/ovd_shift.sdc
 # Stage folders and results
 # --------------------------------------------------------------------------
 
-STAMPS     := $(BUILD)/stamps
-SYNTH_DIR  := $(BUILD)/synth
-NETLIST    := $(SYNTH_DIR)/$(TOP).synth.v
-LAYOUT_DIR := $(BLOCK_BUILD)/layout
+STAMPS        := $(BUILD)/stamps
+SYNTH_DIR     := $(BUILD)/synth
+NETLIST       := $(SYNTH_DIR)/$(TOP).synth.v
+LAYOUT_DIR    := $(BLOCK_BUILD)/layout
 LAYOUT_STAMPS := $(BLOCK_BUILD)/stamps
-BENCH_DIR  := $(BUILD)/bench
-SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
+BENCH_DIR     := $(BUILD)/bench
+SIGNOFF_RUN    = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
 
-# The two sign-off configurations of the one layout and the clk period in
-# ps that each grade's own checks time. The 1.2 GHz grade comes first.
-CONFIGS        := ovd_1200 ovd
-PERIOD_ovd_1200 := 833
-PERIOD_ovd      := 938
+# The two sign-off configurations of each block's one layout and the clk
+# period in ps that each grade's own checks time. The 1.2 GHz grade comes
+# first.
+CONFIGS_ovd         := ovd_1200 ovd
+CONFIGS_ovd_compact := ovd_compact_1200 ovd_compact
+CONFIGS             := $(CONFIGS_$(BLOCK))
+PERIOD_ovd_1200         := 833
+PERIOD_ovd              := 938
+PERIOD_ovd_compact_1200 := 833
+PERIOD_ovd_compact      := 938
+
+# Release of each block, named in its views and hand-off manifest
+RELEASE_ovd         := 3.0
+RELEASE_ovd_compact := 4.0
+RELEASE             := $(RELEASE_$(BLOCK))
 
 # A stamp holds the hash of its stage's inputs and changes only with them.
 # Each stage lists its inputs as STAMP_<stage> and depends on the stamp.
@@ -159,11 +169,15 @@ early: $(PLACED_DEF)
 # --------------------------------------------------------------------------
 
 # No cell may have two inputs on one net, in the synthesized netlist or in
-# the final one. The footprint is release 1.2's, pin for pin.
+# the final one. The full-size footprint is release 1.2's, pin for pin. The
+# compact derivative keeps release 1.2's edges, layers and order at its own
+# outline, and its pins are those of views/4.0 once committed.
 TIES_NETLIST  ?= $(NETLIST)
-TIES_DIR      := $(BUILD)/checks/ties
+TIES_DIR      := $(BLOCK_BUILD)/checks/ties
 PIN_LEF       ?= $(VIEW_LEF)
 PIN_REFERENCE := views/1.2/ovd.lef
+DIE_SIZE      := $(shell sed -n 's/^set die_size *{\(.*\)}/\1/p' flow/blocks/$(BLOCK)/outline.tcl)
+COMPACT_LEF   := views/4.0/ovd.lef
 
 .PHONY: check-ties check-pins check-hold-cells
 
@@ -174,7 +188,13 @@ check-ties: $(filter $(NETLIST),$(TIES_NETLIST))
 	python3 checks/tied_inputs.py $(TIES_NETLIST) --report $(TIES_DIR)/$(basename $(notdir $(TIES_NETLIST))).txt
 
 check-pins: $(PIN_LEF)
+ifeq ($(BLOCK),ovd)
 	python3 checks/pin_compare.py $(PIN_LEF) --reference $(PIN_REFERENCE)
+else
+	python3 checks/pin_compare.py $(PIN_LEF) --reference $(PIN_REFERENCE) --placement order --size $(DIE_SIZE)
+	if [[ -f $(COMPACT_LEF) ]]; then python3 checks/pin_compare.py $(PIN_LEF) --reference $(COMPACT_LEF); \
+	else echo "check-pins: $(COMPACT_LEF) is not committed yet, pins held to release 1.2's order only"; fi
+endif
 
 # Release 2.0 takes at most 1,600 hold repair cells, half of release 1.2's.
 HOLD_NETLIST   ?= $(LAYOUT_DIR)/$(TOP).v
@@ -187,7 +207,12 @@ check-hold-cells:
 # Continuous integration and sign-off
 # --------------------------------------------------------------------------
 
-CI_STEPS := signoff-ci bench-tall synth check-ties layout equivalence early floorplan-check
+CI_STEPS := signoff-ci bench-tall synth check-ties layout equivalence early floorplan-check \
+            compact-layout compact-early compact-floorplan-check
+
+# A rule of the compact derivative, from a rule name with compact- ahead
+compact-%:
+	$(MAKE) --no-print-directory $* BLOCK=ovd_compact
 
 # Coverage and mutants do not depend on the clock, so the 1.2 GHz grade
 # runs its lock, design file and bench only.
@@ -215,72 +240,94 @@ ci:
 	[[ $$failed -eq 0 ]]
 
 SIGNOFF_FLAGS  ?=
-SIGNOFF_SPEF   := $(BUILD)/signoff/ovd_1200/parasitics
+SIGNOFF_SPEF   := $(BUILD)/signoff/$(firstword $(CONFIGS))/parasitics
 
 # Checks that time the layout against a clock run once for each grade, in
-# a folder of the grade's own. The others run once.
-PERIOD_CHECKS  := check-clocks check-abutment check-views
-OWN_CHECKS     := check-vt check-xprop check-scan floorplan-check equivalence-routed check-pins check-ties \
-                  check-hold-cells
+# a folder of the grade's own. The others run once for each block, but for
+# the four-state reset, which simulates the RTL and runs with the full-size
+# block.
+PERIOD_CHECKS      := check-clocks check-abutment check-views
+OWN_CHECKS_ovd     := check-vt check-xprop check-scan floorplan-check equivalence-routed check-pins check-ties \
+                      check-hold-cells
+OWN_CHECKS_ovd_compact := $(filter-out check-xprop,$(OWN_CHECKS_ovd))
+OWN_CHECKS         := $(OWN_CHECKS_$(BLOCK))
 
 # The hand-off views are written from sign-off's extraction of each
 # corner, taken in a first run of its parasitics check alone, so that the
-# whole runs can compare them with the committed views in views/. The own
-# checks then time the committed views against the extraction of the
-# 1.2 GHz run, which equals that of the 1.066 GHz run.
-SIGNOFF_EXTRACTION := $(BUILD)/signoff/extraction
-COMMITTED_VIEWS    := views/3.0
+# whole runs can compare them with the committed views. The own checks
+# then time the committed views against the extraction of the 1.2 GHz run,
+# which equals that of the 1.066 GHz run.
+SIGNOFF_EXTRACTION_ovd         := $(BUILD)/signoff/extraction
+SIGNOFF_EXTRACTION_ovd_compact := $(BUILD)/signoff/extraction_ovd_compact
+SIGNOFF_EXTRACTION             := $(SIGNOFF_EXTRACTION_$(BLOCK))
+COMMITTED_VIEWS                := views/$(RELEASE)
+SIGNOFF_SUMMARY                := $(BLOCK_BUILD)/signoff_summary_$(BLOCK).txt
 
 OWN_CHECK_ARGS = SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v TIES_NETLIST=$(LAYOUT_DIR)/$(TOP).v \
     CLOCK_SPEF_SS=$$spef_ss CLOCK_SPEF_FF=$$spef_ff VIEW_LIB_DIR=$(COMMITTED_VIEWS) \
     ABUTMENT_LIB_SS=$(COMMITTED_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(COMMITTED_VIEWS)/ovd_ff.lib \
     $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}
 
-signoff: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png $(VIEW_LEF)
+# Both blocks from one synthesis, the full-size block first. Each block's
+# layout, views, sign-offs and own checks run on after a failure of the
+# other.
+signoff:
 	@status=0; \
-	: > $(BUILD)/signoff_summary.txt; \
 	git rev-parse --short HEAD > $(BUILD)/commit.txt; \
-	$(call SIGNOFF_RUN,ovd_1200) --only parasitics --out $(SIGNOFF_EXTRACTION) || status=1; \
+	for block in $(BLOCKS); do \
+	    $(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
+	done; \
+	for block in $(BLOCKS); do \
+	    echo "--- $$block"; cat $(BUILD)/$$( [[ $$block = ovd ]] || echo $$block/ )signoff_summary_$$block.txt; \
+	done | tee $(BUILD)/signoff_summary.txt; \
+	exit $$status
+
+signoff-block: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/finish.png $(VIEW_LEF)
+	@status=0; \
+	mkdir -p $(BUILD); \
+	: > $(SIGNOFF_SUMMARY); \
+	git rev-parse --short HEAD > $(BUILD)/commit.txt; \
+	$(call SIGNOFF_RUN,$(firstword $(CONFIGS))) --only parasitics --out $(SIGNOFF_EXTRACTION) || status=1; \
 	extraction=$(SIGNOFF_EXTRACTION)/parasitics; \
 	if [[ -f $$extraction/SS.spef && -f $$extraction/TT.spef && -f $$extraction/FF.spef ]] && \
 	        $(MAKE) --no-print-directory views VIEW_SPEF_ss=$$extraction/SS.spef \
 	        VIEW_SPEF_tt=$$extraction/TT.spef VIEW_SPEF_ff=$$extraction/FF.spef; then \
-	    echo "PASS views from sign-off's extraction" >> $(BUILD)/signoff_summary.txt; \
+	    echo "PASS views from sign-off's extraction" >> $(SIGNOFF_SUMMARY); \
 	else \
-	    echo "FAIL views from sign-off's extraction" >> $(BUILD)/signoff_summary.txt; status=1; \
+	    echo "FAIL views from sign-off's extraction" >> $(SIGNOFF_SUMMARY); status=1; \
 	fi; \
 	for config in $(CONFIGS); do \
 	    start=$$SECONDS; \
 	    if $(call SIGNOFF_RUN,$$config) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS); then \
-	        echo "PASS signoff $$config ($$((SECONDS - start)) s)" >> $(BUILD)/signoff_summary.txt; \
+	        echo "PASS signoff $$config ($$((SECONDS - start)) s)" >> $(SIGNOFF_SUMMARY); \
 	    else \
-	        echo "FAIL signoff $$config ($$((SECONDS - start)) s)" >> $(BUILD)/signoff_summary.txt; status=1; \
+	        echo "FAIL signoff $$config ($$((SECONDS - start)) s)" >> $(SIGNOFF_SUMMARY); status=1; \
 	    fi; \
 	done; \
 	spef_ss=$(SIGNOFF_SPEF)/SS.spef; [[ -f $$spef_ss ]] || spef_ss=; \
 	spef_ff=$(SIGNOFF_SPEF)/FF.spef; [[ -f $$spef_ff ]] || spef_ff=; \
 	spef_tt=$(SIGNOFF_SPEF)/TT.spef; [[ -f $$spef_tt ]] || spef_tt=; \
-	for config in $(CONFIGS); do \
-	    case $$config in ovd_1200) period=$(PERIOD_ovd_1200);; ovd) period=$(PERIOD_ovd);; esac; \
+	for grade in $(foreach config,$(CONFIGS),$(config):$(PERIOD_$(config))); do \
+	    config=$${grade%:*}; period=$${grade#*:}; \
 	    for check in $(PERIOD_CHECKS); do \
 	        echo "=== $$check $$config"; \
 	        if $(MAKE) --no-print-directory $$check CHECK_PERIOD_PS=$$period CHECKS_DIR=$(BUILD)/checks/$$config \
 	                $(OWN_CHECK_ARGS); then \
-	            echo "PASS $$check $$config" >> $(BUILD)/signoff_summary.txt; \
+	            echo "PASS $$check $$config" >> $(SIGNOFF_SUMMARY); \
 	        else \
-	            echo "FAIL $$check $$config" >> $(BUILD)/signoff_summary.txt; status=1; \
+	            echo "FAIL $$check $$config" >> $(SIGNOFF_SUMMARY); status=1; \
 	        fi; \
 	    done; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
 	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS); then \
-	        echo "PASS $$check" >> $(BUILD)/signoff_summary.txt; \
+	        echo "PASS $$check" >> $(SIGNOFF_SUMMARY); \
 	    else \
-	        echo "FAIL $$check" >> $(BUILD)/signoff_summary.txt; status=1; \
+	        echo "FAIL $$check" >> $(SIGNOFF_SUMMARY); status=1; \
 	    fi; \
 	done; \
-	cat $(BUILD)/signoff_summary.txt; \
+	cat $(SIGNOFF_SUMMARY); \
 	exit $$status
 
 # The committed views are copies of the views that make signoff wrote,
@@ -301,16 +348,16 @@ commit-views:
 # --------------------------------------------------------------------------
 
 # Everything that chip integration takes, from the signed-off build, with a
-# manifest of sizes and SHA-256 sums. Earlier releases are built from their
-# release commits.
-RELEASE        := 3.0
+# manifest of sizes and SHA-256 sums, for each block. Earlier releases are
+# built from their release commits.
 HANDOFF_RUN    ?= $(notdir $(realpath $(BUILD)))
-HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_DIR    := $(BLOCK_BUILD)/handoff
 HANDOFF_LAYOUT := $(LAYOUT_DIR)
 HANDOFF_SPEF   := $(SIGNOFF_SPEF)
-HANDOFF_FLAGS  := --release $(RELEASE)
-HANDOFF_VIEWS := $(foreach corner,ss tt ff,$(HANDOFF_LAYOUT)/$(TOP)_$(corner).lib) $(HANDOFF_LAYOUT)/$(TOP).lef
-HANDOFF_WORK  := $(BUILD)/$(notdir $(HANDOFF_DIR))_sdc
+HANDOFF_FLAGS  := --release $(RELEASE) --outline $(DIE_SIZE)
+HANDOFF_VIEWS  := $(foreach corner,ss tt ff,$(HANDOFF_LAYOUT)/$(TOP)_$(corner).lib) $(HANDOFF_LAYOUT)/$(TOP).lef
+HANDOFF_WORK   := $(BLOCK_BUILD)/$(notdir $(HANDOFF_DIR))_sdc
+HANDOFF_LOG    := $(BLOCK_BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log
 
 # The kit has one set of extraction rules, so sign-off's three extractions
 # are one file and go out once. The rule stops where they differ, so that
@@ -338,15 +385,17 @@ handoff: $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_LAYOUT)/finish.def
 	    func_1200=$(FUNC_SDC)@$(PERIOD_ovd_1200) shift_1200=$(SHIFT_SDC)@$(PERIOD_ovd_1200) \
 	    func_1066=$(FUNC_SDC)@$(PERIOD_ovd) shift_1066=$(SHIFT_SDC)@$(PERIOD_ovd)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(HANDOFF_LAYOUT) OUTPUT=$(HANDOFF_DIR)/$(TOP)_pg.v \
-	    openroad -no_splash -exit flow/handoff_netlist.tcl > $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log; exit 1; }
+	    openroad -no_splash -exit flow/handoff_netlist.tcl > $(HANDOFF_LOG) 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOG); exit 1; }
 	python3 scripts/handoff_manifest --folder $(HANDOFF_DIR) --commit $$(cat $(BUILD)/commit.txt) \
 	    --run $(HANDOFF_RUN) $(HANDOFF_FLAGS)
 
 # The README's picture: the routed DEF drawn by OpenROAD
 # (flow/picture.tcl), scaled by ImageMagick. The committed file is
 # generated by this rule.
-README_PICTURE := doc/images/ovd_routed.png
+README_PICTURE_ovd         := doc/images/ovd_routed.png
+README_PICTURE_ovd_compact := doc/images/ovd_compact_routed.png
+README_PICTURE             := $(README_PICTURE_$(BLOCK))
 
 readme-picture: $(LAYOUT_DIR)/finish.png
 	convert $< -resize x655 -colors 128 PNG8:$(README_PICTURE)

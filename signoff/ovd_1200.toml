@@ -89,7 +89,8 @@ workload = "test=workload"
 
 # Logic energy a cycle at the workload at SS: release 2.0's 9.57 pJ and
 # 10% for pipeline registers and faster cells, 12.6 mW at 1.2 GHz. The
-# SRAM figure is a fixed power a macro and measures no design change.
+# SRAM power is taken out because it follows the clock alone (53.09 mW
+# at 1.2 GHz, 47.25 mW at 1.066 GHz) and measures no design change.
 [[goal]]
 figure = "logic_energy_pj"
 value  = "(power_mw - macro_power_mw) * period_ns"
