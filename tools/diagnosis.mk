@@ -3,8 +3,8 @@
 # ==========================================================================
 
 DIAG_LAYOUT  ?= $(LAYOUT_DIR)
-DIAG_SIGNOFF ?= $(BUILD)/signoff/ovd
-DIAG_DIR     ?= $(BUILD)/diagnosis
+DIAG_SIGNOFF ?= $(BUILD)/signoff/$(lastword $(CONFIGS))
+DIAG_DIR     ?= $(BLOCK_BUILD)/diagnosis
 
 # -for_timing is the option that the ECO stage extracts with in laypnr.
 DIAG_ROUTER         := laypnr -no_splash -threads 4 -exit
