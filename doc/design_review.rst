@@ -353,3 +353,59 @@ FF only, while the feature inputs into the gated ``u_lift.write_data``
 registers have their least hold slack at SS (+18.4 ps in run 18), and a
 coarser gating of 32 bits missed there by 7.4 ps. Run 18 meets hold at
 every corner with +6.7 ps.
+
+8 Review of the compact derivative
+==================================
+
+Release 4.0 lays out release 3.0's netlist again in a compact outline from
+65% starting utilization (doc/specification.rst, section 15). Its plan,
+outline and locked limits were reviewed by reading, against release 3.0's
+finished layout and reports. The outline arithmetic, the bank columns and
+the strips beside them, the north and halo pin pitches, the power straps
+at the new width, the length of the clock trunk, the distances to the
+banks, the limits at both grades, the hold budget, the modes, resets and
+divider, and the abutment check of two compact copies were found
+consistent. The faults found are listed in the following table.
+
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
++======+==============================================+========+==============================================+==========================+
+| CD1  | No band split meets the 60% band density.    | high   | The derivative's band density bound is 70%,  | the placement and        |
+|      | The plan sized the bands from the frozen     |        | at which those bands need 7.7 + 64.3 + 13.3  | global-route trial       |
+|      | RTL's synthesized areas with 10% added, but  |        | = 85.3 um, and its average density stays     | (``runs/compact.rst``),  |
+|      | release 3.0's finished layout holds 1.24     |        | near 60%. The band plan is drawn from the    | the floorplan check of   |
+|      | times the netlist's LEF area (5,860.1 um2,   |        | data flow, with room taken in the 16.0 um    | the derivative at its    |
+|      | of which 384.2 north, 2,682.1 slab, 2,128.1  |        | strips beside the banks, and the placement   | own bound                |
+|      | compute and 665.6 south). At 60% the north,  |        | and global-route trial at the locked outline |                          |
+|      | compute and south bands then need 9.0 + 71.4 |        | decides it from its density and congestion   |                          |
+|      | + 15.5 = 95.9 um of the 87.1 um of rows left |        | maps.                                        |                          |
+|      | beside the bank columns, so the floorplan    |        |                                              |                          |
+|      | check fails in some band for every split.    |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| CD2  | The plan derived the outline from synthesis' | medium | The outline is derived on the LEF            | sign-off's die-area goal |
+|      | Liberty cell area (4,557.6 um2), while the   |        | footprints, 11,884.4 / 0.65 = 18,283.7 um2   | of ``ovd_compact`` and   |
+|      | floorplan script and the full-size outline   |        | of core, which gives a die of 73.656 x       | ``ovd_compact_1200``,    |
+|      | use LEF footprints (4,710.4 um2). The        |        | 257.796 um = 18,988.2 um2 (goal 18,985 to    | the floorplan check      |
+|      | script's formula at 65% gives 73.656 x       |        | 18,995 um2). It is frozen in the             | reading the derivation   |
+|      | 257.796 um, 218 um2 above the plan's first   |        | derivative's floorplan settings.             | back                     |
+|      | goal, which the script meets only when       |        |                                              |                          |
+|      | forced, at 65.8% by its own measure.         |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| CD3  | The band plan, the utilization and the       | medium | The band plan, the starting utilization and  | the full-size floorplan  |
+|      | density bound were fixed in the shared       |        | the density bound are settings of each       | and finished DEF         |
+|      | scripts and the floorplan check. Run on      |        | block, kept with its outline and read by the | byte-equal to release    |
+|      | commit ``5a530c3`` at the compact outline,   |        | floorplan check, with release 3.0's values   | 3.0 (SHA-256 below), the |
+|      | the full-size plan gives a slab band of      |        | for the full-size block.                     | derivative's floorplan   |
+|      | 148.99 um, and the floorplan stage stops     |        |                                              | check at its own plan,   |
+|      | with "bank columns of 168.29 um exceed the   |        |                                              | seen to fail on a band   |
+|      | slab band of 148.99 um". Given another plan, |        |                                              | plan that does not fit   |
+|      | the check would still fail on the bank band, |        |                                              | (bad_bands.py in         |
+|      | the halo pin sides and the band density.     |        |                                              | tests/cases/floorplan)   |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+
+The finished DEF of the full-size block has the SHA-256 sum
+``54edc50b592a910d3f0986826c49c4197ba56b858a4c425e360f1752af245d0c``, that
+of release 3.0. The full-size block keeps its released ECO stage, so the
+two weaknesses listed at the end of section 7 stay with release 3.0. The
+derivative's ECO stage times hold at SS, TT and FF with one mode loaded in
+each session (doc/specification.rst, section 15.7).

@@ -700,3 +700,108 @@ M7 pins at 1.2 GHz.
 to ``build/handoff``, with the stand-alone constraints of both grades, and
 its manifest names release 3.0. The spare cells are those of section 8.5:
 34 groups, all 340 cells free.
+
+10 Release 4.0, compact outline
+===============================
+
+Release 4.0 is the compact derivative of release 3.0 (doc/specification.rst,
+section 15). It is the same netlist, function and ports laid out again in
+an outline of 73.656 x 257.796 um, 22.4% less die area than release 3.0's
+83.592 x 292.572 um, and it serves both speed grades as release 3.0 does. A
+chip takes one outline or the other, and release 3.0 stays available with
+its views in ``views/3.0``. All five instances of an array must take the
+same outline, because the halo pins of the two outlines lie at different
+heights. Both outlines carry the macro name ``ovd``, so the hand-off
+manifest names the outline and the release.
+
+10.1 Changed and kept
+---------------------
+
+What release 4.0 changes against release 3.0 is given in the following
+table.
+
+==================================  ====================================================
+Item                                Release 4.0
+==================================  ====================================================
+outline and place in the array      73.656 x 257.796 um, pitch 73.656 um (section 10.2)
+pins                                same edges, layers and order, at new coordinates
+                                    (section 10.3)
+GDS                                 new layout at the compact outline
+LEF                                 new outline, pins and obstructions
+Liberty views                       new, in ``views/4.0``, one set for both grades
+netlists (``ovd.v``, ``ovd_pg.v``)  new, from release 3.0's synthesized netlist with
+                                    the compact layout's buffers, hold cells and chains
+SPEF                                new, one extraction for every corner and grade
+stand-alone SDC                     new, one file for each grade, mode and corner
+power and grid                      same grid structure at the new width, IR drop
+                                    counted with each grade's SRAM power (section 10.5)
+clock insertion delay               new (section 10.4)
+==================================  ====================================================
+
+What release 4.0 keeps from release 3.0 is given in the following table.
+
+==================================  ====================================================
+Item                                Release 4.0
+==================================  ====================================================
+top module and macro name           ``ovd``
+ports                               kept in name, direction, edge and layer
+function and registers              kept (``REVISION`` 1 in INFO)
+modes                               ``func`` and ``shift``
+clocks and committed constraints    kept, ``clk`` and ``clk_axi`` with the grade taken
+                                    from ``CLK_PERIOD_PS`` (938 or 833)
+speed grades                        1.066 GHz and 1.2 GHz
+reset behaviour                     kept (section 3)
+abutment                            pin to pin with no logic between instances
+==================================  ====================================================
+
+10.2 Array
+----------
+
+Five compact instances are placed in R0 at a pitch of 73.656 um, the die
+width, so the row is 368.280 um wide and 257.796 um tall. Instance k lies
+at x = 73.656 k um from instance 0 (0, 73.656, 147.312, 220.968 and
+294.624 um). ``COL_BASE``, the PRESENT bits and the unused inputs of each
+position are those of section 1, and no instance may be flipped.
+
+10.3 Pins
+---------
+
+Every pin keeps the edge, layer and order of release 1.2, and the groups of
+section 1.3 stay as listed there, at new coordinates. The offsets of that
+section do not apply to the compact outline, and the positions are read
+from the LEF in ``views/4.0``. Each west halo pin lies at the height and on
+the layer of its east counterpart, so neighbours still meet pin to pin, and
+the halo pins lie within the height of the slab band. The 386 north pins
+share the narrower north edge, where each of M5 and M7 carries a pin every
+0.368 um. The ``clk`` pin stays on M7 at the middle of the north edge.
+
+10.4 Clock latency
+------------------
+
+The clock tree keeps the structure of release 3.0, with the trunk down the
+channel between the bank columns to the root at mid-height, over a shorter
+block. The insertion delay of the compact tree and the hold slack of its
+abutment check, which bounds the clock arrival difference between the
+``clk`` pins of two neighbours, come from the release run of release 4.0.
+The tree is held to the same bounds, 350 ps at SS (420 ps behind the
+divider) and 80 ps of skew. A chip that balanced its clock to release 3.0
+must time again with ``views/4.0``.
+
+10.5 Power
+----------
+
+The grid has the structure of section 4, with the M7 straps as supply pins
+at the same pitch across the narrower die and M8 and M9 free for the chip.
+The strap positions are read from the LEF in ``views/4.0``. The block is
+signed off to a static IR drop of 3% a rail at SS at each grade, counted
+with 2 mW a slab bank and 4 mW for the weight SRAM at 1.066 GHz, and with
+2.26 mW and 4.51 mW at 1.2 GHz. The chip's own grid must stay within the
+chip's limit less the block's drop, as in section 4.
+
+10.6 Hand-off
+-------------
+
+The hand-off set of release 4.0 holds the files of section 5 for the
+compact layout, with the stand-alone constraints of both grades, and its
+manifest names release 4.0 and the compact outline. The committed
+constraints are those of release 3.0.

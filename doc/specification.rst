@@ -22,6 +22,11 @@ with its AXI4-Lite port at 600 MHz (section 1.3). It contains nine SRAM macros
 and is hardened as a single level. The RTL is SystemVerilog and every record
 is bit-exact against the reference model in ``model/``.
 
+The design is built as two blocks from one RTL and one synthesized
+netlist, the full-size block of release 3.0 and the compact derivative of
+release 4.0, which lays the same netlist out again in a smaller outline
+(section 15).
+
 The ports and registers are specified in doc/interface.rst, and the rules for
 building the array of five instances in doc/integration.rst.
 
@@ -126,26 +131,34 @@ again at 0.833 ns, and the one layout is signed off at 1.2 GHz and at
 1.066 GHz. Its release run is run 18, and its figures are given in
 doc/implementation.rst, section 14.
 
+Release 4.0 is the compact derivative of release 3.0 (section 15). It lays
+out release 3.0's synthesized netlist again in an outline of 73.656 x
+257.796 um from 65% starting utilization, with the pins on release 1.2's
+edges and layers and in its order, and the one layout is signed off at both
+speed grades. The full-size block stays release 3.0.
+
 Each release is built from a checkout of its release commit with ``make
 signoff`` and ``make handoff`` (``RELEASE=1.1`` or ``RELEASE=1.2`` at the two
 later commits). The release commits and the committed views are given in the
 following table.
 
-=======  ===========  ====================================  ===============
-Release  Commit       Change                                Views
-=======  ===========  ====================================  ===============
-1.0      ``be240a4``  first release                         ``views/``
-1.1      ``2b199b6``  ``ROW_COUNT`` check, metal only       ``views/1.1``
-1.2      ``03ed887``  joined port-path inputs, metal only   ``views/1.2``
-2.0      ``4b6fbe9``  re-spin at the same footprint         ``views/2.0``
-3.0      ``4558087``  1.2 GHz speed grade, same footprint   ``views/3.0``
-=======  ===========  ====================================  ===============
+=======  ==============  ====================================  ===============
+Release  Commit          Change                                Views
+=======  ==============  ====================================  ===============
+1.0      ``be240a4``     first release                         ``views/``
+1.1      ``2b199b6``     ``ROW_COUNT`` check, metal only       ``views/1.1``
+1.2      ``03ed887``     joined port-path inputs, metal only   ``views/1.2``
+2.0      ``4b6fbe9``     re-spin at the same footprint         ``views/2.0``
+3.0      ``4558087``     1.2 GHz speed grade, same footprint   ``views/3.0``
+4.0      ``TBD-COMMIT``  compact outline, both speed grades    ``views/4.0``
+=======  ==============  ====================================  ===============
 
 Up to release 1.2 the sources in ``rtl/`` and ``tb/`` were those of release
 1.0, and the RTL and testbench of release 1.1 were a patch applied to a copy
 of them. Commit ``2b74485`` folded that patch into ``rtl/`` and ``tb/``, which
-now hold release 1.1's RTL and testbench. Main builds the latest release
-only, release 3.0.
+now hold release 1.1's RTL and testbench. Main builds the latest release of
+each block, release 3.0 of the full-size block and release 4.0 of the
+compact derivative.
 The views of the earlier releases stay in ``views/`` as they were released.
 
 1.3 Speed grades
@@ -1309,3 +1322,226 @@ the crossing between ``clk`` and ``clk_axi``, which are left to sign-off.
 Spare cells (section 8.5) stay in the routed netlist for the proof. Nothing
 reads them, so they reach no compared point, and a spare cell that a
 metal-only change connects is proved with the rest.
+
+15 Compact derivative
+=====================
+
+Release 4.0 is a compact derivative of the decoder for chips that need the
+same function in less area. It takes release 3.0's RTL, synthesized
+netlist, testbench, modes, clocks, ports and both speed grades and lays them
+out again in a smaller outline of the same aspect, 3.5:1 with the long
+edges west and east, from 65% starting utilization in place of 53%. The one
+layout is signed off at 1.2 GHz as ``ovd_compact_1200`` and at 1.066 GHz as
+``ovd_compact``, and each configuration includes a locked limits file of
+its own name. The top module and the macro keep the name ``ovd``, since a
+chip takes one outline or the other. The views and the hand-off manifest
+therefore name the outline and the release.
+
+The full-size block stays release 3.0, with the configurations
+``ovd_1200`` and ``ovd``, and it still builds at the head of the
+repository. The RTL and synthesis are shared and stay as released.
+
+15.1 Block settings
+-------------------
+
+The two blocks share every stage script. Each block keeps the settings that
+set its layout apart in ``flow/blocks/BLOCK``, where the shared scripts read
+them, and builds its layout in a folder of its own (``build`` for ``ovd``
+and ``build/ovd_compact`` for ``ovd_compact``). The full-size block's
+settings are release 3.0's values, so its floorplan and finished DEF
+rebuild byte-equal to release 3.0. The settings are given by stage in the
+following table.
+
+==========  ==================  ==========================  ==========================
+Stage       Setting             Full-size (``ovd``)         Compact (``ovd_compact``)
+==========  ==================  ==========================  ==========================
+floorplan   target utilization  0.53                        0.65
+floorplan   die size            83.592 x 292.572 um,        73.656 x 257.796 um,
+                                frozen at RTL freeze        frozen from the start
+floorplan   band plan           20, 175, 75 and 30 of a     section 15.3
+                                300 um plan, scaled to
+                                the core
+floorplan   band density bound  60%                         70%
+placement   placement density   0.60                        0.70
+ECO         corners and modes   hold at FF, both modes in   hold at SS, TT and FF, one
+                                every session               mode a session
+==========  ==================  ==========================  ==========================
+
+15.2 Outline
+------------
+
+The outline is derived with the formula of section 8.1, the floorplan
+script's core margin of 1.08 um and the script's own measure of cell area,
+the LEF footprints of the synthesized netlist, as for the full-size block.
+By that measure release 3.0's netlist of 34,463 cells has 4,710.4 um2 of
+standard cells, which with 7,174.0 um2 of macros gives 11,884.4 um2.
+Synthesis reports 4,557.6 um2 of cells from the Liberty areas, which the
+outline does not use (doc/design_review.rst, section 8, CD2). The
+derivation is given beside the full-size block's in the following table.
+
+==================================  ========================  ============================
+Figure                              Full-size (``ovd``)       Compact (``ovd_compact``)
+==================================  ========================  ============================
+Netlist                             frozen RTL (section 8.4)  release 3.0, 34,463 cells
+Standard cells, LEF footprints      5,351.1 um2               4,710.4 um2
+Macros                              7,174.0 um2               7,174.0 um2
+Starting utilization                53%                       65%
+Core area ``A_core``                23,632.2 um2              18,283.7 um2
+Die width ``W`` from the formula    83.563 um                 73.669 um
+``W`` rounded to two sites          83.592 um                 73.656 um
+Die height ``H`` = 3.5 ``W``        292.572 um                257.796 um
+Die area                            24,456.7 um2              18,988.2 um2, 22.4% less
+Die-area goal of the limits         24,450 to 24,460 um2      18,985 to 18,995 um2
+Core                                81.432 x 290.412 um       71.496 x 255.636 um
+Core rows of 0.27 um                1,075 rows, 290.250 um    946 rows, 255.420 um
+Starting utilization on the rows    53.0%                     65.1%
+==================================  ========================  ============================
+
+The derivative's outline is frozen from the start in its floorplan
+settings, so a later netlist keeps it.
+
+15.3 Bands
+----------
+
+The macros set the height of the slab band. Each column of four banks stands
+4 x 42.0 + 3 x 0.096 = 168.3 um tall, as in release 3.0, and leaves 87.1 um
+of the 255.42 um of rows for the north, compute and south bands. Release
+3.0 gives those bands 120.9 um beside its 169.3 um slab band. The strips
+beside the bank columns narrow to (71.50 - 2 x 16.72 - 6) / 2 = 16.0 um,
+against 21.0 um in release 3.0. The weight SRAM (33.25 x 46.8 um) stays in
+the compute band against the east core edge, with its pins facing west
+into the array.
+
+The full-size band plan cannot be scaled to the compact core. Its slab band
+would be 175 / 300 x 255.42 = 148.99 um against 168.29 um of bank column,
+and the floorplan stage stops there (run on commit ``5a530c3`` with the
+full-size scripts at the compact outline). The band plan is therefore a
+setting of each block.
+
+The bands are sized from the cells of release 3.0's finished layout (run
+18), which holds 5,860.1 um2 of cells, 1.24 times the netlist's LEF area.
+The synthesized areas of section 8.2 would undersize them. At a band
+density bound ``d`` the formula of section 8.2 becomes::
+
+   h_b = (A_cells,b / d + A_macro,b) / W_core
+
+The heights that it gives on the compact core are listed in the following
+table.
+
+========  ==================  ===========  ===========  ===========
+Band      Release 3.0 cells   Macros       Height at    Height at
+          (um2, run 18)       (um2)        60% (um)     70% (um)
+========  ==================  ===========  ===========  ===========
+north     384.2               0            9.0          7.7
+slab      2,682.1             5,617.9      141.1        132.2
+compute   2,128.1             1,556.1      71.4         64.3
+south     665.6               0            15.5         13.3
+========  ==================  ===========  ===========  ===========
+
+The slab band is set by the bank columns, not by its cells. At 60% the
+other three bands need 95.9 um against 87.1 um of rows, so no split holds
+every band to the full-size block's bound (doc/design_review.rst,
+section 8, CD1). At 70% they need 85.3 um, which fits. The derivative's
+band density bound is therefore 70%. Its average density stays near 60%,
+because release 3.0's cells fill the free rows, about 9,800 um2 once the
+macros with their halos and the trunk channel are taken out, to 60%.
+
+The band plan of the first trial is given in rows of 0.27 um in the
+following table, with the bounds that the floorplan stage prints and the
+density that each band would have if it held release 3.0's cells of that
+band.
+
+========  =====  ===========  ===============  ===================
+Band      Rows   Height (um)  Bounds (um)      Release 3.0 cells
+========  =====  ===========  ===============  ===================
+north     30     8.10         248.4 to 256.5   66.3%
+slab      630    170.10       78.3 to 248.4    41.0%
+compute   238    64.26        14.0 to 78.3     70.0%
+south     48     12.96        1.1 to 14.0      71.8%
+total     946    255.42
+========  =====  ===========  ===============  ===================
+
+A band of the plan that is lower than its height at 70% in the table above
+holds the bound only if some of its logic is placed in the slab band, whose
+strips are far less full. The plan is tentative. The placement and
+global-route trial at the locked outline (``runs/compact.rst``) decides the
+band heights from its density and congestion maps. The floorplan check reads the band plan and
+bound from the derivative's settings.
+
+15.4 Pins
+---------
+
+The pins keep the edges, layers and order of release 1.2 (section 9) at new
+coordinates. Each west halo pin lies at the height and on the layer of its
+east counterpart, so two compact copies abut pin to pin. The halo pins stay
+within the slab band, which the bank columns hold at about the height of
+release 3.0's. The 386 north pins alternate between M5 and M7, which gives
+each layer a pin every 0.368 um of the 73.7 um edge, about 7.7 M5 tracks a
+pin.
+
+Every pin moves with the new edges, so the derivative has a pin check of
+its own. It compares the pins with release 1.2's edges, layers and order,
+and with ``views/4.0`` once those views are committed. The derivative also
+has its own abutment check, which joins two compact views west to east.
+
+15.5 Power grid
+---------------
+
+The power grid script is shared and finds the macros by query, so the grid
+keeps the structure of section 10. It uses the M1 and M2 rails and straps on
+M5, M6 and M7 at the same pitches, and the M7 straps are the supply pins.
+The same power crosses a shorter grid. The static IR drop is held to 3% a
+rail with each grade's SRAM power (section 1.3), 2 mW a bank and 4 mW for
+the weight SRAM at 1.066 GHz, and 2.26 mW and 4.51 mW at 1.2 GHz.
+
+15.6 Clock tree
+---------------
+
+The clock tree script is shared and finds its objects by query. The clock
+enters at the middle of the north edge, and a trunk on M7 runs south down
+the 6 um channel between the bank columns to the root at mid-height, as in
+section 11. Feature data crosses 258 um of the block instead of 293 um, and
+both long edges still reach the banks across the narrower strips. The scan
+chains are stitched by the same script, 16 of them as before.
+
+15.7 ECO stage
+--------------
+
+Shorter wires and a denser placement are expected to raise the hold repair
+at the SRAM inputs and at the feature inputs, whose least hold slack lies
+at SS (doc/design_review.rst, section 7). The derivative's ECO stage
+therefore times hold at every corner at which sign-off does, and it loads
+one mode in each session, so that the port budgets take their
+reference register in the mode that is timed. The full-size block keeps
+its released ECO stage, which remains a listed weakness of release 3.0. The
+corners and modes of both are given in the following table.
+
+==============================  ==========================  ==========================
+Item                            Full-size (``ovd``)         Compact (``ovd_compact``)
+==============================  ==========================  ==========================
+Hold timed and repaired         FF                          SS, TT and FF
+Modes loaded in a session       ``func`` and ``shift``      one, ``func`` or ``shift``
+Reference register of the       chosen over both modes      chosen in the mode timed
+port budgets
+==============================  ==========================  ==========================
+
+15.8 Targets
+------------
+
+Every target of release 3.0 holds for the derivative at both grades, as
+section 1.3 lists them with their basis. The project's own checks of
+section 13 run on the derivative's layout at each grade, with its own pin
+and abutment checks (section 15.4) and the floorplan check at its own band
+plan and bound. The targets that differ are
+given in the following table.
+
+=========================  ==========================  ==============================  ==========================
+Item                       Full-size (``ovd_1200``,    Compact (``ovd_compact_1200``,  Basis
+                           ``ovd``)                    ``ovd_compact``)
+=========================  ==========================  ==============================  ==========================
+Starting utilization       53%                         65%                             section 15.2
+Die area                   24,450 to 24,460 um2        18,985 to 18,995 um2            section 15.2
+Outline and pins           those of release 1.2        release 1.2's edges, layers     a chip that takes the
+                                                       and order at the compact        compact outline draws a
+                                                       outline                         new floorplan
+=========================  ==========================  ==============================  ==========================

@@ -295,17 +295,18 @@ above.
 6 Runs and limits
 =================
 
-The commands below were run on 2026-12-23 from the working tree, with the
-results in ``/var/cache/diag20``::
+The commands below were run on 2026-12-23 from the working tree, on the
+build folder of run 14 (``RUN14``) and with the results in a diagnosis
+folder of their own (``DIAG``)::
 
-   make diag-power diag-registers diag-hold-buffers DIAG_DIR=/var/cache/diag20/final \
-        DIAG_LAYOUT=/var/cache/ovd-run14/eco12/layout \
-        DIAG_SIGNOFF=/var/cache/ovd-run14/signoff/ovd_1_2
-   make diag-hold-correlation DIAG_DIR=/var/cache/diag20/corr \
-        DIAG_LAYOUT=/var/cache/ovd-run14/eco12/layout \
-        DIAG_SIGNOFF=/var/cache/ovd-run14/signoff/ovd_1_2
-   scripts/diagnosis/hold_correlation.py /var/cache/ovd-run14/eco12/layout \
-        /var/cache/ovd-run14/signoff/ovd_1_2 --out /var/cache/diag20/corr_or
+   make diag-power diag-registers diag-hold-buffers DIAG_DIR=$DIAG/final \
+        DIAG_LAYOUT=$RUN14/eco12/layout \
+        DIAG_SIGNOFF=$RUN14/signoff/ovd_1_2
+   make diag-hold-correlation DIAG_DIR=$DIAG/corr \
+        DIAG_LAYOUT=$RUN14/eco12/layout \
+        DIAG_SIGNOFF=$RUN14/signoff/ovd_1_2
+   scripts/diagnosis/hold_correlation.py $RUN14/eco12/layout \
+        $RUN14/signoff/ovd_1_2 --out $DIAG/corr_or
 
 Each script fails on a missing file, an unparsed line or a row that does
 not match the netlist. Two bad inputs were tried, and both stopped with exit

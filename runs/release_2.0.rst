@@ -22,7 +22,7 @@ its rule tried to remake the final netlist, which has no rule of its own;
 commit-views``, and ``runs/signoff.csv`` holds its figures.
 
 Run 16 is the release run. From a clean clone of ``4b6fbe9`` with an empty
-build folder (``/var/cache/ovd-run16``), eight router threads and an empty
+build folder (the build folder of run 16), eight router threads and an empty
 home folder, the following commands ran in turn, each on the build of the
 one before::
 

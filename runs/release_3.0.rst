@@ -26,7 +26,7 @@ extraction, which they passed at both grades. ``runs/signoff.csv`` holds the
 figures of both configurations from run 17.
 
 Run 18 is the release run. From a clean clone of ``4558087`` with an empty
-build folder (``/var/cache/ovd-run18``), eight router threads and an empty
+build folder (the build folder of run 18), eight router threads and an empty
 home folder, the following commands ran in turn, each on the build of the
 one before::
 
