@@ -77,3 +77,43 @@ ovd_1_2,synth_cells,36360
 ovd_1_2,timed_endpoints,36770
 ovd_1_2,voxel_channel_cycles,217.4
 ovd_1_2,wire_length_um,371252
+ovd_compact,bench_array_width,4
+ovd_compact,bench_cycles,144980
+ovd_compact,bench_cycles_per_voxel,54.35
+ovd_compact,bench_voxel_channel_cycles,217.39
+ovd_compact,bench_workload_end_ns,135934
+ovd_compact,bench_workload_start_ns,5431.49
+ovd_compact,cell_area_um2,5904.27
+ovd_compact,core_area_um2,18261.5
+ovd_compact,die_area_um2,18988.2
+ovd_compact,excepted_endpoints,0
+ovd_compact,exceptions,4
+ovd_compact,hold_slack_ns,0.010529
+ovd_compact,logic_energy_pj,8.51905
+ovd_compact,period_ns,0.938
+ovd_compact,power_mw,56.3614
+ovd_compact,setup_slack_ns,0.036829
+ovd_compact,synth_cells,34463
+ovd_compact,timed_endpoints,37140
+ovd_compact,voxel_channel_cycles,217.4
+ovd_compact,wire_length_um,356150
+ovd_compact_1200,bench_array_width,4
+ovd_compact_1200,bench_cycles,144980
+ovd_compact_1200,bench_cycles_per_voxel,54.35
+ovd_compact_1200,bench_voxel_channel_cycles,217.39
+ovd_compact_1200,bench_workload_end_ns,120718
+ovd_compact_1200,bench_workload_start_ns,4823.49
+ovd_compact_1200,cell_area_um2,5904.27
+ovd_compact_1200,core_area_um2,18261.5
+ovd_compact_1200,die_area_um2,18988.2
+ovd_compact_1200,excepted_endpoints,0
+ovd_compact_1200,exceptions,4
+ovd_compact_1200,hold_slack_ns,0.010529
+ovd_compact_1200,logic_energy_pj,8.46885
+ovd_compact_1200,period_ns,0.833
+ovd_compact_1200,power_mw,63.2931
+ovd_compact_1200,setup_slack_ns,0.013781
+ovd_compact_1200,synth_cells,34463
+ovd_compact_1200,timed_endpoints,37140
+ovd_compact_1200,voxel_channel_cycles,217.4
+ovd_compact_1200,wire_length_um,356150
