@@ -846,3 +846,90 @@ The following items are open or weak in release 3.0:
 - The SRAM timing and power figures rest on typical-only views and are
   estimates.
 - The mutant survivors of release 2.0 remain, within the sign-off bars.
+
+15 Release 4.0
+==============
+
+15.1 Changes
+------------
+
+Release 4.0 is the compact derivative: release 3.0's synthesized netlist
+laid out again at 73.656 x 257.796 um from 65% starting utilization, and
+signed off at 1.2 GHz and at 1.066 GHz (doc/specification.rst, section 15).
+The RTL, synthesis, constraints and testbench are those of release 3.0, and
+the full-size block still builds byte-equal at the head of the repository.
+The trials that decided the derivative are recorded in
+``runs/compact.rst``.
+
+- The band plan, starting utilization, band density bound, placement
+  density and ECO plan are settings of each block in ``flow/blocks/BLOCK``.
+  The floorplan stage records the bands and their bound with the outline,
+  and the floorplan check reads them from there.
+- The derivative's bands are 8.1, 170.1, 64.26 and 12.96 um north to
+  south, at a band density bound of 70% and a placement density of 0.70.
+- The derivative's ECO stage times and repairs hold at SS, TT and FF, one
+  mode a session, and its hold rounds at FF and TT load SS as well and pad
+  hold 5 ps above the margin.
+- The pin check holds the derivative to release 1.2's edges, layers and
+  order and to ``views/4.0``. The views and the hand-off manifest name the
+  release and the outline.
+
+15.2 Figures
+------------
+
+The figures of release 4.0 in run 20 at both grades and of release 3.0 in
+run 18 at 1.2 GHz are given in the following table. Power, IR drop and
+every timing figure that touches an SRAM are estimates.
+
+==========================================  ==================  ==================  ==================
+Figure                                      4.0 at 1.2 GHz      4.0 at 1.066 GHz    3.0 at 1.2 GHz
+==========================================  ==================  ==================  ==================
+die                                         73.656 x 257.796    73.656 x 257.796    83.592 x 292.572
+                                            um                  um                  um
+power at the workload, SS                   63.29 mW            56.36 mW            63.12 mW
+logic power                                 10.17 mW            9.08 mW             10.03 mW
+logic energy a cycle                        8.47 pJ             8.52 pJ             8.35 pJ
+sequential, clock network, combinational    4.44, 2.93, 2.80    3.95, 2.63, 2.51    4.36, 3.04, 2.62
+setup, ``func``, SS                         +13.8 ps            +36.8 ps            +26.4 ps
+setup, ``func``, TT and FF                  +119.0, +170.9 ps   +127.3, +178.0 ps   +122.7, +173.4 ps
+hold, ``func``, SS, TT and FF               +16.8, +13.8,       +16.8, +13.8,       +18.4, +15.0,
+                                            +10.5 ps            +10.5 ps            +6.7 ps
+setup, ``shift``, SS                        +2,453.0 ps         +2,453.0 ps         +2,475.5 ps
+hold, ``shift``, FF                         +10.7 ps            +10.7 ps            +6.7 ps
+placed cells                                40,657              40,657              40,008
+hold repair cells                           1,105               1,105               594
+placed cell area                            5,904.3 um2         5,904.3 um2         5,860.1 um2
+final utilization                           72.0%               72.0%               55.4%
+wire length                                 356,150 um          356,150 um          344,094 um
+SLVT share                                  8.12%               8.12%               8.02%
+static IR drop, VDD                         1.01%               0.90%               0.58%
+latest clock arrival, ``clk``, SS           293.9 ps            293.9 ps            298.3 ps
+port register spread, SS and FF             21.2, 14.6 ps       21.2, 14.6 ps       10.9, 4.9 ps
+views against extraction, SS, TT, FF        9.5, 6.9, 6.1 ps    9.5, 6.9, 6.1 ps    6.3, 4.0, 3.2 ps
+abutment, setup SS and hold FF              +335.1, +48.5 ps    +440.1, +48.5 ps    +316.0, +50.1 ps
+==========================================  ==================  ==================  ==================
+
+The worst setup at 1.2 GHz is the feature input path from ``feat_valid`` to
+``u_lift.write_address[0]``, and at 1.066 GHz the halo input path from
+``west_tx_ready`` to the clock gate ``clockgate$_67``. The worst hold at FF
+is the feature input path from ``feat_data[160]`` to
+``u_lift.write_data[416]``. The ECO stage added 959 of the 1,105 hold cells
+and moved or resized no placed cell, and sign-off's frozen check passed at
+both grades. The denser placement and the hold repair at every corner
+nearly double the hold cells of release 3.0, within the 1,600 of the
+specification. The 16 chains are shifted through on the final netlist, and
+the spare cells lie in all four bands.
+
+15.3 Open items
+---------------
+
+The following items are open or weak in release 4.0:
+
+- The views lie 9.5 ps from extracted hold timing at ``feat_valid`` at SS,
+  within the 10 ps target by 0.5 ps, and the port register spread at SS is
+  21.2 ps of the 25 ps target.
+- The 5 ps hold pad of the ECO rounds that load SS beside FF or TT rests on
+  the offset of one trial (4.2 ps).
+- The SRAM timing and power figures rest on typical-only views and are
+  estimates.
+- The mutant survivors of release 2.0 remain, within the sign-off bars.

@@ -780,12 +780,14 @@ share the narrower north edge, where each of M5 and M7 carries a pin every
 
 The clock tree keeps the structure of release 3.0, with the trunk down the
 channel between the bank columns to the root at mid-height, over a shorter
-block. The insertion delay of the compact tree and the hold slack of its
-abutment check, which bounds the clock arrival difference between the
-``clk`` pins of two neighbours, come from the release run of release 4.0.
-The tree is held to the same bounds, 350 ps at SS (420 ps behind the
-divider) and 80 ps of skew. A chip that balanced its clock to release 3.0
-must time again with ``views/4.0``.
+block. The latest ``clk`` arrival at a register is 293.9 ps at SS and
+187.4 ps at FF, against 298.3 ps at SS in release 3.0, with 30.8 ps of skew
+at SS, and the latest ``clk_axi`` arrival is 279.2 ps at SS (run 20). The
+port registers lie within 21.2 ps of their mean at SS and 14.6 ps at FF.
+Two compact copies meet hold on every halo link at FF with at least
+48.5 ps, which bounds the difference between the ``clk`` arrivals of two
+neighbours that the chip may allow. A chip that balanced its clock to
+release 3.0 must time again with ``views/4.0``.
 
 10.5 Power
 ----------
@@ -795,7 +797,10 @@ at the same pitch across the narrower die and M8 and M9 free for the chip.
 The strap positions are read from the LEF in ``views/4.0``. The block is
 signed off to a static IR drop of 3% a rail at SS at each grade, counted
 with 2 mW a slab bank and 4 mW for the weight SRAM at 1.066 GHz, and with
-2.26 mW and 4.51 mW at 1.2 GHz. The chip's own grid must stay within the
+2.26 mW and 4.51 mW at 1.2 GHz. Sign-off measured 1.01% at 1.2 GHz and
+0.90% at 1.066 GHz, against 0.58% and 0.51% for release 3.0, at 63.29 mW and
+56.36 mW of power at the workload (run 20, estimates that rest on the
+typical-only SRAM views). The chip's own grid must stay within the
 chip's limit less the block's drop, as in section 4.
 
 10.6 Hand-off
@@ -803,5 +808,7 @@ chip's limit less the block's drop, as in section 4.
 
 The hand-off set of release 4.0 holds the files of section 5 for the
 compact layout, with the stand-alone constraints of both grades, and its
-manifest names release 4.0 and the compact outline. The committed
-constraints are those of release 3.0.
+manifest names release 4.0 and the compact outline. ``make handoff
+BLOCK=ovd_compact`` writes it in ``build/ovd_compact/handoff`` after ``make
+signoff``. The view headers name the release and the outline as well. The
+committed constraints are those of release 3.0.

@@ -1446,27 +1446,30 @@ band density bound is therefore 70%. Its average density stays near 60%,
 because release 3.0's cells fill the free rows, about 9,800 um2 once the
 macros with their halos and the trunk channel are taken out, to 60%.
 
-The band plan of the first trial is given in rows of 0.27 um in the
-following table, with the bounds that the floorplan stage prints and the
-density that each band would have if it held release 3.0's cells of that
-band.
+The band plan is given in rows of 0.27 um in the following table, with the
+bounds that the floorplan stage prints, the density that each band would
+have if it held release 3.0's cells of that band, and the density that the
+floorplan check measured on the placed derivative (run 20).
 
-========  =====  ===========  ===============  ===================
-Band      Rows   Height (um)  Bounds (um)      Release 3.0 cells
-========  =====  ===========  ===============  ===================
-north     30     8.10         248.4 to 256.5   66.3%
-slab      630    170.10       78.3 to 248.4    41.0%
-compute   238    64.26        14.0 to 78.3     70.0%
-south     48     12.96        1.1 to 14.0      71.8%
+========  =====  ===========  ===============  ===================  ==========
+Band      Rows   Height (um)  Bounds (um)      Release 3.0 cells    Placed
+========  =====  ===========  ===============  ===================  ==========
+north     30     8.10         248.4 to 256.5   66.3%                62.0%
+slab      630    170.10       78.3 to 248.4    41.0%                45.3%
+compute   238    64.26        14.0 to 78.3     70.0%                64.0%
+south     48     12.96        1.1 to 14.0      71.8%                53.5%
 total     946    255.42
-========  =====  ===========  ===============  ===================
+========  =====  ===========  ===============  ===================  ==========
 
 A band of the plan that is lower than its height at 70% in the table above
 holds the bound only if some of its logic is placed in the slab band, whose
-strips are far less full. The plan is tentative. The placement and
-global-route trial at the locked outline (``runs/compact.rst``) decides the
-band heights from its density and congestion maps. The floorplan check reads the band plan and
-bound from the derivative's settings.
+strips are far less full. The placement and global-route trial at the
+locked outline (``runs/compact.rst``) kept the plan: the placer drew part of
+the MAC array and the register file into the strips beside the banks that
+they read, and the requantizer and heads from the south band into the
+compute band, so the compute band, the fullest, stands 6 points under the
+bound. Global routing had no overflow at its end. The floorplan check reads
+the band plan and bound from the derivative's outline record.
 
 15.4 Pins
 ---------
@@ -1523,7 +1526,19 @@ Hold timed and repaired         FF                          SS, TT and FF
 Modes loaded in a session       ``func`` and ``shift``      one, ``func`` or ``shift``
 Reference register of the       chosen over both modes      chosen in the mode timed
 port budgets
+Corners loaded in a hold round  the round's own             the round's own, with SS
+                                                            beside FF and TT
+Hold padded to                  10 ps                       10 ps, 15 ps with SS
+                                                            loaded beside
 ==============================  ==========================  ==========================
+
+A hold round at FF that sees no setup at SS put its delay cells where setup
+at SS had no room for them: in the first trial two cells on ``feat_valid``
+left 14 setup misses down to -72.8 ps. With SS loaded beside it, the round
+keeps its cells off such paths, but the reference register of the port
+budgets is then taken over both corners, and hold at FF read up to 4.2 ps
+better than with FF alone. Those rounds therefore pad hold 5 ps above the
+10 ps margin. The plan is listed in ``flow/blocks/ovd_compact/eco.mk``.
 
 15.8 Targets
 ------------

@@ -155,3 +155,28 @@ Result                                  FAIL         FAIL         PASS
 The routed database of every trial had 20 functional and 16 shift ends at
 SS under the 10 ps margin (worst -0.41 ps), which release 3.0's plan does
 not time. The derivative's plan repairs them.
+
+4 Floorplan check on a band plan that does not fit
+==================================================
+
+The floorplan check reads the bands and their bound from the block's
+outline record. It was run on the derivative's placed DEF of run19 with a
+record whose bands were replaced by the full-size plan scaled to the
+compact rows (``tests/cases/floorplan/bad_bands.py``), and failed, as it
+must::
+
+    python3 tests/cases/floorplan/bad_bands.py build/ovd_compact/layout/outline.txt bad_bands.txt
+    python3 flow/checks/check_floorplan.py --def build/ovd_compact/layout/place.def \
+        --outline bad_bands.txt --chains build/ovd_compact/layout/scan_chains.txt --setup flow/setup.tcl
+
+    FAIL  bank band                u_slab.bank[0].u_bank.u_ram y 205.44 to 247.44, slab 90.48 to 239.47
+    FAIL  weight SRAM              u_weights.u_ram R0, pins west, east edge at 72.562 (core 72.576), y 22.70 to 69.50
+    FAIL  pin sides                732 pins, 32 misplaced east_rx_data[55](M6 73.62 89.23) ...
+    6 failed
+
+The variants ``--change gap``, ``missing`` and ``bound`` of the same script
+fail the band plan and band density rules. The pin check in its order mode
+(``checks/pin_compare.py --placement order``) failed on a LEF with two halo
+pins swapped (``tests/cases/pins/bad_lef.py --change swapped``) and passed on
+the derivative's LEF, whose 734 pins keep release 1.2's edges, layers and
+order with the 132 halo pairs level.

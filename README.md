@@ -13,12 +13,19 @@ port at half that on a clock divided from it. The block holds nine SRAM
 macros (eight `fakeram_256x64` slab banks and one `fakeram7_64x256` weight
 memory) and is built at `ARRAY_WIDTH` = 4 (32 multipliers, 54 cycles a voxel).
 
-<img src="doc/images/ovd_routed.png" alt="Routed ovd: slab banks in two columns, weight SRAM at the east edge" width="120">
+The design is built as two blocks from one RTL and one synthesized netlist:
+the full-size block (release 3.0, 83.592 x 292.572 um) and the compact
+derivative (release 4.0, 73.656 x 257.796 um, 22.4% less area). A chip
+takes one of the two outlines. Both keep the module and macro name `ovd`.
 
-The picture shows the routed release 3.0 block of the release run run18 (die
-83.6 x 292.6 um, north up): the eight slab banks in two columns with the
-clock channel between them, the weight SRAM against the east edge of the
-compute band, and the halo pins on both long edges.
+<img src="doc/images/ovd_routed.png" alt="Routed full-size ovd: slab banks in two columns, weight SRAM at the east edge" width="120">
+<img src="doc/images/ovd_compact_routed.png" alt="Routed compact ovd, at the same scale" width="106">
+
+The pictures show the routed blocks at one scale, north up: release 3.0 of
+the release run run18 on the left and release 4.0 of the release run run20
+on the right. Each has the eight slab banks in two columns with the clock
+channel between them, the weight SRAM against the east edge of the compute
+band, and the halo pins on both long edges.
 
 **Status: release 3.0 meets every target of the requirements and every
 release 3.0 target of the specification at both speed grades, 1.2 GHz and
@@ -30,6 +37,76 @@ with their goals, and every own check of `make signoff` passed at both
 grades. `signoff run --release` on the same build gave SIGNOFF PASS for
 both configurations. The mutant survivors of the sign-off bench stay listed
 under open items; they are within the command's bars.
+
+**Release 4.0, the compact derivative, meets every target of release 3.0 at
+both speed grades**, again with the SRAM figures as estimates. In the
+release run run20 (`make signoff` from a clean checkout of commit `82de428`
+with an empty build folder, each sign-off with `--release`) sign-off gave
+SIGNOFF PASS for `ovd_compact_1200` and `ovd_compact`, and for `ovd_1200`
+and `ovd`, and every own check of both blocks passed. The full-size
+finished DEF of that run is byte-equal to release 3.0's.
+
+## Release 4.0
+
+Release 4.0 is commit `82de428`, and the commits after it change only
+records and documents. It is release 3.0's function, RTL, synthesized
+netlist, modes, clocks, ports and both speed grades laid out again at the
+same aspect (3.5:1, long edges west and east) from 65% starting utilization
+in place of 53%: 73.656 x 257.796 um, 18,988.2 um2 against 24,456.7 um2.
+One layout is signed off at 1.2 GHz as `ovd_compact_1200` and at 1.066 GHz
+as `ovd_compact` (`signoff/ovd_compact_1200.toml`, `signoff/ovd_compact.toml`).
+Its derivation, band plan and settings are in the specification, section
+15, its trials in `runs/compact.rst`, and its release record in
+`runs/release_4.0.rst`:
+
+- The band plan, starting utilization, band density bound and placement
+  density are settings of each block in `flow/blocks/BLOCK`, read by the
+  shared stage scripts and recorded with the outline for the floorplan
+  check. The full-size block keeps release 3.0's values, and its finished
+  DEF rebuilds byte-equal to release 3.0's (SHA-256 `54edc50b...`).
+- The compact band plan gives the slab band the bank columns (170.1 um)
+  and the north, compute and south bands 8.1, 64.26 and 12.96 um, at a
+  band density bound of 70%. Placed, the bands stand at 62.0, 45.3, 64.0
+  and 53.5%, and global routing ends with no overflow.
+- The derivative's ECO stage times hold at SS, TT and FF, one mode a
+  session, so that the shift budgets count from a shift reference
+  register, and its hold rounds at FF and TT load SS as well. Release
+  3.0's plan, tried first, left 14 setup misses to -72.8 ps behind two hold
+  buffers on `feat_valid`.
+- Pins keep release 1.2's edges, layers and order (`check-pins`), and two
+  compact copies abut pin to pin (`check-abutment`).
+
+The release 3.0 targets of the specification (section 1.3) are given for
+each grade of the derivative in the following table, from the release run
+run20, with release 3.0's figures (run18) for comparison.
+
+| Target | Limit | 1.2 GHz (`ovd_compact_1200`) | 1.066 GHz (`ovd_compact`) | Release 3.0, 1.2 GHz |
+|---|---|---|---|---|
+| Sign-off, `func` and `shift` at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Die area | 18,985 to 18,995 um2 | 18,988.2 um2 | 18,988.2 um2 | 24,456.7 um2 |
+| Worst setup, `func`, SS | met (uncertainty 28 ps) | +13.8 ps | +36.8 ps | +26.4 ps |
+| Worst hold, every corner | met (uncertainty 8 ps) | +10.5 ps | +10.5 ps | +6.7 ps |
+| Logic energy a cycle at the workload, SS | 10.53 pJ | 8.47 pJ (10.17 mW) | 8.52 pJ (9.08 mW) | 8.35 pJ |
+| Clock insertion `clk`, `clk_axi`, SS | 350 ps, 420 ps | 293.9 ps, 279.2 ps | the same layout | 298.3 ps, 291.6 ps |
+| Clock skew | 80 ps | 30.8 ps | 30.8 ps | 23.9 ps |
+| Port register spread, SS and FF | 25 ps | 21.2 ps, 14.6 ps | 21.2 ps, 14.6 ps | 10.9 ps, 4.9 ps |
+| SLVT share | 35% | 8.12% | 8.12% | 8.02% |
+| Views against extracted timing | 10 ps | 9.5 ps (SS), 6.9 (TT), 6.1 (FF) | the same | 6.3, 4.0, 3.2 ps |
+| Abutment of two compact copies, setup SS, hold FF | met | +335.1 ps, +48.5 ps | +440.1 ps, +48.5 ps | +316.0, +50.1 ps |
+| Static IR drop | 3% a rail | 1.01% | 0.90% | 0.58% |
+| Hold repair cells | 1,600 | 1,105 | 1,105 | 594 |
+| Cells with two inputs on one net, final | 0 | 0 | 0 | 0 |
+| Placed cells, final utilization | about 50,000 (estimate) | 40,657, 72.0% | the same | 40,008, 55.4% |
+| Band density, north, slab, compute, south | 70% | 62.0, 45.3, 64.0, 53.5% | the same | 60% bound |
+| Scan | 16 chains | 16 chains shifted | the same | 16 chains |
+| Throughput | 220 | 217.39 | 217.39 | 217.39 |
+
+`make handoff BLOCK=ovd_compact` writes the derivative's hand-off set in
+`build/ovd_compact/handoff`, whose manifest and view headers name release
+4.0 and the outline. A chip that takes the compact outline changes the
+outline, pin coordinates, GDS, views, netlists, SPEF and stand-alone
+constraints, and keeps the ports, function, modes, clocks and constraints
+files (doc/integration.rst, section 10).
 
 ## Release 3.0
 
@@ -115,7 +192,8 @@ release 1.2 removed; they stay as they were handed off.
 Figures come from release 3.0 in the release run run18 (`runs/release_3.0.rst`,
 build from commit `4558087`): its two sign-offs and the own checks of `make
 signoff` on its layout and the committed views in `views/3.0`. Where the
-grades differ, the 1.2 GHz figure comes first.
+grades differ, the 1.2 GHz figure comes first. The compact derivative's
+figures are given in the section on release 4.0 above.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -171,12 +249,23 @@ estimate, because both SRAM views are typical only.
   command's count still lists it. The mutant bars pass (run18).
 - The SRAM timing and power figures rest on typical-only views and are
   estimates.
-- The ECO stage times an input port's hold against a reference register
-  that it picks with both modes loaded, which on `scan_in[0]` read 7 ps
-  more than sign-off in a trial build, and it times hold at FF only, while
-  the feature inputs into the gated `u_lift.write_data` registers have
-  their least hold at SS (doc/design_review.rst, section 7). Release 3.0
-  meets hold at every corner with +6.7 ps.
+- The full-size block's ECO stage, kept as released so that its layout
+  stays release 3.0's, times an input port's hold against a reference
+  register that it picks with both modes loaded, which on `scan_in[0]` read
+  7 ps more than sign-off in a trial build, and it times hold at FF only,
+  while the feature inputs into the gated `u_lift.write_data` registers
+  have their least hold at SS (doc/design_review.rst, section 7). Release
+  3.0 meets hold at every corner with +6.7 ps. The compact derivative's ECO
+  stage times every corner, one mode a session, and does not share the
+  weakness.
+- The compact derivative's views lie 9.5 ps from extracted hold timing at
+  `feat_valid` at SS, within the 10 ps target by 0.5 ps; the full-size
+  block's worst is 6.3 ps. The derivative's port register spread is 21.2 ps
+  at SS against the 25 ps target (10.9 ps in release 3.0).
+- The derivative's ECO hold rounds at FF and TT load SS as well, which reads
+  hold at FF up to 4.2 ps better than FF alone, and pad hold 5 ps above the
+  margin for it. The 5 ps is the first trial's measured offset and a round
+  number above it, not a bound (`runs/compact.rst`).
 - Shift-mode timing outside sign-off: read as the kit ships them, the ICG
   cells pass only the falling clock in OpenSTA with `scan_en` held at 1, and
   sign-off and the hand-off constraint check read them with that condition
@@ -199,29 +288,38 @@ checks, the testbench run `test=tall` on a 130-row frame, synthesis, the
 check that no synthesized cell has two inputs on one net, the layout through
 global placement and scan stitching, the equivalence proof of the placed
 netlist against the RTL, the early sign-off on the placed DEF, and the
-floorplan check. `.ci/run` installs what it needs and calls it.
+floorplan check, for the full-size block, and then the compact derivative's
+placement, early sign-off of both its configurations and floorplan check
+(`compact-layout`, `compact-early`, `compact-floorplan-check`). `.ci/run`
+installs what it needs and calls it.
 
-`make signoff` builds release 3.0 to GDS from an empty build folder at the
-1.2 GHz grade, with the spare cells placed before detailed placement and the
-ECO stage between routing and fill, writes the Liberty views at SS, TT and
-FF from sign-off's extraction, runs the whole sign-off of
-`signoff/ovd_1200.toml` and of `signoff/ovd.toml` with their goals, and runs
-the project's own checks: clocks, two abutted instances and views against
-extracted timing at each grade, then SLVT share, four-state reset, scan
-shift, floorplan, proof of the routed netlist against the RTL, pins against
-release 1.2's LEF (`check-pins`), joined inputs in the final netlist
-(`check-ties`) and the hold cell count (`check-hold-cells`). CI also runs the
-bench of `ovd_1200` at 0.833 ns and the early sign-off of both
-configurations. Run the layout
+`make signoff` synthesizes once and builds both blocks to GDS from an empty
+build folder at the 1.2 GHz grade, the full-size block (release 3.0) in
+`build` and the compact derivative (release 4.0) in `build/ovd_compact`,
+with the spare cells placed before detailed placement and the ECO stage
+between routing and fill. For each block it writes the Liberty views at SS,
+TT and FF from sign-off's extraction, runs the whole sign-off of its two
+configurations (`ovd_1200` and `ovd`, `ovd_compact_1200` and `ovd_compact`)
+with their goals, and runs the project's own checks: clocks, two abutted
+instances and views against extracted timing at each grade, then SLVT
+share, scan shift, floorplan, proof of the routed netlist against the RTL,
+pins (`check-pins`: release 1.2's LEF pin for pin for the full-size block,
+release 1.2's edges, layers and order and `views/4.0` for the derivative),
+joined inputs in the final netlist (`check-ties`) and the hold cell count
+(`check-hold-cells`). The four-state reset check runs once, on the RTL.
+`BLOCK=ovd_compact` on make's command line points every layout rule at the
+derivative. CI also runs the bench of `ovd_1200` at 0.833 ns and the early
+sign-off of all four configurations. Run the layout
 with `LAYOUT_THREADS=8`, at which the committed views were written. A later
 change to the routed block goes in as a change list, `make signoff
 ECO_CHANGES=FILE` (doc/integration.rst, section 7). After `make signoff`,
 `make handoff` collects the hand-off set (GDS, LEF, Liberty, netlists with
 and without supply pins, one SPEF for every corner, stand-alone SDC for each
-grade, mode and corner, and a manifest) in `build/handoff`. `make
-commit-views` copies the views into `views/3.0` when the layout's sources
-change, and
-`make readme-picture` redraws the picture above. The rules of
+grade, mode and corner, and a manifest) in `build/handoff`, and `make
+handoff BLOCK=ovd_compact` the derivative's in `build/ovd_compact/handoff`.
+`make commit-views` copies a block's views into `views/3.0` or `views/4.0`
+when the layout's sources change, and `make readme-picture` redraws a
+block's picture above. The rules of
 `tools/diagnosis.mk` measure power by unit, register loads, hold cells by
 group, the router's hold against sign-off's, setup by path group and shift
 timing behind the clock gates on a finished build. `make
@@ -244,11 +342,12 @@ OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 | `tests/cases/` | generated test cases (inputs and expected records) |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the modes `func` (both grades, by `CLK_PERIOD_PS`) and `shift` |
-| `flow/` | layout scripts, one per stage |
+| `flow/` | layout scripts, one per stage, and the settings of each block in `flow/blocks/` |
 | `checks/` | own checks of targets that the sign-off command does not measure |
-| `signoff/` | sign-off configurations of both grades and their locked limits; open items stand in `tb/pending` |
+| `signoff/` | sign-off configurations of both grades of both blocks and their locked limits; open items stand in `tb/pending` |
 | `design.json`, `design_1200.json` | design files of the 1.066 GHz and 1.2 GHz grades, equal but for the `clk` period |
-| `views/3.0` | committed Liberty views (SS, TT, FF) and LEF abstract of release 3.0 for both grades, checked by sign-off against every rebuild |
+| `views/4.0` | committed Liberty views (SS, TT, FF) and LEF abstract of release 4.0, the compact derivative, for both grades, checked by sign-off against every rebuild |
+| `views/3.0` | the same of release 3.0, the full-size block |
 | `views/` | the views of release 1.0 as released, and of releases 1.1, 1.2 and 2.0 in `views/1.1`, `views/1.2` and `views/2.0` |
 | `scripts/` | build scripts and the diagnosis scripts of the records in `runs/` |
 | `handoff/` | stand-alone hand-off constraints and their check |
