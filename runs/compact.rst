@@ -106,10 +106,32 @@ feature inputs to lift               512    +63.1          +168.1
 every SRAM input                     856    +57.6          +162.6
 ===================================  =====  =============  =============
 
+The port groups at 833 ps, each against its own share of the period
+(``runs/speed_grade.rst``, section 1), and the SRAM inputs' hold at FF on
+the same placement are given in the following table.
+
+==================  ===========  ======================================
+Ports               Worst slack  Worst endpoint
+==================  ===========  ======================================
+core inputs         +20.5 ps     ``u_emit.rec_valid``
+feature inputs      -4.8 ps      ``u_lift.row[4]``
+``feat_ready``      +136.8 ps    port
+``rec_ready``       +22.6 ps     ``u_emit.read_pointer[2]``
+record outputs      +212.0 ps    ``rec_data[35]``
+halo inputs         +11.6 ps     ``u_east_rx.port_valid``
+halo outputs        +108.0 ps    ``east_tx_valid``
+AXI4-Lite inputs    +247.7 ps    ``u_axi_slave.host_address[11]``
+AXI4-Lite outputs   +448.0 ps    ``s_axi_rdata[31]``
+SRAM inputs, hold   -0.2 ps      ``u_slab.bank[4]`` write data, 564 of
+at FF                            856 inputs under 50 ps
+==================  ===========  ======================================
+
 The two groups short at 833 ps are arithmetic within the compute band and
 were met by the repair behind the clock tree (setup +28.1 ps at SS on
-extracted wires at route). The feature inputs, which cross 258 um from the
-north edge, kept +63 ps. The plan went on to routing unchanged.
+extracted wires at route). The feature inputs, 4.8 ps short of their share
+before repair, are the worst setup path of the signed-off derivative at
+1.2 GHz (+13.8 ps, ``feat_valid`` to ``u_lift.write_address[0]``). The plan
+went on to routing unchanged.
 
 3 ECO stage
 ===========

@@ -96,7 +96,7 @@ run20, with release 3.0's figures (run18) for comparison.
 | Static IR drop | 3% a rail | 1.01% | 0.90% | 0.58% |
 | Hold repair cells | 1,600 | 1,105 | 1,105 | 594 |
 | Cells with two inputs on one net, final | 0 | 0 | 0 | 0 |
-| Placed cells, final utilization | about 50,000 (estimate) | 40,657, 72.0% | the same | 40,008, 55.4% |
+| Placed cells; utilization placed (floorplan check) and final | about 50,000 (estimate) | 40,657; 70.8%, 72.0% | the same | 40,008; 54.6%, 55.4% |
 | Band density, north, slab, compute, south | 70% | 62.0, 45.3, 64.0, 53.5% | the same | 60% bound |
 | Scan | 16 chains | 16 chains shifted | the same | 16 chains |
 | Throughput | 220 | 217.39 | 217.39 | 217.39 |
