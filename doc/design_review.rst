@@ -409,3 +409,13 @@ of release 3.0. The full-size block keeps its released ECO stage, so the
 two weaknesses listed at the end of section 7 stay with release 3.0. The
 derivative's ECO stage times hold at SS, TT and FF with one mode loaded in
 each session (doc/specification.rst, section 15.7).
+
+The runs that cover the findings gave the following results. For CD1, the
+placement of the derivative's band plan held the bands at 62.0, 45.3, 64.0
+and 53.5% north to south against the 70% bound, and global routing ended
+with no overflow (``runs/compact.rst``, section 2). For CD2, sign-off
+measured a die of 18,988.2 um2 in both derivative configurations, within
+the goal, and the floorplan check read back a start of 65.1% from the frozen
+outline. For CD3, the full-size finished DEF of the release run 20 has the
+SHA-256 sum above, and the floorplan check failed on the scaled full-size
+plan at the compact outline (``runs/compact.rst``, section 4).

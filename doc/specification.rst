@@ -150,7 +150,7 @@ Release  Commit          Change                                Views
 1.2      ``03ed887``     joined port-path inputs, metal only   ``views/1.2``
 2.0      ``4b6fbe9``     re-spin at the same footprint         ``views/2.0``
 3.0      ``4558087``     1.2 GHz speed grade, same footprint   ``views/3.0``
-4.0      ``TBD-COMMIT``  compact outline, both speed grades    ``views/4.0``
+4.0      ``82de428``     compact outline, both speed grades    ``views/4.0``
 =======  ==============  ====================================  ===============
 
 Up to release 1.2 the sources in ``rtl/`` and ``tb/`` were those of release

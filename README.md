@@ -175,6 +175,7 @@ committed as released, in `views/`, `views/1.1`, `views/1.2` and
 | 1.2 | `03ed887` | run14 | `runs/release_1.2.rst` |
 | 2.0 | `4b6fbe9` | run16 | `runs/release_2.0.rst` |
 | 3.0 | `4558087` | run18 | `runs/release_3.0.rst` |
+| 4.0, compact derivative | `82de428` | run20 | `runs/release_4.0.rst` |
 
 Release 2.0 (`4b6fbe9`) is a re-spin of release 1.2 at the same footprint
 that infers clock gates and repairs hold at its causes. Release 1.2
