@@ -22,19 +22,45 @@ export THREADS LAYOUT_THREADS
 LAYOUT_PERIOD_PS := 833
 export CLK_PERIOD_PS := $(LAYOUT_PERIOD_PS)
 
-# Two blocks share the RTL, the synthesized netlist and the stage scripts:
-# the full-size block ovd (release 3.0) and the compact derivative
-# ovd_compact (release 4.0). Each has its outline, band plan and stage
-# settings in flow/blocks/BLOCK, and its layout, checks and hand-off set in
-# a build folder of its own. Rules that take a layout build BLOCK's.
-BLOCKS := ovd ovd_compact
+# Three blocks share the stage scripts: the full-size block ovd (release
+# 3.0), the compact derivative ovd_compact (release 4.0) and the low-power
+# derivative ovd_lp (release 5.0). Each has its outline, band plan, memory
+# set and stage settings in flow/blocks/BLOCK, and its layout, checks and
+# hand-off set in a build folder of its own. Rules that take a layout build
+# BLOCK's.
+BLOCKS := ovd ovd_compact ovd_lp
 BLOCK  ?= ovd
 ifeq ($(filter $(BLOCK),$(BLOCKS)),)
 $(error BLOCK is $(BLOCK), not one of $(BLOCKS))
 endif
 BLOCK_BUILD_ovd         := $(BUILD)
 BLOCK_BUILD_ovd_compact := $(BUILD)/ovd_compact
+BLOCK_BUILD_ovd_lp      := $(BUILD)/ovd_lp
 BLOCK_BUILD             := $(BLOCK_BUILD_$(BLOCK))
+
+# The full-size and compact blocks share one design file and synthesized
+# netlist. The low-power derivative has RTL of its own for the slab, so its
+# design file, netlist, bench and proofs are built in its own folder.
+DESIGN_FILE_ovd         := design.json
+DESIGN_FILE_ovd_compact := design.json
+DESIGN_FILE_ovd_lp      := design_lp.json
+DESIGN_BUILD_ovd         := $(BUILD)
+DESIGN_BUILD_ovd_compact := $(BUILD)
+DESIGN_BUILD_ovd_lp      := $(BUILD)/ovd_lp
+export DESIGN_FILE      := $(DESIGN_FILE_$(BLOCK))
+DESIGN_BUILD            := $(DESIGN_BUILD_$(BLOCK))
+
+# SRAM masters of each block's memory set, slab bank first
+SRAM_MACROS_ovd         := fakeram_256x64 fakeram7_64x256
+SRAM_MACROS_ovd_compact := fakeram_256x64 fakeram7_64x256
+SRAM_MACROS_ovd_lp      := fakeram_256x128 fakeram7_64x256
+export SRAM_MACROS      := $(SRAM_MACROS_$(BLOCK))
+
+# The SRAM set as the views and the hand-off manifest name it
+MEMORY_SET_ovd         := 8 fakeram_256x64 and 1 fakeram7_64x256
+MEMORY_SET_ovd_compact := 8 fakeram_256x64 and 1 fakeram7_64x256
+MEMORY_SET_ovd_lp      := 4 fakeram_256x128 and 1 fakeram7_64x256
+MEMORY_SET             := $(MEMORY_SET_$(BLOCK))
 
 SHELL := bash
 .SHELLFLAGS := -euo pipefail -c
@@ -42,13 +68,13 @@ SHELL := bash
 .SUFFIXES:
 
 # --------------------------------------------------------------------------
-# Sources, read from design.json
+# Sources, read from the block's design file
 # --------------------------------------------------------------------------
 
-RTL_FILES    := $(shell scripts/design_field files)
-TB_FILES     := $(shell scripts/design_field bench.files)
-TB_TOP       := $(shell scripts/design_field bench.top)
-MACRO_MODELS := macros/fakeram_256x64.sv macros/fakeram7_64x256.sv
+RTL_FILES    := $(shell DESIGN_FILE=$(DESIGN_FILE) scripts/design_field files)
+TB_FILES     := $(shell DESIGN_FILE=$(DESIGN_FILE) scripts/design_field bench.files)
+TB_TOP       := $(shell DESIGN_FILE=$(DESIGN_FILE) scripts/design_field bench.top)
+MACRO_MODELS := $(foreach macro,$(SRAM_MACROS),macros/$(macro).sv)
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CASE_FILES    = $(wildcard tests/cases/*/*.hex)
 
@@ -59,12 +85,12 @@ SHIFT_SDC := constraints/ovd_shift.sdc
 # Stage folders and results
 # --------------------------------------------------------------------------
 
-STAMPS        := $(BUILD)/stamps
-SYNTH_DIR     := $(BUILD)/synth
+STAMPS        := $(DESIGN_BUILD)/stamps
+SYNTH_DIR     := $(DESIGN_BUILD)/synth
 NETLIST       := $(SYNTH_DIR)/$(TOP).synth.v
 LAYOUT_DIR    := $(BLOCK_BUILD)/layout
 LAYOUT_STAMPS := $(BLOCK_BUILD)/stamps
-BENCH_DIR     := $(BUILD)/bench
+BENCH_DIR     := $(DESIGN_BUILD)/bench
 SIGNOFF_RUN    = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
 
 # The two sign-off configurations of each block's one layout and the clk
@@ -72,15 +98,19 @@ SIGNOFF_RUN    = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS)
 # first.
 CONFIGS_ovd         := ovd_1200 ovd
 CONFIGS_ovd_compact := ovd_compact_1200 ovd_compact
+CONFIGS_ovd_lp      := ovd_lp_1200 ovd_lp
 CONFIGS             := $(CONFIGS_$(BLOCK))
 PERIOD_ovd_1200         := 833
 PERIOD_ovd              := 938
 PERIOD_ovd_compact_1200 := 833
 PERIOD_ovd_compact      := 938
+PERIOD_ovd_lp_1200      := 833
+PERIOD_ovd_lp           := 938
 
 # Release of each block, named in its views and hand-off manifest
 RELEASE_ovd         := 3.0
 RELEASE_ovd_compact := 4.0
+RELEASE_ovd_lp      := 5.0
 RELEASE             := $(RELEASE_$(BLOCK))
 
 # A stamp holds the hash of its stage's inputs and changes only with them.
@@ -111,10 +141,11 @@ synth: $(NETLIST)
 # Testbench
 # --------------------------------------------------------------------------
 
-# Every run of design.json in Verilator, then the workload in the simulator.
+# Every run of the design file in Verilator, then the workload in the
+# simulator.
 bench: bench-verilator bench-sim
 
-STAMP_bench := $(RTL_FILES) $(MACRO_MODELS) $(TB_FILES) design.json
+STAMP_bench := $(RTL_FILES) $(MACRO_MODELS) $(TB_FILES) $(DESIGN_FILE)
 
 $(BENCH_DIR)/verilator/V$(TB_TOP): $(STAMPS)/bench.sha
 	rm -rf $(BENCH_DIR)/verilator
@@ -138,10 +169,11 @@ bench-verilator: $(BENCH_DIR)/runs.pass
 # bit 7. At about 4.5 million cycles it is too long for the sign-off bench
 # and its repeats on the netlists, so its case is generated into the build
 # folder and it runs here, in Verilator on the RTL.
-TALL_CASES := $(BUILD)/cases
+TALL_CASES := $(DESIGN_BUILD)/cases
 
 $(TALL_CASES)/tall/meta.hex: model/gen_cases.py model/ovd_model.py
-	python3 model/gen_cases.py --tall --output $(TALL_CASES) > $(BUILD)/cases_tall.log
+	mkdir -p $(DESIGN_BUILD)
+	python3 model/gen_cases.py --tall --output $(TALL_CASES) > $(DESIGN_BUILD)/cases_tall.log
 
 bench-tall: $(BENCH_DIR)/verilator/V$(TB_TOP) $(TALL_CASES)/tall/meta.hex
 	scripts/bench_runs $(BENCH_DIR)/verilator/V$(TB_TOP) $(BENCH_DIR)/tall "+test=tall +cases=$(TALL_CASES)/"
@@ -171,7 +203,9 @@ early: $(PLACED_DEF)
 # No cell may have two inputs on one net, in the synthesized netlist or in
 # the final one. The full-size footprint is release 1.2's, pin for pin. The
 # compact derivative keeps release 1.2's edges, layers and order at its own
-# outline, and its pins are those of views/4.0 once committed.
+# outline, and its pins are those of views/4.0 once committed. The
+# low-power derivative takes release 4.0's place, so its pins are those of
+# views/4.0, pin for pin.
 TIES_NETLIST  ?= $(NETLIST)
 TIES_DIR      := $(BLOCK_BUILD)/checks/ties
 PIN_LEF       ?= $(VIEW_LEF)
@@ -190,6 +224,8 @@ check-ties: $(filter $(NETLIST),$(TIES_NETLIST))
 check-pins: $(PIN_LEF)
 ifeq ($(BLOCK),ovd)
 	python3 checks/pin_compare.py $(PIN_LEF) --reference $(PIN_REFERENCE)
+else ifeq ($(BLOCK),ovd_lp)
+	python3 checks/pin_compare.py $(PIN_LEF) --reference $(COMPACT_LEF)
 else
 	python3 checks/pin_compare.py $(PIN_LEF) --reference $(PIN_REFERENCE) --placement order --size $(DIE_SIZE)
 	if [[ -f $(COMPACT_LEF) ]]; then python3 checks/pin_compare.py $(PIN_LEF) --reference $(COMPACT_LEF); \
@@ -208,18 +244,24 @@ check-hold-cells:
 # --------------------------------------------------------------------------
 
 CI_STEPS := signoff-ci bench-tall synth check-ties layout equivalence early floorplan-check \
-            compact-layout compact-early compact-floorplan-check
+            compact-layout compact-early compact-floorplan-check \
+            lp-signoff-ci lp-synth lp-check-ties lp-layout lp-equivalence lp-early lp-floorplan-check
 
-# A rule of the compact derivative, from a rule name with compact- ahead
+# A rule of a derivative, from a rule name with compact- or lp- ahead
 compact-%:
 	$(MAKE) --no-print-directory $* BLOCK=ovd_compact
+
+lp-%:
+	$(MAKE) --no-print-directory $* BLOCK=ovd_lp
 
 # Coverage and mutants do not depend on the clock, so the 1.2 GHz grade
 # runs its lock, design file and bench only.
 signoff-ci:
 	@status=0; \
-	$(call SIGNOFF_RUN,ovd) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_ovd || status=1; \
-	$(call SIGNOFF_RUN,ovd_1200) --only lock,design,bench --out $(BUILD)/signoff/ci_ovd_1200 || status=1; \
+	$(call SIGNOFF_RUN,$(lastword $(CONFIGS))) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci_$(lastword $(CONFIGS)) || status=1; \
+	$(call SIGNOFF_RUN,$(firstword $(CONFIGS))) --only lock,design,bench \
+	    --out $(BUILD)/signoff/ci_$(firstword $(CONFIGS)) || status=1; \
 	exit $$status
 
 # Each step runs on after a failure, as far as its own inputs allow, so that
@@ -245,11 +287,12 @@ SIGNOFF_SPEF   := $(BUILD)/signoff/$(firstword $(CONFIGS))/parasitics
 # Checks that time the layout against a clock run once for each grade, in
 # a folder of the grade's own. The others run once for each block, but for
 # the four-state reset, which simulates the RTL and runs with the full-size
-# block.
+# block. The low-power derivative has RTL of its own and runs it too.
 PERIOD_CHECKS      := check-clocks check-abutment check-views
 OWN_CHECKS_ovd     := check-vt check-xprop check-scan floorplan-check equivalence-routed check-pins check-ties \
                       check-hold-cells
 OWN_CHECKS_ovd_compact := $(filter-out check-xprop,$(OWN_CHECKS_ovd))
+OWN_CHECKS_ovd_lp  := $(OWN_CHECKS_ovd)
 OWN_CHECKS         := $(OWN_CHECKS_$(BLOCK))
 
 # The hand-off views are written from sign-off's extraction of each
@@ -259,6 +302,7 @@ OWN_CHECKS         := $(OWN_CHECKS_$(BLOCK))
 # which equals that of the 1.066 GHz run.
 SIGNOFF_EXTRACTION_ovd         := $(BUILD)/signoff/extraction
 SIGNOFF_EXTRACTION_ovd_compact := $(BUILD)/signoff/extraction_ovd_compact
+SIGNOFF_EXTRACTION_ovd_lp      := $(BUILD)/signoff/extraction_ovd_lp
 SIGNOFF_EXTRACTION             := $(SIGNOFF_EXTRACTION_$(BLOCK))
 COMMITTED_VIEWS                := views/$(RELEASE)
 SIGNOFF_SUMMARY                := $(BLOCK_BUILD)/signoff_summary_$(BLOCK).txt
@@ -268,9 +312,10 @@ OWN_CHECK_ARGS = SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v TIES_NETLIST=$(LAYOUT_DIR)/
     ABUTMENT_LIB_SS=$(COMMITTED_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(COMMITTED_VIEWS)/ovd_ff.lib \
     $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}
 
-# Both blocks from one synthesis, the full-size block first. Each block's
-# layout, views, sign-offs and own checks run on after a failure of the
-# other.
+# Every block, the full-size block first: the full-size and compact blocks
+# from one synthesis, the low-power derivative from its own. Each block's
+# layout, views, sign-offs and own checks run on after a failure of
+# another.
 signoff:
 	@status=0; \
 	git rev-parse --short HEAD > $(BUILD)/commit.txt; \
@@ -331,7 +376,8 @@ signoff-block: $(NETLIST) $(LAYOUT_DIR)/finish.def $(FINAL_GDS) $(LAYOUT_DIR)/fi
 	exit $$status
 
 # The committed views are copies of the views that make signoff wrote,
-# whose header names the commit of the layout's sources.
+# whose header names the commit of the layout's sources. A view that equals
+# the committed one keeps its header (scripts/view_header).
 # The rule builds nothing, so that views of another extraction never stand
 # in for them.
 commit-views:
@@ -354,7 +400,7 @@ HANDOFF_RUN    ?= $(notdir $(realpath $(BUILD)))
 HANDOFF_DIR    := $(BLOCK_BUILD)/handoff
 HANDOFF_LAYOUT := $(LAYOUT_DIR)
 HANDOFF_SPEF   := $(SIGNOFF_SPEF)
-HANDOFF_FLAGS  := --release $(RELEASE) --outline $(DIE_SIZE)
+HANDOFF_FLAGS  := --release $(RELEASE) --outline $(DIE_SIZE) --memory '$(MEMORY_SET)'
 HANDOFF_VIEWS  := $(foreach corner,ss tt ff,$(HANDOFF_LAYOUT)/$(TOP)_$(corner).lib) $(HANDOFF_LAYOUT)/$(TOP).lef
 HANDOFF_WORK   := $(BLOCK_BUILD)/$(notdir $(HANDOFF_DIR))_sdc
 HANDOFF_LOG    := $(BLOCK_BUILD)/$(notdir $(HANDOFF_DIR))_netlist.log
@@ -395,6 +441,7 @@ handoff: $(HANDOFF_LAYOUT)/$(TOP).gds $(HANDOFF_LAYOUT)/finish.def
 # generated by this rule.
 README_PICTURE_ovd         := doc/images/ovd_routed.png
 README_PICTURE_ovd_compact := doc/images/ovd_compact_routed.png
+README_PICTURE_ovd_lp      := doc/images/ovd_lp_routed.png
 README_PICTURE             := $(README_PICTURE_$(BLOCK))
 
 readme-picture: $(LAYOUT_DIR)/finish.png

@@ -47,7 +47,7 @@ if {$corner ni {ss ff}} { fail "CLOCK_CORNER must be ss or ff, not $corner" }
 set lib_dir  $platform_dir/lib/NLDM
 set lef_dir  $platform_dir/lef
 set process  [string toupper $corner]
-set macros   {fakeram_256x64 fakeram7_64x256}
+set macros   $::env(SRAM_MACROS)
 
 foreach flavor {RVT LVT SLVT SRAM} {
     foreach group {AO INVBUF OA SIMPLE} {

@@ -42,7 +42,7 @@ foreach flavor {RVT LVT SLVT SRAM} {
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
-foreach macro {fakeram_256x64 fakeram7_64x256} { read_liberty $lib_dir/$macro.lib }
+foreach macro $::env(SRAM_MACROS) { read_liberty $lib_dir/$macro.lib }
 read_verilog $::env(PATH_NETLIST)
 link_design ovd
 

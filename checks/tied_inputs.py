@@ -11,7 +11,8 @@ import re
 import sys
 from collections import defaultdict
 
-MACROS = ("fakeram_256x64", "fakeram7_64x256")
+# The block's SRAM masters, as make exports them
+MACROS = tuple(os.environ.get("SRAM_MACROS", "").split())
 FLAVORS = ("RVT", "LVT", "SLVT")
 GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 SCAN_PORTS = "scan_en,test_mode,scan_in"
@@ -201,6 +202,8 @@ def default_liberty(lib_dir):
             if not found:
                 broken(f"no {group} {flavor} Liberty at SS in {lib_dir}")
             paths.append(found[-1])
+    if not MACROS:
+        broken("no SRAM masters in SRAM_MACROS")
     for macro in MACROS:
         path = f"{lib_dir}/{macro}.lib"
         if not os.path.exists(path):

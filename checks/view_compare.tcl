@@ -64,7 +64,7 @@ if {$side eq "block"} {
         }
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
     }
-    foreach macro {fakeram_256x64 fakeram7_64x256} { read_liberty $lib_dir/$macro.lib }
+    foreach macro $::env(SRAM_MACROS) { read_liberty $lib_dir/$macro.lib }
     read_verilog $netlist_file
     link_design ovd
     read_spef $spef_file
@@ -111,7 +111,7 @@ set_propagated_clock [get_clocks $register_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 if {$side eq "block"} {
-    set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+    set sram_cells [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]
     set_timing_derate -cell_delay -early 0.90 $sram_cells
     set_timing_derate -cell_delay -late  1.10 $sram_cells
 }

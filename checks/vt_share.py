@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -16,7 +17,7 @@ FLAVOR_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 # Physical cells carry no logic and are left out of the share.
 PHYSICAL_PREFIXES = ("FILLER", "TAPCELL", "DECAP")
 
-DEFAULT_MACROS = "fakeram_256x64,fakeram7_64x256"
+DEFAULT_MACROS = ",".join(os.environ.get("SRAM_MACROS", "").split())
 
 
 def fail(message):
@@ -105,6 +106,8 @@ def main():
     parser.add_argument("--macros", default=DEFAULT_MACROS, help="masters that are not standard cells")
     args = parser.parse_args()
     macros = set(filter(None, args.macros.split(",")))
+    if not macros:
+        fail("no SRAM masters: set --macros or SRAM_MACROS")
 
     try:
         if args.design.endswith(".def"):

@@ -19,7 +19,7 @@ set lef_dir $platform_dir/lef
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavor {R L SL SRAM} { read_lef $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
-foreach macro {fakeram_256x64 fakeram7_64x256} { read_lef $lef_dir/$macro.lef }
+foreach macro $::env(SRAM_MACROS) { read_lef $lef_dir/$macro.lef }
 read_def $def_file
 
 # Physical cells carry no logic and stay out of the netlist.

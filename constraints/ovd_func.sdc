@@ -47,8 +47,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM views are typical only, so their own delays take 10%.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+# The SRAM views are typical only, so their own delays take 10%. The
+# macros are found by their masters in the netlist, so the same files serve
+# every block's memory set.
+set sram_cells [get_lib_cells -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late  1.10 $sram_cells
 

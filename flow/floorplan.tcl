@@ -122,19 +122,20 @@ proc insts_of {master_name} {
 # --------------------------------------------------------------------------
 
 set banks [insts_of $bank_master]
-if {[llength $banks] != 8} { fail "expected 8 $bank_master instances, found [llength $banks]" }
+if {[llength $banks] != $bank_count} { fail "expected $bank_count $bank_master instances, found [llength $banks]" }
+set column_banks [expr {$bank_count / 2}]
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_width  [um [$bank_master_db getWidth]]
 set bank_height [um [$bank_master_db getHeight]]
 
-# Two columns of four, with the 6 um channel between them for the clock
-# trunk and its buffers. A pin on a bank's lower edge is too close to the
-# obstruction of the bank below, so banks stand two M4 pitches apart, which
-# also keeps their pins on tracks.
+# Two columns of half the banks each, with the 6 um channel between them
+# for the clock trunk and its buffers. A pin on a bank's lower edge is too
+# close to the obstruction of the bank below, so banks stand two M4 pitches
+# apart, which also keeps their pins on tracks.
 set m4_pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
 set bank_gap [expr {2 * $m4_pitch}]
 set bank_pitch [expr {$bank_height + $bank_gap}]
-set column_height [expr {4 * $bank_pitch - $bank_gap}]
+set column_height [expr {$column_banks * $bank_pitch - $bank_gap}]
 set core_middle   [expr {($core_x0 + $core_x1) / 2}]
 set west_x [snap [expr {$core_middle - $trunk_channel / 2 - $bank_width}] $site_width $core_x0]
 set east_x [snap [expr {$core_middle + $trunk_channel / 2}] $site_width $core_x0]
@@ -145,14 +146,17 @@ if {$column_height > $band_top(slab) - $band_bottom(slab)} {
 }
 set column_bottom [snap [expr {$slab_middle - $column_height / 2}] $row_height $core_y0]
 
-# Banks 0 to 3 go west and 4 to 7 east, each column numbered north first.
-foreach bank $banks index {0 1 2 3 4 5 6 7} {
-    set y [expr {$column_bottom + (3 - $index % 4) * $bank_pitch}]
-    if {$index < 4} {
+# The first half of the banks goes west and the rest east, each column
+# numbered north first.
+set index 0
+foreach bank $banks {
+    set y [expr {$column_bottom + ($column_banks - 1 - $index % $column_banks) * $bank_pitch}]
+    if {$index < $column_banks} {
         place_macro -macro_name $bank -location [list $west_x $y] -orientation R0
     } else {
         place_macro -macro_name $bank -location [list $east_x $y] -orientation MY
     }
+    incr index
 }
 
 # --------------------------------------------------------------------------

@@ -31,8 +31,8 @@ set_thread_count $thread_count
 # Block settings
 # --------------------------------------------------------------------------
 
-# The full-size block and the compact derivative share every stage script.
-# Each has its outline, band plan and stage settings in a folder of its own.
+# Every block shares the stage scripts. Each has its outline, band plan,
+# memory set and stage settings in a folder of its own.
 set block_name [setting BLOCK ""]
 set block_dir  $flow_dir/blocks/$block_name
 if {$block_name eq "" || ![file isdirectory $block_dir]} { fail "BLOCK '$block_name' names no folder in $flow_dir/blocks" }
@@ -44,6 +44,7 @@ proc block_settings {stage} {
 }
 
 block_settings outline
+block_settings macros
 
 # --------------------------------------------------------------------------
 # Physical views
@@ -55,8 +56,6 @@ set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set bank_master   fakeram_256x64
-set weight_master fakeram7_64x256
 set macro_lefs [list $lef_dir/$bank_master.lef $lef_dir/$weight_master.lef]
 
 # --------------------------------------------------------------------------

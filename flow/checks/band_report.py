@@ -37,7 +37,7 @@ def main():
 
     lef_dir = os.path.join(args.platform, "lef")
     macros = read_lef_macros(sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-                             + [os.path.join(lef_dir, name + ".lef") for name in ("fakeram_256x64", "fakeram7_64x256")])
+                             + sorted(glob.glob(os.path.join(lef_dir, "fakeram*.lef"))))
     design = read_def(args.def_file)
     synthesized = read_netlist_masters(args.netlist)
 

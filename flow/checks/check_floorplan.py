@@ -24,8 +24,6 @@ ASPECT = 3.5
 BAND_NAMES = ("north", "slab", "compute", "south")
 BAND_TOLERANCE = 0.01
 ROW_HEIGHT = 0.27
-BANK = "fakeram_256x64"
-WEIGHTS = "fakeram7_64x256"
 SPARE_PREFIX = "spare_"
 
 
@@ -104,6 +102,20 @@ def read_def(path):
             r"(?:ROUTED|NEW)\s+(M\d+)\s+(?:TAPER\w*\s+)?\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s+(?:\(|RECT)",
             section.group(1)))
     return design
+
+
+def read_macro_set(path):
+    """Slab bank master, bank count and weight master of a block's settings."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] == "set":
+                values[words[1]] = words[2]
+    missing = [name for name in ("bank_master", "bank_count", "weight_master") if name not in values]
+    if missing:
+        sys.exit(f"check_floorplan: {path} sets no {', '.join(missing)}")
+    return values["bank_master"], int(values["bank_count"]), values["weight_master"]
 
 
 def read_record(path):
@@ -226,6 +238,7 @@ def check(args, report):
     macros = read_lef_macros(lefs)
     design = read_def(args.def_file)
     record, band_lines, unparsed = read_record(args.outline)
+    bank_master, bank_count, weight_master = read_macro_set(args.macros)
 
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     die_width = die_x1 - die_x0
@@ -258,10 +271,14 @@ def check(args, report):
     report.rule("placed utilization", True, f"{100 * placed_area / core_area:.1f}% with taps, buffers and scan")
 
     # Macros
-    banks = {n: c for n, c in components.items() if c["master"] == BANK}
-    weights = {n: c for n, c in components.items() if c["master"] == WEIGHTS}
-    report.rule("macro count", len(banks) == 8 and len(weights) == 1,
-                f"{len(banks)} slab banks, {len(weights)} weight SRAM")
+    banks = {n: c for n, c in components.items() if c["master"] == bank_master}
+    weights = {n: c for n, c in components.items() if c["master"] == weight_master}
+    others = sorted({c["master"] for c in components.values()
+                     if c["master"] in macros and macros[c["master"]]["class"] == "BLOCK"}
+                    - {bank_master, weight_master})
+    report.rule("macro count", len(banks) == bank_count and len(weights) == 1 and not others,
+                f"{len(banks)} slab banks of {bank_master} against {bank_count}, {len(weights)} weight SRAM"
+                + (f", other macros {', '.join(others)}" if others else ""))
 
     # Bands as the floorplan recorded them
     bands, faults = band_plan(band_lines, core_y0, core_y1)
@@ -291,7 +308,7 @@ def check(args, report):
             if component["master"] not in macros or component["master"].startswith(("FILLER", "DECAP")):
                 continue
             width, height = macros[component["master"]]["size"]
-            if component["master"] in (BANK, WEIGHTS):
+            if component["master"] in (bank_master, weight_master):
                 free -= width * max(0.0, min(high, component["y"] + height) - max(low, component["y"]))
             elif low <= component["y"] < high:
                 cells += width * height
@@ -302,7 +319,8 @@ def check(args, report):
     middle = (die_x0 + die_x1) / 2
     west = sorted((n for n, c in banks.items() if c["x"] < middle), key=lambda n: -components[n]["y"])
     east = sorted((n for n, c in banks.items() if c["x"] >= middle), key=lambda n: -components[n]["y"])
-    report.rule("bank columns", len(west) == 4 and len(east) == 4, f"{len(west)} west, {len(east)} east")
+    report.rule("bank columns", len(west) == bank_count // 2 and len(east) == bank_count // 2,
+                f"{len(west)} west, {len(east)} east")
     for name in west:
         report.rule("bank orientation", ORIENT_NAMES[components[name]["orient"]] == "R0"
                     and pin_side(components[name], macros) == "west",
@@ -335,7 +353,7 @@ def check(args, report):
     macro_boxes = [placed_box(c, macros) for c in list(banks.values()) + list(weights.values())]
     intruders = []
     for name, component in components.items():
-        if component["master"] in (BANK, WEIGHTS) or component["master"] not in macros:
+        if component["master"] in (bank_master, weight_master) or component["master"] not in macros:
             continue
         box = placed_box(component, macros)
         for macro in macro_boxes:
@@ -426,6 +444,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan and scan rules.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--macros", required=True, help="the block's memory set (flow/blocks/BLOCK/macros.tcl)")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))

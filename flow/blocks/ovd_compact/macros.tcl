@@ -1,0 +1,8 @@
+# ==========================================================================
+# macros.tcl    Memory set of the compact derivative
+# ==========================================================================
+
+# Eight slab banks in two columns and the weight SRAM
+set bank_master   fakeram_256x64
+set bank_count    8
+set weight_master fakeram7_64x256
