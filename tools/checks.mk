@@ -7,7 +7,7 @@ CHECKS_LAYOUT  ?= $(LAYOUT_DIR)
 CHECK_THREADS  ?= 2
 CHECK_TIMEOUT  ?= 1800
 STDCELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CHECK_MACROS   ?= macros/fakeram_256x64.sv macros/fakeram7_64x256.sv
+CHECK_MACROS   ?= $(MACRO_MODELS)
 
 # The speed grade that the period checks time, by its clk period in ps:
 # the build's own unless a rule asks for the other grade.

@@ -29,7 +29,7 @@ LAYPNR = env $(LAYOUT_ENV) laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 # an input of its stamp, next to the scripts, the block's settings and the
 # constraints. The stamps of a block's layout lie in its own build folder.
 BLOCK_SETTINGS := flow/blocks/$(BLOCK)
-LAYOUT_COMMON  := flow/setup.tcl flow/cell_set.tcl $(BLOCK_SETTINGS)/outline.tcl
+LAYOUT_COMMON  := flow/setup.tcl flow/cell_set.tcl $(BLOCK_SETTINGS)/outline.tcl $(BLOCK_SETTINGS)/macros.tcl
 
 STAMP_layout_floorplan := $(LAYOUT_COMMON) flow/floorplan.tcl $(NETLIST) $(FUNC_SDC)
 STAMP_layout_pins      := $(LAYOUT_COMMON) flow/pins.tcl $(FUNC_SDC) $(LAYOUT_DIR)/floorplan.odb
@@ -116,7 +116,7 @@ layout-finish: $(FINAL_GDS)
 
 floorplan-check: $(PLACED_DEF)
 	python3 flow/checks/check_floorplan.py --def $(PLACED_DEF) --outline $(LAYOUT_DIR)/outline.txt \
-	    --chains $(LAYOUT_DIR)/scan_chains.txt --setup flow/setup.tcl
+	    --macros $(BLOCK_SETTINGS)/macros.tcl --chains $(LAYOUT_DIR)/scan_chains.txt --setup flow/setup.tcl
 
 # Placed timing in scan shift
 shift-timing: $(LAYOUT_DIR)/place.odb
@@ -172,11 +172,11 @@ $(LAYOUT_DIR)/ovd_%.lib: $(LAYOUT_STAMPS)/view_%.sha
 	    -log $(LAYOUT_DIR)/logs/view_$*.log flow/views.tcl > $(LAYOUT_DIR)/logs/view_$*.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_$*.out; rm -f $@; exit 1; }
 	test -s $@
-	scripts/view_header $@ $(RELEASE) $(DIE_SIZE)
+	scripts/view_header $@ $(RELEASE) $(DIE_SIZE) '$(MEMORY_SET)' $(COMMITTED_VIEWS)
 
 $(VIEW_LEF): $(LAYOUT_STAMPS)/view_lef.sha
 	env $(LAYOUT_ENV) TIMING_CORNERS=ss laypnr -exit -no_splash -threads $(LAYOUT_THREADS) \
 	    -log $(LAYOUT_DIR)/logs/view_lef.log flow/abstract.tcl > $(LAYOUT_DIR)/logs/view_lef.out 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/logs/view_lef.out; rm -f $@; exit 1; }
 	test -s $@
-	scripts/view_header $@ $(RELEASE) $(DIE_SIZE)
+	scripts/view_header $@ $(RELEASE) $(DIE_SIZE) '$(MEMORY_SET)' $(COMMITTED_VIEWS)

@@ -12,8 +12,9 @@ set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 # Libraries, slow corner
 # --------------------------------------------------------------------------
 
-# LVT is read first and sets the units (ps, fF). The SRAM views come last
-# because they are written in ns and pF.
+# LVT is read first and sets the units (ps, fF). The SRAM views of the
+# block's memory set (SRAM_MACROS) come last because they are written in ns
+# and pF.
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavor {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
@@ -22,8 +23,9 @@ foreach flavor {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+foreach macro $env(SRAM_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
 
 # --------------------------------------------------------------------------
 # Cell choices

@@ -11,7 +11,7 @@ SLOW_LIBS := $(foreach flavor,LVT RVT SLVT, \
     $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
-    $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+    $(foreach macro,$(SRAM_MACROS),$(LIB_DIR)/$(macro).lib)
 
 # --------------------------------------------------------------------------
 # Synthesis: gatesyn
@@ -23,7 +23,8 @@ CLOCK_GATE_MIN_BITS ?= 16
 export CLOCK_GATE_MIN_BITS
 
 STAMP_synth      := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/cell_set.tcl
-STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH) CLK_PERIOD_PS=$(CLK_PERIOD_PS) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS)
+STAMP_TEXT_synth := ARRAY_WIDTH=$(ARRAY_WIDTH) CLK_PERIOD_PS=$(CLK_PERIOD_PS) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+                    SRAM_MACROS=$(SRAM_MACROS)
 
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
@@ -39,9 +40,9 @@ $(NETLIST): $(STAMPS)/synth.sha
 # Simulator: Poppy, four-state
 # --------------------------------------------------------------------------
 
-SIM_DIR := $(BUILD)/sim
+SIM_DIR := $(DESIGN_BUILD)/sim
 
-STAMP_sim := $(RTL_FILES) $(MACRO_MODELS) $(TB_FILES) $(CASE_FILES) design.json
+STAMP_sim := $(RTL_FILES) $(MACRO_MODELS) $(TB_FILES) $(CASE_FILES) $(DESIGN_FILE)
 
 $(SIM_DIR)/workload.pass: $(STAMPS)/sim.sha
 	rm -rf $(SIM_DIR)
@@ -63,7 +64,7 @@ bench-sim: $(SIM_DIR)/workload.pass
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with the inputs one level below.
-EQCHECK_DIR      := $(BUILD)/eqcheck
+EQCHECK_DIR      := $(DESIGN_BUILD)/eqcheck
 EQUIVALENCE_PASS := $(EQCHECK_DIR)/pass
 SCAN_OUTPUTS     := scan_out
 EQCHECK_WALL     ?= 1200
