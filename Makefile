@@ -188,12 +188,17 @@ layout: $(PLACED_DEF)
 equivalence: $(EQUIVALENCE_PASS)
 
 # Constraints and taps of the placed design, at every mode and corner of
-# both grades
+# both grades. The two runs go side by side, each with its own folder and
+# log, and the logs are printed after both.
 early: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for config in $(CONFIGS); do \
-	    $(call SIGNOFF_RUN,$$config) --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$config || status=1; \
+	    $(call SIGNOFF_RUN,$$config) --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$config \
+	        > $(BUILD)/signoff/early_$$config.log 2>&1 & \
 	done; \
+	for config in $(CONFIGS); do wait -n || status=1; done; \
+	cat $(foreach config,$(CONFIGS),$(BUILD)/signoff/early_$(config).log); \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -255,13 +260,17 @@ lp-%:
 	$(MAKE) --no-print-directory $* BLOCK=ovd_lp
 
 # Coverage and mutants do not depend on the clock, so the 1.2 GHz grade
-# runs its lock, design file and bench only.
+# runs its lock, design file and bench only, beside the other grade.
 signoff-ci:
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(call SIGNOFF_RUN,$(lastword $(CONFIGS))) --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/ci_$(lastword $(CONFIGS)) || status=1; \
+	    --out $(BUILD)/signoff/ci_$(lastword $(CONFIGS)) > $(BUILD)/signoff/ci_$(lastword $(CONFIGS)).log 2>&1 & \
 	$(call SIGNOFF_RUN,$(firstword $(CONFIGS))) --only lock,design,bench \
-	    --out $(BUILD)/signoff/ci_$(firstword $(CONFIGS)) || status=1; \
+	    --out $(BUILD)/signoff/ci_$(firstword $(CONFIGS)) > $(BUILD)/signoff/ci_$(firstword $(CONFIGS)).log 2>&1 & \
+	wait -n || status=1; \
+	wait -n || status=1; \
+	cat $(foreach config,$(CONFIGS),$(BUILD)/signoff/ci_$(config).log); \
 	exit $$status
 
 # Each step runs on after a failure, as far as its own inputs allow, so that
