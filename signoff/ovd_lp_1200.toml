@@ -17,6 +17,13 @@ related_clocks = [["clk", "clk_axi"]]
 [vars]
 build = "build"
 
+# Halo pair bench
+[[extra_bench]]
+top      = "ovd_lp_tb"
+files    = ["tb/ovd_tb_pkg.sv", "tb/ovd_tb_axi_master.sv", "tb/ovd_tb_feature_source.sv",
+            "tb/ovd_tb_record_sink.sv", "tests/bench/ovd_lp_tb_link.sv", "tests/bench/ovd_lp_tb.sv"]
+plusargs = ["+test=pair_gap", "+test=pair_reset", "+test=row_complete"]
+
 # --------------------------------------------------------------------------
 # Files
 # --------------------------------------------------------------------------
