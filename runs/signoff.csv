@@ -117,3 +117,45 @@ ovd_compact_1200,synth_cells,34463
 ovd_compact_1200,timed_endpoints,37140
 ovd_compact_1200,voxel_channel_cycles,217.4
 ovd_compact_1200,wire_length_um,356150
+ovd_lp,bench_array_width,4
+ovd_lp,bench_cycles,144980
+ovd_lp,bench_cycles_per_voxel,54.35
+ovd_lp,bench_voxel_channel_cycles,217.39
+ovd_lp,bench_workload_end_ns,135934
+ovd_lp,bench_workload_start_ns,5431.49
+ovd_lp,block_energy_pj,41.2583
+ovd_lp,cell_area_um2,5917.7
+ovd_lp,core_area_um2,18261.5
+ovd_lp,die_area_um2,18988.2
+ovd_lp,excepted_endpoints,0
+ovd_lp,exceptions,4
+ovd_lp,hold_slack_ns,0.011495
+ovd_lp,logic_energy_pj,8.19806
+ovd_lp,period_ns,0.938
+ovd_lp,power_mw,43.9853
+ovd_lp,setup_slack_ns,0.032972
+ovd_lp,synth_cells,34704
+ovd_lp,timed_endpoints,37588
+ovd_lp,voxel_channel_cycles,217.4
+ovd_lp,wire_length_um,331662
+ovd_lp_1200,bench_array_width,4
+ovd_lp_1200,bench_cycles,144980
+ovd_lp_1200,bench_cycles_per_voxel,54.35
+ovd_lp_1200,bench_voxel_channel_cycles,217.39
+ovd_lp_1200,bench_workload_end_ns,120718
+ovd_lp_1200,bench_workload_start_ns,4823.49
+ovd_lp_1200,block_energy_pj,41.1834
+ovd_lp_1200,cell_area_um2,5917.7
+ovd_lp_1200,core_area_um2,18261.5
+ovd_lp_1200,die_area_um2,18988.2
+ovd_lp_1200,excepted_endpoints,0
+ovd_lp_1200,exceptions,4
+ovd_lp_1200,hold_slack_ns,0.011495
+ovd_lp_1200,logic_energy_pj,8.1498
+ovd_lp_1200,period_ns,0.833
+ovd_lp_1200,power_mw,49.4399
+ovd_lp_1200,setup_slack_ns,0.024153
+ovd_lp_1200,synth_cells,34704
+ovd_lp_1200,timed_endpoints,37588
+ovd_lp_1200,voxel_channel_cycles,217.4
+ovd_lp_1200,wire_length_um,331662
