@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--macros", required=True, help="the block's SRAM masters, separated by spaces")
     parser.add_argument("--allow-empty", default="fakeram*")
     args = parser.parse_args()
 
@@ -29,7 +30,7 @@ def main():
     options.lefdef_config.lef_files = (
         [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
         + sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-        + [os.path.join(lef_dir, name + ".lef") for name in ("fakeram_256x64", "fakeram7_64x256")])
+        + [os.path.join(lef_dir, name + ".lef") for name in args.macros.split()])
     options.lefdef_config.macro_resolution_mode = 2
 
     layout = db.Layout()

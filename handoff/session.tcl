@@ -62,7 +62,7 @@ foreach flavor {RVT LVT SLVT} {
     }
     read_liberty [sequential_library $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib]
 }
-foreach macro {fakeram_256x64 fakeram7_64x256} { read_liberty $lib_dir/$macro.lib }
+foreach macro $::env(SRAM_MACROS) { read_liberty $lib_dir/$macro.lib }
 
 # The constraints are written and compared in ps and fF, the units of the
 # libraries.

@@ -17,8 +17,8 @@ set run            [setting HANDOFF_RUN]
 # --------------------------------------------------------------------------
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-             fakeram_256x64 fakeram7_64x256} {
+foreach lef [concat {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a} \
+             $::env(SRAM_MACROS)] {
     read_lef $platform_dir/lef/$lef.lef
 }
 read_def $layout_dir/finish.def
