@@ -134,7 +134,7 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 
 # GDS of the finished layout, merged by KLayout
 $(FINAL_GDS): $(LAYOUT_DIR)/finish.odb flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py --def $(LAYOUT_DIR)/finish.def --gds $@ \
+	$(PYTHON_EXE) flow/merge_gds.py --def $(LAYOUT_DIR)/finish.def --gds $@ --macros '$(SRAM_MACROS)' \
 	    --platform $(FLOW_HOME)/platforms/asap7
 
 # --------------------------------------------------------------------------
