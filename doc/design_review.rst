@@ -419,3 +419,69 @@ the goal, and the floorplan check read back a start of 65.1% from the frozen
 outline. For CD3, the full-size finished DEF of the release run 20 has the
 SHA-256 sum above, and the floorplan check failed on the scaled full-size
 plan at the compact outline (``runs/compact.rst``, section 4).
+
+9 Review of the low-power derivative
+====================================
+
+Release 5.0 holds the slab in four ``fakeram_256x128`` banks at release
+4.0's outline and pins (doc/specification.rst, section 16). Its plan and
+locked limits were reviewed by reading, against release 4.0's figures,
+release 3.0's sign-off power report by instance, the kit's views of both
+slab macros and the released RTL of the slab, halo links, lift and window.
+The halo pair write was worked through a column with gaps, both parity
+slots, a word waiting for its row slot, the window reading a halo cell, a
+core reset in mid-column, the first cycle after a reset, a side whose
+PRESENT bit is clear, and the first and last rows and columns. It was found
+sound, because the receivers take a word only once its row slot is free and
+the window reads only complete rows. The lift's word map, the readers' lane
+selects, bank contention, the throughput against 220, the energy estimate
+of about 41.5 pJ a cycle against the goal of 43.5 pJ, the bank columns in
+the slab band, the macro pin pitch and the count of SRAM inputs that need
+hold delay were found consistent. The faults found are listed in the
+following table.
+
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| ID   | Failing case                                 | Sev.   | Fix                                          | Covered by               |
++======+==============================================+========+==============================================+==========================+
+| LP1  | Both constraints files named the SRAM cells  | medium | Both files find the derated cells by query,  | sign-off's constraint    |
+|      | that take the 10% derate of their            |        | as every ``fakeram`` cell of the netlist, so | checks of all six        |
+|      | typical-only views (``fakeram_256x64`` and   |        | one set of files serves all three blocks,    | configurations, CI's     |
+|      | ``fakeram7_64x256``). On the derivative's    |        | and the full-size and compact blocks keep    | placement of the         |
+|      | netlist the first name matches nothing,      |        | the cells that they derated before.          | derivative, the          |
+|      | which sign-off's constraint check and CI's   |        |                                              | full-size and compact    |
+|      | placement fail on, and the four              |        |                                              | finished DEFs byte-equal |
+|      | ``fakeram_256x128`` banks would be timed     |        |                                              | to releases 3.0 and 4.0  |
+|      | without the derate, 22 ps optimistic on      |        |                                              |                          |
+|      | clock to output, more than release 4.0's     |        |                                              |                          |
+|      | setup margin of +13.8 ps at 1.2 GHz.         |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+| LP2  | The limits counted 4.51 mW for a 256 x 128   | low    | 4.52 mW a bank at 1.2 GHz in the locked      | sign-off's IR-drop check |
+|      | bank at 1.2 GHz, while two of the            |        | limits, so the SRAM load for the IR drop     | of ``ovd_lp_1200``       |
+|      | specification's 256 x 64 banks at that grade |        | stays 22.59 mW.                              |                          |
+|      | take 2 x 2.26 = 4.52 mW, so the SRAM load    |        |                                              |                          |
+|      | for the IR drop fell from 22.59 to 22.55 mW. |        |                                              |                          |
++------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
+
+The constraints now find the derated cells with ``get_lib_cells
+-of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"]``.
+The kit's model of ``fakeram_256x128`` ORs written data into the old word,
+like that of ``fakeram_256x64``, so the project has its own model, in which
+a write replaces the word. This was taken as work for the design, not as a
+fault. The plan put the kept even voxel in the receivers. It was placed in
+the slab's write path instead, one pair register for each receiver, which
+changes none of the cases worked through above and leaves the receivers
+shared with the other blocks.
+
+The runs that cover the findings gave the following results. For LP1,
+sign-off's constraint checks (``sdc``, ``constrained`` and ``exceptions``)
+passed in all six configurations of the release run 22, and CI's placement
+and early sign-off of the derivative passed at both grades. The finished
+DEFs of the full-size and compact blocks in that run had the SHA-256 sums
+``54edc50b...5d0c`` and ``8b4a54f0...ef3b``, those of releases 3.0 and 4.0. For LP2, sign-off's IR-drop check of
+``ovd_lp_1200`` counted 4.52 mW a bank and measured 0.57% on VDD and 0.89%
+on VSS against 3%. The pair write is covered by the derivative's testbench
+runs ``test=pair_gap``, ``test=pair_reset`` and ``test=row_complete`` and
+by the ``odd_follows_even`` assertion. All three runs passed, with no
+assertion failing, in the coverage and mutant checks of run 21. A release
+run holds coverage and mutants to the locked testbench alone and does not
+run them.

@@ -23,8 +23,10 @@ figures in this report come from run 8, the whole sign-off of commit
 ``af197b3``), which the release run 11 (commit ``2b199b6``,
 ``runs/release_1.1.rst``) gave again, and release 1.2 in section 12 with
 those of its release run 14 (commit ``03ed887``). Sections 2 to 10 describe
-release 1.0. Release 2.0, the only release that main builds, is described in
-section 13 with the figures of its release run 16.
+release 1.0. Release 2.0 is described in section 13 with the figures of its
+release run 16. Sections 14 to 16 describe the releases that main builds,
+release 3.0 of the full-size block, release 4.0 of the compact derivative
+and release 5.0 of the low-power derivative.
 
 1.1 Size
 --------
@@ -825,6 +827,15 @@ The ECO stage added 458 of the 594 hold cells and moved or resized no placed
 cell, and sign-off's frozen check passed at both grades. The 16 chains hold
 539 or 540 of the 8,634 flops each, and the 34 spare flops are on none.
 
+Further results of run 18 at both grades are the following. All 11
+testbench runs passed on the RTL, the synthesized and the final netlist.
+The floorplan check found none of the 732 pins on a wrong edge and every
+one of the 132 halo pairs mirrored. Sign-off found no pin over its slew or
+capacitance limit in either mode and no open, short or rule violation, and
+DRC and LVS passed. Its port register skew at SS was 12.2 ps on ``clk`` and
+3.2 ps on ``clk_axi``. The four-state check found the 11 control outputs
+known in all 200 cycles.
+
 Run 18, ``make signoff`` from a clean checkout of the release commit
 ``4558087`` with an empty build folder, gave SIGNOFF PASS for ``ovd_1200``
 and for ``ovd`` with 30 checks each and their goals, and all 15 own checks
@@ -933,3 +944,145 @@ The following items are open or weak in release 4.0:
 - The SRAM timing and power figures rest on typical-only views and are
   estimates.
 - The mutant survivors of release 2.0 remain, within the sign-off bars.
+
+16 Release 5.0
+==============
+
+16.1 Changes
+------------
+
+Release 5.0 is the low-power derivative: release 4.0's function, outline
+and pins with the slab in four ``fakeram_256x128`` banks in place of eight
+``fakeram_256x64``, signed off at 1.2 GHz and at 1.066 GHz
+(doc/specification.rst, section 16). The review of its plan is given in
+doc/design_review.rst, section 9. The changes are listed below.
+
+- The block's design file selects the RTL. ``design_lp.json`` and
+  ``design_lp_1200.json`` list ``rtl/lp/ovd_slab_bank.sv``,
+  ``rtl/lp/ovd_halo_pair.sv`` and ``rtl/lp/ovd_slab.sv`` in place of
+  ``rtl/ovd_slab_bank.sv`` and ``rtl/ovd_slab.sv``, and the derivative has
+  a netlist, coverage, mutants and proofs of its own.
+- The slab takes bank and lane from the readers' bank numbers and
+  arbitrates by bank with the old priority.
+- Each receiver's writes pass through a pair register that keeps the even
+  voxel, with the assertion ``odd_follows_even``.
+- The project's model ``macros/fakeram_256x128.sv`` replaces the whole word
+  on a write.
+- The memory set is a setting of each block in
+  ``flow/blocks/BLOCK/macros.tcl``, read by the floorplan, its check and
+  the clock tree. Synthesis, the checks and the pictures take the block's
+  SRAMs from make.
+- The constraints find the derated SRAM cells by query (LP1), and the
+  limits count 4.52 mW a bank at 1.2 GHz (LP2).
+- The goal ``block_energy_pj`` = ``power_mw * period_ns``, at most 43.5 pJ,
+  stands beside the logic energy goal in both configurations.
+- The view headers and the hand-off manifest name the release, the outline
+  and the SRAM set. A view that equals the committed one keeps its header,
+  and ``views/3.0`` is again byte-equal to release 3.0's hand-off
+  (doc/integration.rst, section 5.3).
+- ``make signoff`` synthesizes both netlists, builds the three blocks and
+  signs off six configurations. CI adds the derivative's bench, coverage,
+  mutants, synthesis, placement with the floorplan check, equivalence proof
+  and early sign-off.
+
+The full-size and compact blocks keep ``design.json``. On commit
+``d4db8d8`` their synthesized netlist was unchanged, and their finished DEFs
+rebuilt byte-equal to releases 3.0 and 4.0 (SHA-256 ``54edc50b...5d0c`` and
+``8b4a54f0...ef3b``).
+
+Synthesis of the derivative's RTL at the 1.2 GHz grade (commit
+``1fc54f0``) is given beside that of the netlist that releases 3.0 and 4.0
+share in the following table. The 128 new registers are the two kept
+voxels.
+
+=================================  ==============  ==================
+Figure                             Release 5.0     Releases 3.0, 4.0
+=================================  ==============  ==================
+Instances, macros included         34,709          34,472
+Registers                          8,762           8,634
+Liberty area, macros included      11,777.9 um2    11,731.6 um2
+SRAM macros                        5               9
+=================================  ==============  ==================
+
+16.2 Figures
+------------
+
+The figures of release 5.0 in its release run 22 at both
+grades and of release 4.0 in run 20 at 1.2 GHz are given in the following
+table. Power, energy, IR drop and every timing figure that touches an SRAM
+are estimates.
+
+==========================================  ==============================  ==============================  ==================
+Figure                                      5.0 at 1.2 GHz                  5.0 at 1.066 GHz                4.0 at 1.2 GHz
+==========================================  ==============================  ==============================  ==================
+die                                         73.656 x 257.796 um             73.656 x 257.796 um             73.656 x 257.796
+                                                                                                            um
+power at the workload, SS                   49.44 mW                        43.99 mW                        63.29 mW
+SRAM power                                  39.66 mW                        35.25 mW                        53.13 mW
+logic power                                 9.78 mW                         8.74 mW                         10.17 mW
+block energy a cycle (goal 43.5 pJ)         41.18 pJ                        41.26 pJ                        52.7 pJ
+logic energy a cycle (goal 10.53 pJ)        8.15 pJ                         8.20 pJ                         8.47 pJ
+setup, ``func``, SS                         +24.2 ps                        +33.0 ps                        +13.8 ps
+setup, ``func``, TT and FF                  +125.7, +176.9 ps               +126.5, +178.4 ps               +119.0, +170.9 ps
+hold, ``func``, SS, TT and FF               +31.8, +22.6, +11.5 ps          +31.8, +22.6, +11.5 ps          +16.8, +13.8,
+                                                                                                            +10.5 ps
+setup, ``shift``, SS                        +2,523.7 ps                     +2,523.7 ps                     +2,453.0 ps
+hold, ``shift``, FF                         +11.6 ps                        +11.6 ps                        +10.7 ps
+synthesized cells (sign-off count)          34,704                          34,704                          34,463
+placed cells                                40,434                          40,434                          40,657
+hold repair cells                           861                             861                             1,105
+placed cell area                            5,917.7 um2                     5,917.7 um2                     5,904.3 um2
+final utilization                           72.0%                           72.0%                           72.0%
+wire length                                 331,662 um                      331,662 um                      356,150 um
+SLVT share                                  7.80%                           7.80%                           8.12%
+static IR drop, worst rail                  0.89%                           0.80%                           1.01%
+latest clock arrival, ``clk``, SS           285.8 ps                        285.8 ps                        293.9 ps
+port register spread, SS and FF             18.3 ps,                        18.3 ps,                        21.2, 14.6 ps
+                                            15.3 ps                         15.3 ps
+views against extraction, SS, TT, FF        6.0 ps,                         6.0 ps,                         9.5, 6.9, 6.1 ps
+                                            4.1 ps,                         4.1 ps,
+                                            3.5 ps                          3.5 ps
+abutment, setup SS and hold FF              +314.8 ps,                      +419.8 ps,                      +335.1, +48.5 ps
+                                            +55.1 ps                        +55.1 ps
+==========================================  ==============================  ==============================  ==================
+
+The worst setup at 1.2 GHz is +24.2 ps, from ``u_heads.activations[2][2]``
+to ``u_heads.product[2][13]``, and at 1.066 GHz +33.0 ps, from the halo
+input ``west_tx_ready`` to a clock gate. The worst hold at FF is +11.5 ps,
+from ``feat_data[255]`` to ``u_lift.write_data[255]``. The ECO stage added
+711 buffers, and the block has 861 hold repair cells in all. Sign-off's
+frozen check found no change of logic, placement, clock tree, pins or
+outline, with 711 cells added and 1,414 nets routed again.
+
+The release run 22, ``make signoff`` from a clean checkout of
+the release commit ``ccf60b5`` with an empty build folder, gave
+SIGNOFF PASS with ``--release`` for ``ovd_lp_1200`` and ``ovd_lp`` and
+SIGNOFF PASS with ``--release`` for the four configurations of the full-size and
+compact blocks. Of the own checks, 41 of 41 passed, and
+``make handoff BLOCK=ovd_lp`` gave exit 0, with a manifest of 20 files that names release 5.0, the outline and the SRAM set, and 12 stand-alone constraints files that agree with the committed ones at every port.
+
+16.3 Open items
+---------------
+
+The following items are open or weak in release 5.0:
+
+- The energy saving rests on the kit's typical-only views, which charge a
+  256 x 128 bank the same clock energy as a 256 x 64 bank, so the block
+  energy of the derivative is an estimate of the views, not of a real
+  macro.
+- The window reads one voxel at a time. Taking both lanes of one read for
+  the planes ``z`` and ``z + 1``, which would halve its reads, was not
+  built.
+- The derivative was closed at release 4.0's band plan, and no other band
+  split was tried.
+- The 5 ps hold pad of the ECO rounds that load SS beside FF or TT rests on
+  the offset of one trial of release 4.0 (4.2 ps).
+- The mutant survivors of the derivative's sign-off bench are those of the
+  shared RTL (5, 7 and 103, ``runs/mutants.rst``). With the derivative's
+  own bench every mutant drawn in ``rtl/lp`` was caught.
+- A core reset clears the kept voxels, but no port can show it, because
+  the first halo write after any reset is an even voxel. No test covers
+  that reset.
+- The derivative's bench reads a halo cell in the first cycle that its row
+  is complete on the west column only. The east column's cell is read
+  about 34,000 cycles later, when the window reaches column 39.

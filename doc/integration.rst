@@ -278,8 +278,11 @@ given in section 8.4.
 The Liberty views are written after the sign-off run, from its extraction at
 each corner, one corner a session. ``make handoff`` collects them into
 ``build/handoff`` under the file names of the following table, with a
-manifest of sizes and SHA-256 sums. On main it builds release 2.0. Earlier
-releases are collected at their release commits, release 1.1 into
+manifest of sizes and SHA-256 sums. At the head of the repository it
+collects release 3.0 in ``build/handoff``, and with ``BLOCK=ovd_compact`` or
+``BLOCK=ovd_lp`` the set of release 4.0 or 5.0 in
+``build/ovd_compact/handoff`` or ``build/ovd_lp/handoff``. Earlier releases
+are collected at their release commits, release 1.1 into
 ``build/handoff_1_1`` and release 1.2 into ``build/handoff_1_2``.
 
 ==========  ============================  ==================================================================
@@ -357,6 +360,38 @@ functional clock gates have no rising clock (3,628 of the 8,682 register
 clock pins at TT in release 1.0). Sign-off and ``make handoff`` read the
 sequential libraries with that condition removed. A chip that times the
 block's netlist in shift mode with these constraints must do the same.
+
+5.3 View headers
+----------------
+
+The three blocks share the macro name ``ovd``, so the first line of each
+Liberty and LEF view is a comment that tells them apart. It names the view
+and the commit of the layout sources (RTL, constraints, flow scripts, macro
+models, design files and the synthesis and layout scripts) that first wrote
+it. From release 4.0 it also names the release and the outline, and from
+release 5.0 the SRAM set. The LEF of release 4.0, for example, begins::
+
+   # ovd.lef: release 4.0, outline 73.656 x 257.796 um, written by make views from the layout sources of commit fb03f1c
+
+A rebuild whose view equals the committed view of the same name below the
+first line keeps the committed header line. A change of sources that leaves
+a layout as it is therefore rewrites no released view. The first lines of
+the committed views are given in the following table.
+
+=============  ====================================================================
+Views          First line names
+=============  ====================================================================
+``views/3.0``  commit ``f82f594``, with no release or outline
+``views/4.0``  release 4.0, outline 73.656 x 257.796 um, commit ``fb03f1c``
+``views/5.0``  release 5.0, outline 73.656 x 257.796 um, SRAMs 4 ``fakeram_256x128``
+               and 1 ``fakeram7_64x256``, commit ``1fc54f0``
+=============  ====================================================================
+
+``views/3.0`` is again byte-equal to the views that release 3.0 handed
+off. Release 4.0 had committed them with a header that named the release
+and the outline, and the full-size finished DEF still rebuilds byte-equal
+to release 3.0's. The hand-off manifest names the release, the outline and,
+from release 5.0, the SRAM set in the same way.
 
 6 Measured figures
 ==================
@@ -812,3 +847,106 @@ manifest names release 4.0 and the compact outline. ``make handoff
 BLOCK=ovd_compact`` writes it in ``build/ovd_compact/handoff`` after ``make
 signoff``. The view headers name the release and the outline as well. The
 committed constraints are those of release 3.0.
+
+11 Release 5.0, low-power derivative
+====================================
+
+Release 5.0 is the low-power derivative of release 4.0 (doc/specification.rst,
+section 16). It holds the slab in four ``fakeram_256x128`` macros in place
+of eight ``fakeram_256x64``, at release 4.0's outline and pins, and it
+serves both speed grades as release 4.0 does. A chip takes it in place of
+release 4.0 with the same floorplan, wiring and constraints files, and
+closes timing and power again on the new views. Both releases read
+``REVISION`` 1 in INFO, so software cannot tell them apart. The hand-off
+manifest and the view headers name the release and the SRAM set
+(section 5.3).
+
+11.1 Changed and kept
+---------------------
+
+What release 5.0 changes against release 4.0 is given in the following
+table.
+
+==================================  ====================================================
+Item                                Release 5.0
+==================================  ====================================================
+GDS                                 new layout, with four ``fakeram_256x128`` slab banks
+                                    merged in place of eight ``fakeram_256x64``
+LEF                                 outline and pins equal to ``views/4.0/ovd.lef``,
+                                    obstructions differ
+Liberty views                       new, in ``views/5.0``, one set for both grades
+netlists (``ovd.v``, ``ovd_pg.v``)  new, from the derivative's own synthesized netlist,
+                                    with its slab, pair registers and chains
+SPEF                                new, one extraction for every corner and grade
+stand-alone SDC                     new, one file for each grade, mode and corner,
+                                    written from the same committed constraints
+power                               new figures, with a goal of 43.5 pJ a cycle for the
+                                    whole block (section 11.3)
+clock insertion delay               new (section 11.2)
+==================================  ====================================================
+
+What release 5.0 keeps from release 4.0 is given in the following table.
+
+==================================  ====================================================
+Item                                Release 5.0
+==================================  ====================================================
+top module and macro name           ``ovd``
+outline and place in the array      73.656 x 257.796 um, pitch 73.656 um (section 10.2)
+pins                                equal to release 4.0's, pin for pin
+ports                               kept in name, direction, edge and layer
+function and registers              kept (``REVISION`` 1 in INFO)
+modes                               ``func`` and ``shift``
+clocks and committed constraints    kept, ``clk`` and ``clk_axi`` with the grade taken
+                                    from ``CLK_PERIOD_PS`` (938 or 833)
+speed grades                        1.066 GHz and 1.2 GHz
+reset behaviour                     kept (section 3)
+abutment                            pin to pin with no logic between instances
+grid layers                         M7 straps as supply pins, M8 and M9 free for the chip
+==================================  ====================================================
+
+The abutment check joins two copies of the derivative. A row that mixes
+instances of releases 4.0 and 5.0 was not checked.
+
+11.2 Clock latency
+------------------
+
+The clock tree keeps the structure of release 4.0, with the trunk down the
+channel between the bank columns to the root at mid-height, and it clocks
+five SRAMs in place of nine. In the release run 22 the latest
+``clk`` arrival at a register is 285.8 ps at SS and
+187.0 ps at FF, with 34.1 ps of skew at SS, and the
+latest ``clk_axi`` arrival is 266.5 ps at SS. The port
+registers lie within 18.3 ps of their mean at SS and
+15.3 ps at FF. Two derivative copies meet hold on every halo
+link at FF with at least +55.1 ps, which bounds the difference
+between the ``clk`` arrivals of two neighbours that the chip may allow. A
+chip that balanced its clock to release 4.0 must time again with
+``views/5.0``.
+
+11.3 Power
+----------
+
+The grid has the structure of section 10.5, and the strap positions are
+read from the LEF in ``views/5.0``. The block is signed off to a static IR
+drop of 3% a rail at SS at each grade, counted with 4 mW a slab bank and
+4 mW for the weight SRAM at 1.066 GHz, and with 4.52 mW and 4.51 mW at
+1.2 GHz. The SRAM load is therefore that of release 4.0, 20 mW and
+22.59 mW. In the release run 22 sign-off measured
+0.89% at 1.2 GHz and 0.80% at 1.066 GHz, at
+49.44 mW and 43.99 mW of power at the workload, against
+1.01% and 0.90% at 63.29 mW and 56.36 mW for release 4.0 (run 20). The
+energy a cycle of the whole block is 41.18 pJ at 1.2 GHz
+and 41.26 pJ at 1.066 GHz, against the goal of 43.5 pJ and
+release 4.0's 52.7 pJ and 52.9 pJ. All of these are estimates, because the
+typical-only SRAM views charge every macro the same clock energy whatever
+its size. The chip's own grid must stay within the chip's limit less the
+block's drop, as in section 4.
+
+11.4 Hand-off
+-------------
+
+``make handoff BLOCK=ovd_lp`` writes the hand-off set of release 5.0 in
+``build/ovd_lp/handoff`` after ``make signoff``. It holds the files of
+section 5 for the derivative's layout, with the stand-alone constraints of
+both grades, and its manifest names release 5.0, the outline and the SRAM
+set. The committed constraints are those of release 4.0.

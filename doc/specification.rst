@@ -18,14 +18,16 @@ The block is an ASAP7 hard macro with the top module ``ovd``. It runs its core
 at 1.066 GHz, the LPDDR5X-8533 command clock, and its AXI4-Lite port at
 533 MHz on a clock divided from the core clock. From release 3.0 the same
 layout also serves a 1.2 GHz speed grade, the LPDDR5X-9600 command clock,
-with its AXI4-Lite port at 600 MHz (section 1.3). It contains nine SRAM macros
-and is hardened as a single level. The RTL is SystemVerilog and every record
-is bit-exact against the reference model in ``model/``.
+with its AXI4-Lite port at 600 MHz (section 1.3). The RTL is SystemVerilog
+and every record is bit-exact against the reference model in ``model/``.
 
-The design is built as two blocks from one RTL and one synthesized
-netlist, the full-size block of release 3.0 and the compact derivative of
-release 4.0, which lays the same netlist out again in a smaller outline
-(section 15).
+The design is built as three blocks, each hardened as a single level. The
+full-size block of release 3.0 and the compact derivative of release 4.0
+share one RTL and one synthesized netlist with nine SRAM macros, which the
+compact derivative lays out again in a smaller outline (section 15). The
+low-power derivative of release 5.0 keeps the compact outline and pins and
+holds its slab in four wider SRAM macros, with RTL of its own for the slab
+(section 16).
 
 The ports and registers are specified in doc/interface.rst, and the rules for
 building the array of five instances in doc/integration.rst.
@@ -137,28 +139,39 @@ out release 3.0's synthesized netlist again in an outline of 73.656 x
 edges and layers and in its order, and the one layout is signed off at both
 speed grades. The full-size block stays release 3.0.
 
+Release 5.0 is the low-power derivative of release 4.0 (section 16). Its
+slab holds the same three rows in four ``fakeram_256x128`` macros in place
+of eight ``fakeram_256x64``, with RTL of its own for the slab, and it keeps
+release 4.0's function, ports, modes, clocks, constraints files, outline and
+pins, so a chip takes it in place of release 4.0. The one layout is signed
+off at both speed grades. The full-size block stays release 3.0 and the
+compact derivative release 4.0.
+
 Each release is built from a checkout of its release commit with ``make
 signoff`` and ``make handoff`` (``RELEASE=1.1`` or ``RELEASE=1.2`` at the two
-later commits). The release commits and the committed views are given in the
-following table.
+later commits, ``BLOCK=ovd_compact`` or ``BLOCK=ovd_lp`` for the hand-off
+set of a derivative). The release run of each release is recorded in
+``runs/`` under the release's name (``runs/release_4.0.rst``). The release
+commits, release runs and committed views are given in the following table.
 
-=======  ==============  ====================================  ===============
-Release  Commit          Change                                Views
-=======  ==============  ====================================  ===============
-1.0      ``be240a4``     first release                         ``views/``
-1.1      ``2b199b6``     ``ROW_COUNT`` check, metal only       ``views/1.1``
-1.2      ``03ed887``     joined port-path inputs, metal only   ``views/1.2``
-2.0      ``4b6fbe9``     re-spin at the same footprint         ``views/2.0``
-3.0      ``4558087``     1.2 GHz speed grade, same footprint   ``views/3.0``
-4.0      ``82de428``     compact outline, both speed grades    ``views/4.0``
-=======  ==============  ====================================  ===============
+=======  ======================  ==========================================  =====================  ===============
+Release  Commit                  Change                                      Release run            Views
+=======  ======================  ==========================================  =====================  ===============
+1.0      ``be240a4``             first release                               run 9                  ``views/``
+1.1      ``2b199b6``             ``ROW_COUNT`` check, metal only             run 11                 ``views/1.1``
+1.2      ``03ed887``             joined port-path inputs, metal only         run 14                 ``views/1.2``
+2.0      ``4b6fbe9``             re-spin at the same footprint               run 16                 ``views/2.0``
+3.0      ``4558087``             1.2 GHz speed grade, same footprint         run 18                 ``views/3.0``
+4.0      ``82de428``             compact outline, both speed grades          run 20                 ``views/4.0``
+5.0      ``ccf60b5``             four 256 x 128 slab banks, compact outline  run 22                 ``views/5.0``
+=======  ======================  ==========================================  =====================  ===============
 
 Up to release 1.2 the sources in ``rtl/`` and ``tb/`` were those of release
 1.0, and the RTL and testbench of release 1.1 were a patch applied to a copy
 of them. Commit ``2b74485`` folded that patch into ``rtl/`` and ``tb/``, which
 now hold release 1.1's RTL and testbench. Main builds the latest release of
-each block, release 3.0 of the full-size block and release 4.0 of the
-compact derivative.
+each block: release 3.0 of the full-size block, release 4.0 of the compact
+derivative and release 5.0 of the low-power derivative.
 The views of the earlier releases stay in ``views/`` as they were released.
 
 1.3 Speed grades
@@ -345,9 +358,11 @@ steps, which sets the cycle counts in the following table.
 ===============  ===========  ==================  ==========================
 
 The width is fixed by trial synthesis at the value whose placed cell count
-lies nearest 50,000, and the build reports it in the INFO register. A full
-frame of 200 rows holds 128,000 voxels an instance and takes 6.9 million
-cycles (6.5 ms) at a width of 4.
+lies nearest 50,000, and the build reports it in the INFO register. Trial
+synthesis gave 35,887 cells at a width of 4 and 33,760 at a width of 2.
+Width 4 lies nearer the estimate once the clock tree, hold and port buffers
+are added. A full frame of 200 rows holds 128,000 voxels an instance and
+takes 6.9 million cycles (6.5 ms) at a width of 4.
 
 3.2 Units
 ---------
@@ -431,8 +446,10 @@ their ready low until the slot of the row that they write is free.
 4.1 Macros
 ----------
 
-The block uses nine SRAM macros of the ASAP7 platform, listed below. Each has
-one read-write port, a read latency of one cycle and no write mask.
+The full-size and compact blocks use the nine SRAM macros of the ASAP7
+platform listed below. Each has one read-write port, a read latency of one
+cycle and no write mask. The low-power derivative holds the slab in four
+wider macros (section 16.1).
 
 =====================  ===================  ==========  ================
 Instance               Macro                Words       Footprint (um)
@@ -1560,3 +1577,386 @@ Outline and pins           those of release 1.2        release 1.2's edges, laye
                                                        and order at the compact        compact outline draws a
                                                        outline                         new floorplan
 =========================  ==========================  ==============================  ==========================
+
+16 Low-power derivative
+=======================
+
+Release 5.0 is a low-power derivative of the decoder for chips that must
+cut the power of their decoders. The SRAMs draw 53.13 of release 4.0's
+63.29 mW at 1.2 GHz (run 20), and the kit's views charge every macro the
+same clock energy in every cycle, whatever its size. The derivative
+therefore holds the same three rows of 42 cells in four ``fakeram_256x128``
+macros in place of eight ``fakeram_256x64``. It keeps release 4.0's
+function (``REVISION`` 1), ports, modes, clocks, constraints files,
+testbench, outline (73.656 x 257.796 um) and pins, so a chip takes it in
+place of release 4.0. Nothing changes at a port, and doc/interface.rst
+holds for all three blocks.
+
+The one layout is signed off at 1.2 GHz as ``ovd_lp_1200`` and at 1.066 GHz
+as ``ovd_lp``, and each configuration includes a locked limits file of its
+own name. The top module and the macro keep the name ``ovd``. The views and
+the hand-off manifest therefore name the release, the outline and the SRAM
+set. The full-size block stays release 3.0 and the compact derivative
+release 4.0, and both still build at the head of the repository.
+
+16.1 Memories
+-------------
+
+The memory set of the derivative is given in the following table.
+
+=====================  ===================  ==========  ================  ==========================================
+Instance               Macro                Words       Footprint (um)    Contents
+=====================  ===================  ==========  ================  ==========================================
+``u_slab/bank[0..3]``  ``fakeram_256x128``  256 x 128   16.72 x 84.00     three rows of 42 cells, two voxels a word
+``u_weights``          ``fakeram7_64x256``  64 x 256    33.25 x 46.80     weights, as in section 4.4
+=====================  ===================  ==========  ================  ==========================================
+
+The banks take 4 x 16.72 x 84.00 = 5,617.9 um2, as the eight banks of
+release 4.0 do, so the macro area stays 7,174.0 um2. Like
+``fakeram_256x64``, the new macro has one read-write port, a read latency
+of one cycle, no write mask and typical views only. The kit's behavioural
+model of ``fakeram_256x128`` ORs written data into the old word, so the
+project has its own model in ``macros/fakeram_256x128.sv``, in which a
+write replaces the whole word.
+
+The word address is that of section 4.2. Voxel ``z`` of a cell lies in bank
+``(z mod 8) div 2``, in lane ``z mod 2`` at bits ``[64 (z mod 2) +: 64]``.
+The voxels that each bank and lane hold are given in the following table,
+with the bank number ``z mod 8`` of section 4.2 that the readers and
+receivers still use.
+
+====  =================  =================  =======================
+Bank  Lane 0, [63:0]     Lane 1, [127:64]   Bank numbers ``z mod 8``
+====  =================  =================  =======================
+0     ``z`` = 0 and 8    ``z`` = 1 and 9    0 and 1
+1     ``z`` = 2 and 10   ``z`` = 3 and 11   2 and 3
+2     ``z`` = 4 and 12   ``z`` = 5 and 13   4 and 5
+3     ``z`` = 6 and 14   ``z`` = 7 and 15   6 and 7
+====  =================  =================  =======================
+
+The half of section 4.2 (``z div 8``) selects the word as before. A 512-bit
+slab word is four 128-bit bank words in the order in which the lift holds
+it, bits ``[128 b +: 128]`` in bank ``b``, so the lift is unchanged and
+writes all four banks at once.
+
+16.2 RTL variant
+----------------
+
+The block's design file selects the RTL. The derivative's design files,
+``design_lp.json`` (0.938 ns) and ``design_lp_1200.json`` (0.833 ns), list
+three files of ``rtl/lp/`` in place of two files of ``rtl/``, as given in
+the following table. Every other file, the top module ``ovd``, the
+testbench and ``REVISION`` 1 are shared.
+
+===========================  ===========================  ===================================================
+Full-size and compact        Low-power derivative         Module
+(``design.json``)            (``design_lp*.json``)
+===========================  ===========================  ===================================================
+``rtl/ovd_slab_bank.sv``     ``rtl/lp/ovd_slab_bank.sv``  one bank, 256 x 128 in place of 256 x 64
+``rtl/ovd_slab.sv``          ``rtl/lp/ovd_slab.sv``       four banks, lane selects and arbitration by bank
+none                         ``rtl/lp/ovd_halo_pair.sv``  kept even voxel of one halo receiver
+===========================  ===========================  ===================================================
+
+The derivative therefore has a synthesized netlist of its own, and its own
+coverage, mutants and equivalence proofs. The full-size and compact blocks
+keep ``design.json`` and release 4.0's synthesized netlist, so their
+finished DEFs rebuild byte-equal to releases 3.0 and 4.0.
+
+16.3 Halo pair write
+--------------------
+
+The macro has no write mask, so a 64-bit halo word cannot be written into
+one lane alone. Halo words cross in ``z`` order from 0 to 15
+(doc/interface.rst, section 4.1), so the two voxels of a bank word reach
+the slab one after the other from the same receiver. Each receiver's
+writes therefore pass through a pair register, ``ovd_halo_pair``
+(``u_slab.u_west_pair`` and ``u_slab.u_east_pair``), which keeps the even
+voxel of the pair. Its register is given in the following table.
+
+==============  ====  ===================  ======================================
+Register        Bits  Reset                Loads
+==============  ====  ===================  ======================================
+``kept_voxel``  64    0, at a core reset   the voxel of every even halo write
+==============  ====  ===================  ======================================
+
+The bank word that each halo write puts into its bank is given in the
+following table.
+
+=================  ====================  ==================  ==================
+Halo write         Bank                  Lane 0, [63:0]      Lane 1, [127:64]
+=================  ====================  ==================  ==================
+even voxel ``z``   ``(z mod 8) div 2``   the voxel           the voxel
+odd voxel ``z``    ``(z mod 8) div 2``   the kept voxel      the voxel
+=================  ====================  ==================  ==================
+
+An even write overwrites the odd lane of its word. That lane holds the row
+that left the slot, which the window no longer reads, because a receiver
+takes a word only once its row slot is free (section 3.5) and the window
+reads a halo cell only once its row is complete. The odd write completes
+the word before the window can read it. The transmitters read slab columns
+1 and 40 only, so no other reader sees the halo columns.
+
+A halo write still takes its bank in its own parity slot, two cycles after
+the receiver captures the word and three after the sender's port register,
+within the bound of four (doc/interface.rst, section 4.3). The pair
+register only selects the write data, and adds no cycle. A core reset
+clears the kept voxel, and the next frame starts again at ``z`` = 0,
+because every instance of the array is reset and started again together.
+An assertion in each pair register (``odd_follows_even``) checks that every
+odd voxel directly follows the even voxel of its cell, which has the same
+address and a bank number one lower.
+
+The kept voxel sits in the slab's write path, one for each receiver, rather
+than in the receivers, so that the receivers and the top stay shared with
+the other blocks.
+
+16.4 Reads and arbitration
+--------------------------
+
+The window and the halo transmitters keep their 64-bit read ports and the
+bank numbers ``z mod 8`` of section 4.2. The slab takes the bank from the
+upper two bits of that number and the lane from bit 0. Its read-return
+select, which picked one of eight banks, picks one bank and one lane from
+the number that it holds for the cycle after the read. The window still
+reads one voxel at a time and does not take both lanes of one read for the
+planes ``z`` and ``z + 1``, so it too stays shared with the other blocks.
+
+Arbitration is by bank. The priority in the following table holds in every
+cycle.
+
+========  ====================  ==================================================
+Priority  User                  Access
+========  ====================  ==================================================
+1         halo write            one bank, in its own parity slot only
+2         lift write            all four banks at the same address, while no halo
+                                write is made
+3         window read           one lane of one bank
+4         west transmit read    one lane of one bank
+5         east transmit read    one lane of one bank
+========  ====================  ==================================================
+
+Two reads of the two lanes of one bank, which lay in two banks before, now
+meet, and the read of lower priority waits a cycle. The throughput stays
+within the goal of section 14. The workload run of the locked testbench on
+the derivative's RTL (commit ``1fc54f0``) measured 54.35 cycles a voxel,
+54.35 x 4 = 217.39 against 220, as for release 4.0.
+
+16.5 Power
+----------
+
+The kit's views charge every macro 3.36 mW of clock energy at 1.2 GHz and
+SS in every cycle, whatever its size, and almost nothing for its data pins.
+Sign-off's power adds the fixed power of each macro that the limits give
+for the IR drop. For the IR drop a 256 x 128 bank counts as two of the
+256 x 64 banks of section 1.1, which gives the figures in the following
+table.
+
+=====================  =========  =========  ==========================================
+Item                   1.066 GHz  1.2 GHz    Basis
+=====================  =========  =========  ==========================================
+slab bank, 256 x 128   4 mW       4.52 mW    two 256 x 64 banks, 2 x 2 and 2 x 2.26 mW
+weight SRAM            4 mW       4.51 mW    section 1.3
+SRAM load, IR drop     20 mW      22.59 mW   four banks and the weight SRAM, as before
+=====================  =========  =========  ==========================================
+
+Four fewer macros take about 4 x 3.36 = 13.4 mW of clock energy off the
+block at 1.2 GHz, while the IR power over the slab stays the same. The
+lane selects and the kept voxels add little logic. The estimate at the
+workload at SS and 1.2 GHz is given beside release 4.0's measured figures
+(run 20) in the following table.
+
+====================  =====================  =====================
+Figure                Release 4.0, run 20    Release 5.0, estimate
+====================  =====================  =====================
+SRAM macros           9                      5
+SRAM power            53.13 mW               39.6 mW
+logic power           10.17 mW               about 10.2 mW
+power                 63.29 mW               49.8 mW
+energy a cycle        52.7 pJ                41.5 pJ
+====================  =====================  =====================
+
+The estimate gives about 41.5 pJ a cycle at both grades, against 52.9 pJ
+for release 4.0 at 1.066 GHz. The goal of the derivative is the energy of
+the whole block a cycle at the workload at SS, ``block_energy_pj`` =
+``power_mw * period_ns``, at most 43.5 pJ at both grades. That is 17% below release 4.0, and leaves 2 pJ above the estimate
+for the lane selects, the kept voxels and the layout. The logic energy goal
+of section 1.3, at most 10.53 pJ, holds beside it. Every SRAM figure is an
+estimate, because the views are typical only and give every macro size the
+same energy.
+
+16.6 Floorplan
+--------------
+
+The derivative shares every stage script with the other two blocks, and its
+settings stand in ``flow/blocks/ovd_lp``. The memory set (bank master, bank
+count and weight master) is a setting of each block in
+``flow/blocks/BLOCK/macros.tcl``, which the floorplan, its check and the
+clock tree read. The settings are given beside release 4.0's in the
+following table.
+
+==========  ===================  ==================================  ==================================
+Stage       Setting              Compact (``ovd_compact``)           Low-power (``ovd_lp``)
+==========  ===================  ==================================  ==================================
+floorplan   memory set           8 ``fakeram_256x64``,               4 ``fakeram_256x128``,
+                                 1 ``fakeram7_64x256``               1 ``fakeram7_64x256``
+floorplan   die size             73.656 x 257.796 um                 the same
+floorplan   band plan            section 15.3                        the same
+floorplan   band density bound   70%                                 70%
+placement   placement density    0.70                                0.70
+ECO         corners and modes    section 15.7                        the same
+==========  ===================  ==================================  ==================================
+
+The banks stand in two columns of two in the slab band, the west column R0
+and the east column MY, so that the pins of each bank face its own long
+edge. Their places are given in the following table.
+
+========  ===========  ==================  ========================================
+Column    Orientation  x (um)              y (um)
+========  ===========  ==================  ========================================
+west      R0           17.118 to 33.838    79.392 to 163.392, 163.488 to 247.488
+east      MY           39.852 to 56.572    79.392 to 163.392, 163.488 to 247.488
+========  ===========  ==================  ========================================
+
+A column stands 2 x 84.0 + 0.096 = 168.1 um tall, against 168.3 um in
+release 4.0, within the slab band of 170.1 um. The trunk channel between
+the columns is 6.014 um wide, and the strips beside them stay about 16.0
+um. The weight SRAM keeps its place of section 15.3.
+
+Release 4.0's band plan was the first cut, and the placement and
+global-route trial at the locked outline (``runs/low_power.rst``) kept it. The
+densities that the floorplan check measured on the placed trial are given
+beside those of release 4.0 (run 20) in the following table.
+
+========  =====  ===========  ===============  ==============  ==============
+Band      Rows   Height (um)  Bounds (um)      Release 5.0,    Release 4.0,
+                                               trial           run 20
+========  =====  ===========  ===============  ==============  ==============
+north     30     8.10         248.4 to 256.5   61.0%           62.0%
+slab      630    170.10       78.3 to 248.4    46.6%           45.3%
+compute   238    64.26        14.0 to 78.3     59.6%           64.0%
+south     48     12.96        1.1 to 14.0      62.0%           53.5%
+========  =====  ===========  ===============  ==============  ==============
+
+Global routing of the same trial is given beside release 4.0's trial 1
+(``runs/compact.rst``, section 2) in the following table.
+
+==================================  ========================  ========================
+Global route                        Release 5.0, trial        Release 4.0, trial 1
+==================================  ========================  ========================
+First routes, overflow              2,511 tracks on           3,880 tracks on
+                                    2,110 edges               2,398 edges
+Final overflow                      0                         0
+Die above 100% of fillable tracks   1.1%                      3.2%
+Tightest gcell                      118% at (17.1, 165.3)     120% at (50.2, 188.1)
+Wire length                         408,933 um                436,077 um
+==================================  ========================  ========================
+
+The tightest gcell lies at the west column, between its two banks. The
+macros have 816 inputs (4 x 138 + 264) against 856, and each needs the
+50 ps hold time of the typical views. On the placed trial 393 of the 816
+inputs lay under 50 ps of hold slack at FF, the worst at +3.3 ps, against
+564 of 856 and -0.2 ps in release 4.0's trial.
+
+16.7 Pins and power grid
+------------------------
+
+The pins are those of release 4.0, equal pin for pin to
+``views/4.0/ovd.lef``, and ``check-pins`` holds the derivative to that
+view. The halo pins stay within the slab band, and two derivative copies
+abut pin to pin as two compact copies do.
+
+The power grid script finds the macros by the block's memory set, so the
+grid keeps the structure of section 10, with a grid of its own over each
+macro. The static IR drop is held to 3% a rail with the SRAM power of
+section 16.5.
+
+16.8 Clock tree
+---------------
+
+The clock tree script is shared. It finds the trunk channel between the
+columns of the block's bank master, and the trunk runs south on M7 down
+that channel to the root at mid-height, as in release 4.0. Each of the five
+SRAM clock pins is fed by a buffer of its own one level above the
+registers (section 11), against nine in release 4.0. The scan chains are
+stitched by the same script, 16 of them.
+
+16.9 ECO stage
+--------------
+
+The derivative takes the compact derivative's ECO plan (section 15.7),
+listed in ``flow/blocks/ovd_lp/eco.mk``. It times and repairs hold at SS,
+TT and FF with one mode a session, and its hold rounds at FF and TT load SS
+beside them and pad hold 5 ps above the 10 ps margin.
+
+16.10 Sign-off and verification
+-------------------------------
+
+The two sign-off configurations are given in the following table. Both take
+the derivative's netlist and layout from ``build/ovd_lp``, name the
+project's models of both macros, hold the ECO stage with a ``[frozen]``
+table whose start is ``build/ovd_lp/layout/route.def``, and require the
+views that a run writes to equal ``views/5.0`` under ``[[rebuilt]]``.
+
+=================  ==========  =========================  ==================================
+Configuration      ``clk``     Design file                Limits
+=================  ==========  =========================  ==================================
+``ovd_lp_1200``    833 ps      ``design_lp_1200.json``    ``signoff/ovd_lp_1200.limits.toml``
+``ovd_lp``         938 ps      ``design_lp.json``         ``signoff/ovd_lp.limits.toml``
+=================  ==========  =========================  ==================================
+
+The locked testbench runs unchanged on the derivative's RTL and netlists.
+The testbench ``tests/bench/ovd_lp_tb.sv`` adds the runs in the following
+table to both configurations, for cases of the pair write that the locked
+testbench does not reach.
+
+=====================  ===============================================================
+Run                    Purpose
+=====================  ===============================================================
+``test=pair_gap``      a halo column on each link with gaps between the two words of
+                       every pair, the pairs of the two receivers overlapping
+``test=pair_reset``    a core reset between the two words of a pair, then a new frame
+``test=row_complete``  a window read of a halo cell in the first cycle that its row is
+                       complete, on the west link, the east link and both
+=====================  ===============================================================
+
+The constraints find the SRAM cells that take the 10% derate of their
+typical views by query, as every ``fakeram`` cell of the netlist, so the
+same files serve all three blocks (doc/design_review.rst, section 9, LP1).
+``make signoff`` synthesizes both netlists, builds the three blocks and
+runs the six whole sign-offs and the own checks of section 13 on each
+block. ``make handoff BLOCK=ovd_lp`` writes the derivative's hand-off set.
+
+16.11 Targets
+-------------
+
+Every target of release 4.0 holds for the derivative at both grades, with
+the block energy goal beside them. The targets are given in the following
+table.
+
+=====================================  ===========================================  ================
+Item                                   Target                                       Basis
+=====================================  ===========================================  ================
+Sign-off                               SIGNOFF PASS in ``func`` and ``shift`` at    section 13
+                                       SS, TT and FF, at 833 and 938 ps
+Setup and hold uncertainty             28 ps and 8 ps                               section 1.1
+Block energy a cycle, workload, SS     43.5 pJ at most                              section 16.5
+Logic energy a cycle, workload, SS     10.53 pJ at most                             section 1.3
+Clock insertion delay and skew         350 ps (420 ps behind the divider), 80 ps    section 1.1
+Port register spread, SS and FF        25 ps                                        section 1.3
+SLVT share                             35% of cells at most                         section 1.1
+Timing views at SS, TT and FF          within 10 ps of extracted block timing       section 1.1
+Abutment of two derivative copies      setup at SS and hold at FF met               section 12.3
+Static IR drop                         3% a rail, SRAM load of section 16.5         section 16.5
+Hold repair cells                      1,600 at most                                section 1.3
+Cells with two inputs on one net       none in the final netlist                    section 1.3
+Scan                                   16 chains, each shifted                      section 7
+Spare cells                            in every band                                section 8.5
+Throughput                             ``cycles_per_voxel * ARRAY_WIDTH`` <= 220    section 14
+Die area                               18,985 to 18,995 um2                         section 15.2
+Pins                                   equal to ``views/4.0/ovd.lef``               section 16.7
+Band density                           70%                                          section 15.3
+=====================================  ===========================================  ================
+
+A path that cannot close, or a power goal that the layout cannot reach,
+counts as a miss of the derivative, and the released blocks stay as they
+are.

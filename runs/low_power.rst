@@ -17,16 +17,16 @@ wrapper and the two pair registers. Both netlists were synthesized at
 0.833 ns (``make synth`` and ``make synth BLOCK=ovd_lp``). The following
 table compares them.
 
-================================  ==============  ==============
-Figure                            Release 4.0     Low-power
-================================  ==============  ==============
-Instances, macros included        34,472          34,709
-Registers                         8,634           8,762
-Liberty area (um2)                11,731.6        11,777.9
-LEF footprint of the cells (um2)  4,710.4         4,756.7
-LEF footprint of the macros (um2) 7,174.0         7,174.0
-Estimated slack at 833 ps (ps)    +2              +4
-================================  ==============  ==============
+=================================  ==============  ==============
+Figure                             Release 4.0     Low-power
+=================================  ==============  ==============
+Instances, macros included         34,472          34,709
+Registers                          8,634           8,762
+Liberty area (um2)                 11,731.6        11,777.9
+LEF footprint of the cells (um2)   4,710.4         4,756.7
+LEF footprint of the macros (um2)  7,174.0         7,174.0
+Estimated slack at 833 ps (ps)     +2              +4
+=================================  ==============  ==============
 
 The 128 new registers are the two kept voxels. The four banks write 128
 bits each, so the slab's write multiplexers are as wide as before, and its

@@ -21,3 +21,6 @@ run18,2026-12-23,4558087 (release 3.0),build folder ovd-run18 from a clean clone
 compact trials,2026-12-23,5a530c3 to d90c2a1 (runs/compact.rst),build folders trial0 and the working build,trial 0 floorplan at the compact outline; trials 1 to 3 to the finished database,0.0281 at route; -0.0728 after the ECO of trial 1,0,0.0058 to 0.0107 after the ECO,0 final (3880 first routes),0,433 to 959 ECO cells,n/a,trial 0 stops at the slab band; trial 1 fails the ECO stage with 14 setup misses; trial 2 leaves 125 hold ends under the 10 ps margin at FF; trial 3 passes
 run19,2026-12-23,fb03f1c (release 4.0 layout sources),working build folder,make signoff-block of ovd_compact with --record,0.0138,0,0.0105,0,0,40657 placed (1105 hold cells),5904.3,ovd_compact_1200 and ovd_compact FAIL on rebuilt only before views/4.0 was committed (29 passed each); own check-abutment and check-views at 1.2 GHz failed for the same reason and passed once views/4.0 was in
 run20,2026-12-23,82de428 (release 4.0),build folder run20 from a clean clone,make signoff of both blocks with --release then handoff of both,0.0138,0,0.0105,0,0,40657 placed (1105 hold cells),5904.3,ovd_compact_1200 PASS (31) and ovd_compact PASS (31) with --release; ovd_1200 and ovd PASS (31 each) with the full-size DEF of run18; 29 own checks pass; both hand-off sets written
+low-power trial,2026-12-24,1fc54f0 (runs/low_power.rst),working build folder,placement and global route at release 4.0's band plan then the finished database and a whole sign-off of ovd_lp_1200,0.0242,0,0.0115,0 final (2511 first routes),0,40434 placed (711 ECO cells),5917.7,29 passed; rebuilt (no views/5.0 yet) and record (no row yet) failed; band plan kept
+run21,2026-12-24,2079217 (release 5.0 layout sources of 1fc54f0),working build folder,make signoff-block of ovd_lp with --record then handoff,0.0242,0,0.0115,0,0,40434 placed (861 hold cells),5917.7,ovd_lp_1200 and ovd_lp FAIL on rebuilt only before views/5.0 was committed (29 passed each); own check-abutment and check-views at 1.2 GHz passed once views/5.0 was in; handoff found the GDS merge and constraint writer faults fixed in 57d3dd8
+run22,2026-12-24,ccf60b5 (release 5.0),build folder run22 from a clean clone,make signoff of the three blocks with --release then handoff of the three,0.0242,0,0.0115,0,0,40434 placed (861 hold cells),5917.7,ovd_lp_1200 and ovd_lp PASS (31 each) with --release; ovd_1200 ovd ovd_compact_1200 and ovd_compact PASS (31 each) with the DEFs of releases 3.0 and 4.0; 41 own checks pass; three hand-off sets written
