@@ -69,6 +69,23 @@ Step                                Result
                                     banks at x 56.572 um
 ==================================  ======================================================
 
+The last lines of the six sign-offs, and some items of ``ovd_lp_1200``'s
+report, were::
+
+    SIGNOFF PASS ovd_1200: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ovd: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ovd_compact_1200: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ovd_compact: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ovd_lp_1200: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ovd_lp: 31 passed; not applicable: antenna, levels, faults
+
+    slack    setup/func/SS            0.024153 ns (at least 0), u_heads.activations[2][2]$_DFFE_PP_/QN to u_heads.product[2][13]$_DFF_P_/D
+    slack    hold/func/FF             0.011495 ns (at least 0), feat_data[255] to u_lift.write_data[255]$_DFFE_PP_/D
+    goals    block_energy_pj          41.183 (at most 43.5)
+    goals    logic_energy_pj          8.1498 (at most 10.53)
+    ir       drop/VSS                 0.89349 % (at most 3), 5.63 mV at clkbuf_leaf_4_clock_trunk4759 (34.884, 228.96)
+    rebuilt  views/5.0/ovd.lef        equals build/ovd_lp/layout/ovd.lef
+
 The finished DEFs of run 22 have the SHA-256 sums given in the following
 table. The full-size and compact DEFs equal those of releases 3.0 and 4.0,
 and the derivative's equals run 21's. The views of run 22 equal
