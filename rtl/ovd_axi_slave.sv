@@ -30,6 +30,7 @@ module ovd_axi_slave (
   output logic [1:0]  s_axi_rresp,
 
   input  logic        core_active,
+  input  logic        core_port_reset_n,
 
   output logic        host_req,
   output logic        host_write,
@@ -131,8 +132,11 @@ module ovd_axi_slave (
   // Ready registers
   // --------------------------------------------------------------------------
 
+  // The readys fall at the first edge that samples the core's reset pin or
+  // its first reset stage low, as the core ports' readys do, and stay low
+  // until core_active has returned.
   always_ff @(posedge clk_axi) begin
-    if (port_clear || !core_active) begin
+    if (port_clear || !core_port_reset_n || !core_active) begin
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;

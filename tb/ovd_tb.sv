@@ -377,10 +377,11 @@ module ovd_tb;
            && (core_reset_high_edge < core_reset_low_edge || at_edge <= core_reset_high_edge + 1);
   endfunction
 
-  // The register file is in reset from E0+3 to R0+3, and the AXI slave sees
-  // that at a clk_axi edge, so no access may be accepted in between.
+  // The core logic is in reset from E0+1, and the AXI slave drops its readys
+  // at the first clk_axi edge that samples rst_n or the first reset stage low,
+  // so no access may be accepted from E0+2 to R0+2.
   function automatic bit in_axi_accept_blackout(input longint at_edge);
-    return core_reset_low_edge >= 0 && at_edge >= core_reset_low_edge + 3
+    return core_reset_low_edge >= 0 && at_edge >= core_reset_low_edge + 2
            && (core_reset_high_edge < core_reset_low_edge || at_edge <= core_reset_high_edge + 2);
   endfunction
 
@@ -1033,6 +1034,53 @@ module ovd_tb;
     end
   endtask
 
+  // A reset of one and of four cycles from an edge of each parity, with a
+  // read offered from the first NPU clock edge at or after E0 and a start
+  // offered in the first NPU clock cycle after R0. Neither may be accepted
+  // while the core is in reset, so both wait for the readys and are then
+  // served normally.
+  task automatic core_reset_then_start();
+    logic [31:0] info;
+    logic [1:0]  read_response;
+    longint      read_accept;
+    bit          read_aborted;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int length = 1; length <= 4; length += 3) begin
+        load_case("small");
+        restart_models();
+        write_config();
+        enable_models();
+        @(posedge clk);
+        while (edge_index % 2 == parity) begin
+          @(posedge clk);
+        end
+
+        assert_core_reset();
+        fork
+          begin
+            repeat (length) @(posedge clk);
+            release_core_reset();
+            @(posedge clk);
+            start_frame();
+          end
+          begin
+            @(posedge clk);
+            master.read(INFO_ADDRESS, info, read_response, read_accept, read_aborted);
+          end
+        join
+        $display("bench: reset of %0d cycles at E0 %0d, read accepted at E0+%0d, start at R0+%0d",
+                 length, core_reset_low_edge, read_accept - core_reset_low_edge, start_edge - core_reset_high_edge);
+        if (read_aborted || read_response !== RESP_OKAY || info !== info_value()) begin
+          fail($sformatf("read of INFO offered during a reset of %0d cycles answered %s with %08h",
+                         length, response_name(read_response), info));
+        end
+        core_reset_active = 1'b0;
+        finish_frame();
+      end
+    end
+  endtask
+
   task automatic run_reset_core();
     read_array_width();
     for (int phase = 0; phase < 2; phase++) begin
@@ -1046,6 +1094,7 @@ module ovd_tb;
       run_frame("small");
     end
     core_reset_pulses();
+    core_reset_then_start();
     run_frame("small");
   endtask
 
