@@ -23,8 +23,8 @@ LAYOUT_PERIOD_PS := 833
 export CLK_PERIOD_PS := $(LAYOUT_PERIOD_PS)
 
 # Three blocks share the stage scripts: the full-size block ovd (release
-# 3.0), the compact derivative ovd_compact (release 4.0) and the low-power
-# derivative ovd_lp (release 5.0). Each has its outline, band plan, memory
+# 3.1), the compact derivative ovd_compact (release 4.1) and the low-power
+# derivative ovd_lp (release 5.1). Each has its outline, band plan, memory
 # set and stage settings in flow/blocks/BLOCK, and its layout, checks and
 # hand-off set in a build folder of its own. Rules that take a layout build
 # BLOCK's.
@@ -108,9 +108,9 @@ PERIOD_ovd_lp_1200      := 833
 PERIOD_ovd_lp           := 938
 
 # Release of each block, named in its views and hand-off manifest
-RELEASE_ovd         := 3.0
-RELEASE_ovd_compact := 4.0
-RELEASE_ovd_lp      := 5.0
+RELEASE_ovd         := 3.1
+RELEASE_ovd_compact := 4.1
+RELEASE_ovd_lp      := 5.1
 RELEASE             := $(RELEASE_$(BLOCK))
 
 # A stamp holds the hash of its stage's inputs and changes only with them.

@@ -115,9 +115,9 @@ reason = "the ECO stage repairs the routed database with new and resized cells o
 # The hand-off views in views/ must be those that a rebuild from the
 # checkout writes; make commit-views copies them there.
 [[rebuilt]]
-committed = "views/3.0/ovd_*.lib"
+committed = "views/3.1/ovd_*.lib"
 built     = "$build/layout/ovd_*.lib"
 
 [[rebuilt]]
-committed = "views/3.0/ovd.lef"
+committed = "views/3.1/ovd.lef"
 built     = "$build/layout/ovd.lef"

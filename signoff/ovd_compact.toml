@@ -112,9 +112,9 @@ reason = "the ECO stage repairs the routed database with new and resized cells o
 # The hand-off views in views/ must be those that a rebuild from the
 # checkout writes; make commit-views copies them there.
 [[rebuilt]]
-committed = "views/4.0/ovd_*.lib"
+committed = "views/4.1/ovd_*.lib"
 built     = "$build/ovd_compact/layout/ovd_*.lib"
 
 [[rebuilt]]
-committed = "views/4.0/ovd.lef"
+committed = "views/4.1/ovd.lef"
 built     = "$build/ovd_compact/layout/ovd.lef"
