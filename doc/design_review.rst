@@ -47,9 +47,11 @@ they are made.
 |      | that samples a reset low, and a transfer in  |        | from the edge that samples the reset low,    |                          |
 |      | that cycle is dropped by logic already in    |        | the logic behind them one edge later, and    |                          |
 |      | reset. The AXI4-Lite readys lag further,     |        | the register file two edges after that. The  |                          |
-|      | since they see a core reset only at a        |        | AXI4-Lite side holds its readys low and      |                          |
-|      | ``clk_axi`` edge.                            |        | hands no request to the core while the core  |                          |
-|      |                                              |        | is in reset. The latencies are stated in the |                          |
+|      | since they see a core reset only at a        |        | AXI4-Lite readys clear at the first          |                          |
+|      | ``clk_axi`` edge.                            |        | ``clk_axi`` edge that samples the core's     |                          |
+|      |                                              |        | reset pin or its first stage low, and no     |                          |
+|      |                                              |        | request is handed to the core while it is in |                          |
+|      |                                              |        | reset. The latencies are stated in the       |                          |
 |      |                                              |        | specification.                               |                          |
 +------+----------------------------------------------+--------+----------------------------------------------+--------------------------+
 | DR5  | The compute band is overfull. At 55 um it    | high   | Band heights are derived from the            | floorplan record in      |

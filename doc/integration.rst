@@ -157,8 +157,12 @@ receive the same ``axi_phase``. It is a ``clk`` input with a budget of
 0.470 ns.
 
 ``axi_phase`` must run whenever the AXI4-Lite port is used or reset, because
-``clk_axi`` does not pulse without it. After power-up the divider settles in
-the first cycle in which ``axi_phase`` is low.
+``clk_axi`` does not pulse without it. It must also run while a frame is in
+progress, because the halo receivers take words only at the edges that it
+marks (doc/interface.rst, section 4.3). While it is stopped, both links stop,
+and with them the frame of the whole array, which goes on without loss once
+``axi_phase`` runs again. After power-up the divider settles in the first
+cycle in which ``axi_phase`` is low.
 
 2.3 Timing with the views
 -------------------------

@@ -252,10 +252,16 @@ Bits     Field        Content
 =======  ===========  ===========================================
 
 Records leave in compute order, by row, then strip column, then height, and
-voxels of class 17 are skipped. ``rec_valid`` and ``rec_data`` come from the
-register at the head of an 8-entry output FIFO. While ``rec_ready`` is low
-the FIFO fills and the array stops at a voxel boundary. No record is lost or
+voxels of class 17 are skipped. ``rec_valid`` and ``rec_data`` come from an
+output register that an 8-entry output FIFO feeds. While ``rec_ready`` is low
+the block holds up to nine records, eight in the FIFO and one in the output
+register, and the array stops at a voxel boundary. No record is lost or
 reordered, however long ``rec_ready`` stays low.
+
+The last voxel of each row but the frame's last is computed only once the row
+two below has arrived whole (its 160 beats and both halo columns), because
+the planes of the next cell are fetched ahead during it. Its record therefore
+waits for that row.
 
 6 AXI4-Lite
 ===========
@@ -267,15 +273,15 @@ Address bits 1:0 are ignored. The byte strobes apply to every writable byte,
 so a field changes only where its byte strobe is set. Bits that cannot be
 written read as 0.
 
-The slave serves one access at a time, in the order of acceptance. A write is
-pending once both its address and its data have been taken. When a write and
-a read are pending together, the write is served first. Every accepted access
-gets exactly one response, and every write takes effect exactly once. A
-response is either OKAY (``2'b00``) or SLVERR (``2'b10``). A read answered
-with SLVERR returns zero data.
+The slave serves one access at a time. A write is pending once both its
+address and its data have been taken, and a read once its address has been
+taken. Whenever the slave is free and a write is pending, the write is served
+next. Every accepted access gets exactly one response, and every write takes
+effect exactly once. A response is either OKAY (``2'b00``) or SLVERR
+(``2'b10``). A read answered with SLVERR returns zero data.
 
-The response latency is not fixed. It is under 16 ``clk_axi`` cycles while the
-core is out of reset.
+The response latency is not fixed. It is under 16 ``clk_axi`` cycles from its
+acceptance while the core is out of reset.
 
 6.2 Register map
 ----------------
@@ -369,9 +375,9 @@ OKAY and takes it. Every other case is the same in both releases.
 6.5 Busy and done
 -----------------
 
-BUSY rises when a start is accepted. It falls once the last record of the
-frame has entered the output FIFO and the last halo word of the frame has been
-sent on both links. DONE is set in the cycle in which BUSY falls and stays set
+BUSY rises when a start is accepted. It falls once the last voxel of the frame
+has been computed, with its record, if any, in the output FIFO, and the last
+halo word of the frame has been sent on both links. DONE is set in the cycle in which BUSY falls and stays set
 until it is cleared by a write of 1 or by a core reset. A start does not clear
 DONE. After BUSY falls the FIFO may still hold records of the frame, which
 leave ahead of any record of the next frame.
@@ -400,13 +406,16 @@ The effect of ``rst_n`` at the ports is given in the following table.
 | ``rec_valid``                                | Low from E0. A record taken at E0 leaves normally. The records in the  |
 |                                              | FIFO are lost.                                                         |
 +----------------------------------------------+------------------------------------------------------------------------+
-| ``s_axi_awready``, ``s_axi_wready``,         | Low from the first ``clk_axi`` edge after E0+1 (E0+2 or E0+3), and     |
-| ``s_axi_arready``                            | free to rise again from the first ``clk_axi`` edge after R0+3 (R0+4 or |
+| ``s_axi_awready``, ``s_axi_wready``,         | Low from the first ``clk_axi`` edge at or after E0 (E0 or E0+1), and   |
+| ``s_axi_arready``                            | an access accepted at that edge is answered with SLVERR. They are free |
+|                                              | to rise again from the first ``clk_axi`` edge after R0+3 (R0+4 or      |
 |                                              | R0+5).                                                                 |
 +----------------------------------------------+------------------------------------------------------------------------+
 | ``s_axi_bvalid``, ``s_axi_rvalid``           | Each access accepted and not yet answered at the edge that first       |
 |                                              | samples the core in reset is answered with SLVERR. A write answered in |
-|                                              | this way may or may not have taken effect.                             |
+|                                              | this way may or may not have taken effect. A write of which only the   |
+|                                              | address or only the data has been taken is completed once the readys   |
+|                                              | return and is served normally.                                         |
 +----------------------------------------------+------------------------------------------------------------------------+
 
 The parameter registers and the SRAM contents are kept. No transfer completes
@@ -423,8 +432,8 @@ The effect of ``s_axi_aresetn`` at the ports is given in the following table.
 | ``s_axi_awready``, ``s_axi_wready``,         | Low from A0, and high again from AR0+1 at the earliest.                |
 | ``s_axi_arready``                            |                                                                        |
 +----------------------------------------------+------------------------------------------------------------------------+
-| ``s_axi_bvalid``, ``s_axi_rvalid``           | Low from A0. An access already handed to the core completes there, so  |
-|                                              | a write takes effect, but its response is not sent.                    |
+| ``s_axi_bvalid``, ``s_axi_rvalid``           | Low from A0. A write accepted and not yet answered at A0 may or may    |
+|                                              | not take effect, and no response is sent for it.                       |
 +----------------------------------------------+------------------------------------------------------------------------+
 | every port on ``clk``                        | Unaffected. The frame in progress continues.                           |
 +----------------------------------------------+------------------------------------------------------------------------+
@@ -451,14 +460,14 @@ start while busy                          Answered with SLVERR, no effect on the
 DONE clear against DONE set, same cycle   The set wins and DONE reads 1.
 STATUS read against BUSY or DONE change   The read returns the value before or after. The order is
                                           free.
-write and read pending together           The write is served first, so a read of the same address
-                                          returns the new value.
+write and read pending together           Whenever the slave is free, a pending write is served next,
+                                          so a read returns the value of every write that was pending
+                                          when the read was served.
 start after earlier writes                Served in the order of acceptance, so the frame uses every
                                           value written before the start.
 access cut off by a core reset            Answered with SLVERR. A write may or may not have taken
                                           effect.
-access in the core at an AXI4-Lite reset  It completes, and a write takes effect. Its response is not
-                                          sent.
+write accepted at an AXI4-Lite reset      It may or may not take effect. No response is sent for it.
 halo words or beats before the start      They wait, because every receive ready is low while idle.
 new voxel against a full output FIFO      The sequencer holds the voxel until the FIFO has room for
                                           every voxel in flight.

@@ -361,8 +361,10 @@ The width is fixed by trial synthesis at the value whose placed cell count
 lies nearest 50,000, and the build reports it in the INFO register. Trial
 synthesis gave 35,887 cells at a width of 4 and 33,760 at a width of 2.
 Width 4 lies nearer the estimate once the clock tree, hold and port buffers
-are added. A full frame of 200 rows holds 128,000 voxels an instance and
-takes 6.9 million cycles (6.5 ms) at a width of 4.
+are added. A full frame of 200 rows holds 128,000 voxels an instance. At a
+width of 4 it takes about 6.96 million cycles (6.53 ms at 1.066 GHz) from the
+first beat to the fall of BUSY, which is 54.35 cycles a voxel, including the
+row changes and the fill.
 
 3.2 Units
 ---------
@@ -609,15 +611,19 @@ registers have no reset and are undefined until written.
 
 The AXI4-Lite slave sees the core through the ``clk`` register
 ``core_active``, which falls at E0+1 and rises again at R0+3, once the
-register file has left reset. A single-cycle reset pulse still keeps it low for
-three cycles, so that a ``clk_axi`` edge always samples it. While the slave
-samples ``core_active`` low, its three ready outputs are low and no request is
-handed to the register file. The readys are therefore low from E0+2 or E0+3,
-whichever is the first ``clk_axi`` edge after E0+1, and may rise again from
-the first ``clk_axi`` edge after R0+3. Every access that has been accepted but
-not answered at the edge that first samples ``core_active`` low is answered
-with SLVERR, and any later reply from the core for it is discarded. A write
-answered in this way may or may not have taken effect.
+register file has left reset. A single-cycle reset pulse still keeps it low
+for three cycles, so that a ``clk_axi`` edge always samples it. The slave's
+three ready registers clear at every ``clk_axi`` edge that samples ``rst_n``
+or ``stage[0]`` low, as the port handshake registers do, and at every edge
+that samples ``core_active`` low. The readys are therefore low from the first
+``clk_axi`` edge at or after E0 (E0 or E0+1), and may rise again from the
+first ``clk_axi`` edge after R0+3. An access that completes at that first edge
+is still accepted, and the reset cuts it off. While the slave samples
+``core_active`` low, no request is handed to the register file. Every access
+that has been accepted but not answered at the edge that first samples
+``core_active`` low is answered with SLVERR, and any later reply from the core
+for it is discarded. A write answered in this way may or may not have taken
+effect.
 
 6.2 AXI4-Lite reset
 -------------------
@@ -634,9 +640,8 @@ AXI4-Lite channel state                        ``stage[0]`` low                 
 everything in the ``clk`` domain               never                            kept        kept
 =============================================  ===============================  ==========  =========
 
-An access already handed to the core when the AXI4-Lite reset arrives is
-completed there, so a write takes effect, and its reply is discarded. The
-frame in progress continues unaffected.
+A write accepted and not yet answered at A0 may or may not take effect, and
+no response is sent for it. The frame in progress continues unaffected.
 
 6.3 Start and idle
 ------------------
