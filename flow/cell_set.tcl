@@ -23,6 +23,7 @@ set barred_joined_cells {
     OA33x2_ASAP7*     OA331x1_ASAP7*    OA331x2_ASAP7*    OA332x1_ASAP7*
     OA332x2_ASAP7*    OAI222xp33_ASAP7* OAI321xp33_ASAP7* OAI322xp33_ASAP7*
     OAI33xp33_ASAP7*  OAI331xp33_ASAP7* OAI332xp33_ASAP7* AO221x2_ASAP7*
+    AO222x2_ASAP7*
 }
 
 set barred_cells [concat $barred_state_cells $barred_joined_cells]

@@ -55,9 +55,10 @@ fewer cells, 5.0% less area and 6 ps more slack by the estimate.
 repair of the layout, with the reason for each group:
 
 * scan and state cells without a scan twin, and latches, as in release 1.2
-* the 27 complex gates that the trials joined, and from release 3.0
+* the 27 complex gates that the trials joined, from release 3.0
   ``AO221x2``, which synthesis at 0.833 ns joined in three cells (inputs
-  ``A1`` and ``B1``, found by ``check-ties`` in CI)
+  ``A1`` and ``B1``, found by ``check-ties`` in CI), and from release 3.1
+  ``AO222x2``, joined in one cell of each netlist (inputs ``A1`` and ``A2``)
 * for repair alone, ``HB1xp67`` and ``HB2xp67`` (``runs/hold_repair.rst``)
 
 The ``xp`` and ``x1p`` cells had been barred as the platform bars them.
@@ -76,3 +77,8 @@ before, so a later RTL change can bring a joined cell back. CI runs
 Release 3.0 showed this: its first synthesis at 0.833 ns with at least 16
 bits behind a clock gate joined ``A1`` and ``B1`` of three ``AO221x2``
 cells, and CI's ``check-ties`` failed on it. ``AO221x2`` is barred since.
+Release 3.1 showed it again: with the AXI4-Lite ready repair, both the
+shared and the low-power netlist held one ``AO222x2`` with ``A1`` and ``A2``
+on one net (``_37659_`` and ``_50556_``), and CI's ``check-ties`` and
+``lp-check-ties`` failed. With ``AO222x2`` barred, both pass, at 34,496 and
+34,868 cells against 34,522 and 34,904 with the cell free.

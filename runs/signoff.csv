@@ -5,40 +5,40 @@ ovd,bench_cycles_per_voxel,54.35
 ovd,bench_voxel_channel_cycles,217.39
 ovd,bench_workload_end_ns,135934
 ovd,bench_workload_start_ns,5431.49
-ovd,cell_area_um2,5860.11
+ovd,cell_area_um2,5862.81
 ovd,core_area_um2,23635.6
 ovd,die_area_um2,24456.7
 ovd,excepted_endpoints,0
 ovd,exceptions,4
-ovd,hold_slack_ns,0.006702
-ovd,logic_energy_pj,8.40509
+ovd,hold_slack_ns,0.008012
+ovd,logic_energy_pj,8.42177
 ovd,period_ns,0.938
-ovd,power_mw,56.2084
-ovd,setup_slack_ns,0.036966
-ovd,synth_cells,34463
+ovd,power_mw,56.2367
+ovd,setup_slack_ns,0.017242
+ovd,synth_cells,34513
 ovd,timed_endpoints,37140
 ovd,voxel_channel_cycles,217.4
-ovd,wire_length_um,344094
+ovd,wire_length_um,342947
 ovd_1200,bench_array_width,4
 ovd_1200,bench_cycles,144980
 ovd_1200,bench_cycles_per_voxel,54.35
 ovd_1200,bench_voxel_channel_cycles,217.39
 ovd_1200,bench_workload_end_ns,120718
 ovd_1200,bench_workload_start_ns,4823.49
-ovd_1200,cell_area_um2,5860.11
+ovd_1200,cell_area_um2,5862.81
 ovd_1200,core_area_um2,23635.6
 ovd_1200,die_area_um2,24456.7
 ovd_1200,excepted_endpoints,0
 ovd_1200,exceptions,4
-ovd_1200,hold_slack_ns,0.006702
-ovd_1200,logic_energy_pj,8.35405
+ovd_1200,hold_slack_ns,0.008012
+ovd_1200,logic_energy_pj,8.36953
 ovd_1200,period_ns,0.833
-ovd_1200,power_mw,63.1199
-ovd_1200,setup_slack_ns,0.026371
-ovd_1200,synth_cells,34463
+ovd_1200,power_mw,63.1503
+ovd_1200,setup_slack_ns,0.014319
+ovd_1200,synth_cells,34513
 ovd_1200,timed_endpoints,37140
 ovd_1200,voxel_channel_cycles,217.4
-ovd_1200,wire_length_um,344094
+ovd_1200,wire_length_um,342947
 ovd_1_1,bench_array_width,4
 ovd_1_1,bench_cycles,144980
 ovd_1_1,bench_cycles_per_voxel,54.35
