@@ -123,6 +123,43 @@ if {$round eq "setup"} {
 }
 
 # --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+
+# The constraints hold scan_en constant, so repair sees no slew on its
+# tree, while sign-off times it against the cells' 320 ps limit. One leaf
+# of the compact layout that met the placement margin reached 322 ps at SS
+# once routed. In the first setup round, every tree buffer whose loads
+# reach 90% of the limit with the enable free is sized up, and stays
+# untouched by repair as before.
+proc size_scan_enable_tree {} {
+    set limit 320.0
+    unset_case_analysis [get_ports scan_en]
+    set sized 0
+    foreach inst [get_cells scan_enable*] {
+        set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+        set worst 0.0
+        foreach pin [get_pins -of_objects $net] {
+            if {[get_property $pin direction] ne "input"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst > 0.9 * $limit} {
+            puts "Scan enable tree: [get_full_name $inst] drives [format %.1f $worst] ps, sized up"
+            unset_dont_touch $inst
+            replace_cell $inst BUFx6f_ASAP7_75t_R
+            set_dont_touch $inst
+            incr sized
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "Scan enable tree: $sized buffers sized up"
+}
+
+if {$round eq "setup" && $corner eq "ss" && !$metal_only} {
+    size_scan_enable_tree
+}
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 
