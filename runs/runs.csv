@@ -24,3 +24,7 @@ run20,2026-12-23,82de428 (release 4.0),build folder run20 from a clean clone,mak
 low-power trial,2026-12-24,1fc54f0 (runs/low_power.rst),working build folder,placement and global route at release 4.0's band plan then the finished database and a whole sign-off of ovd_lp_1200,0.0242,0,0.0115,0 final (2511 first routes),0,40434 placed (711 ECO cells),5917.7,29 passed; rebuilt (no views/5.0 yet) and record (no row yet) failed; band plan kept
 run21,2026-12-24,2079217 (release 5.0 layout sources of 1fc54f0),working build folder,make signoff-block of ovd_lp with --record then handoff,0.0242,0,0.0115,0,0,40434 placed (861 hold cells),5917.7,ovd_lp_1200 and ovd_lp FAIL on rebuilt only before views/5.0 was committed (29 passed each); own check-abutment and check-views at 1.2 GHz passed once views/5.0 was in; handoff found the GDS merge and constraint writer faults fixed in 57d3dd8
 run22,2026-12-24,ccf60b5 (release 5.0),build folder run22 from a clean clone,make signoff of the three blocks with --release then handoff of the three,0.0242,0,0.0115,0,0,40434 placed (861 hold cells),5917.7,ovd_lp_1200 and ovd_lp PASS (31 each) with --release; ovd_1200 ovd ovd_compact_1200 and ovd_compact PASS (31 each) with the DEFs of releases 3.0 and 4.0; 41 own checks pass; three hand-off sets written
+run23,2026-12-24,2c391c4 (layout sources of c78ebfd),working build folder,make signoff with --record (full-size block),0.0215,0,0.0082,0,0,40255 placed (723 hold cells),5889.8,ovd_1200 PASS (30) and ovd PASS (30) with --record; 13 own checks pass
+run23,2026-12-24,2c391c4 (layout sources of c78ebfd),working build folder,make signoff with --record (compact block),0.0009,0,0.0126,0,0,40841 placed (1285 hold cells),5920.8,ovd_compact_1200 and ovd_compact FAIL on electrical only (29 passed each): scan enable leaf at 322.4 ps against 320 ps at SS; own checks pass
+run23,2026-12-24,2c391c4 (layout sources of c78ebfd),working build folder,make signoff with --record (low-power block),0.0125,0,0.0131,0,0,40282 placed (790 hold cells),5921.3,ovd_lp_1200 PASS (30) and ovd_lp PASS (30) with --record; 13 own checks pass
+run23,2026-12-24,acfabd8 (layout sources of f30447a),working build folder,make signoff-block of ovd_compact with --record,0.0007,0,0.0126,0,0,40843 placed (1287 hold cells),5921.0,ovd_compact_1200 PASS (30) and ovd_compact PASS (30) with --record; 12 own checks pass
