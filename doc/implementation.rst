@@ -868,7 +868,8 @@ Release 4.0 is the compact derivative: release 3.0's synthesized netlist
 laid out again at 73.656 x 257.796 um from 65% starting utilization, and
 signed off at 1.2 GHz and at 1.066 GHz (doc/specification.rst, section 15).
 The RTL, synthesis, constraints and testbench are those of release 3.0, and
-the full-size block still builds byte-equal at the head of the repository.
+the full-size block built byte-equal to release 3.0 beside it until release
+3.1.
 The trials that decided the derivative are recorded in
 ``runs/compact.rst``.
 
@@ -1086,3 +1087,79 @@ The following items are open or weak in release 5.0:
 - The derivative's bench reads a halo cell in the first cycle that its row
   is complete on the west column only. The east column's cell is read
   about 34,000 cycles later, when the window reaches column 39.
+
+17 Releases 3.1, 4.1 and 5.1
+============================
+
+17.1 Changes
+------------
+
+Releases 3.1, 4.1 and 5.1 take one repair of the AXI4-Lite slave into the
+full-size block, the compact derivative and the low-power derivative. The
+slave's ready registers also clear from the core's port reset term
+(``rst_n`` and the first reset stage), so the readys are low from the first
+``clk_axi`` edge at or after E0 (doc/specification.rst, section 6.1). Before
+the repair they stayed high one ``clk_axi`` edge after the core logic had
+entered reset. The run ``reset_core`` of the testbench checks the new edges
+and failed on the old RTL.
+
+Two further changes came with the new layouts. ``AO222x2`` is barred from
+synthesis, which had joined two of its inputs in one cell of each netlist.
+The ECO stage's first setup round times the scan enable tree with
+``scan_en`` free and sizes up every tree buffer whose loads reach 90% of the
+320 ps slew limit, which sized one leaf of the compact layout
+(``runs/release_3.1.rst``, section 2).
+
+Each block was synthesized and laid out again at its outline, band plan and
+pins, and its views were written again in ``views/3.1``, ``views/4.1`` and
+``views/5.1``. Synthesis at the 1.2 GHz grade gave 34,496 cells for the
+shared netlist and 34,868 for the low-power netlist, against 34,472 and
+34,709 before.
+
+17.2 Figures
+------------
+
+The figures of the three blocks at 1.2 GHz in the release run 24 are given
+in the following table. The figures at 1.066 GHz and the comparison with
+releases 3.0, 4.0 and 5.0 are given in ``runs/release_3.1.rst``. Power,
+energy, IR drop and every timing figure that touches an SRAM are estimates.
+
+====================================  ==============  ==============  ==============
+Figure                                Release 3.1     Release 4.1     Release 5.1
+====================================  ==============  ==============  ==============
+setup, ``func``, SS                   +21.5 ps        +0.7 ps         +12.5 ps
+hold, ``func``, FF                    +8.2 ps         +12.6 ps        +13.1 ps
+power at the workload, SS             63.20 mW        63.24 mW        49.48 mW
+block energy a cycle                  52.65 pJ        52.68 pJ        41.22 pJ
+logic energy a cycle                  8.42 pJ         8.42 pJ         8.12 pJ
+static IR drop, worst rail            0.64%           0.86%           0.64%
+latest ``clk`` arrival, SS            303.6 ps        308.6 ps        267.7 ps
+port register spread, SS              16.0 ps         24.5 ps         7.5 ps
+views against extraction, SS          7.2 ps          5.8 ps          6.5 ps
+abutment hold, FF                     +45.1 ps        +48.6 ps        +53.6 ps
+placed cells                          40,255          40,843          40,282
+hold repair cells                     723             1,287           790
+SLVT share                            8.97%           9.40%           6.94%
+====================================  ==============  ==============  ==============
+
+The worst setup path of release 4.1 at 1.2 GHz runs from the reset input
+``rst_n`` to ``u_emit.rec_valid``, and that of release 5.1 from
+``feat_valid`` to ``u_lift.beat[0]``. Both are port paths within the block's
+own share of the period. Release 4.1's hold repair took 1,267 ECO cells
+after route, where the route stage left hold at -27.7 ps at SS on a scan
+hop in ``u_west_tx``. By the router's timer the repair took setup at SS
+from +14.4 to +2.3 ps.
+
+17.3 Open items
+---------------
+
+The following items are open or weak in releases 3.1, 4.1 and 5.1:
+
+- Release 4.1 meets setup at 1.2 GHz by +0.7 ps, and its port registers
+  spread 24.5 ps at SS against 25 ps.
+- The scan enable rule of the ECO stage acted on one leaf, and its 90%
+  bound is a judgement, not a bound derived from extraction spreads.
+- A row that mixes instances of two releases of one block was not checked
+  for abutment.
+- The items of sections 14.3, 15.3 and 16.3 that concern the design stay
+  open as stated there.

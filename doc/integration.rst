@@ -283,8 +283,8 @@ The Liberty views are written after the sign-off run, from its extraction at
 each corner, one corner a session. ``make handoff`` collects them into
 ``build/handoff`` under the file names of the following table, with a
 manifest of sizes and SHA-256 sums. At the head of the repository it
-collects release 3.0 in ``build/handoff``, and with ``BLOCK=ovd_compact`` or
-``BLOCK=ovd_lp`` the set of release 4.0 or 5.0 in
+collects release 3.1 in ``build/handoff``, and with ``BLOCK=ovd_compact`` or
+``BLOCK=ovd_lp`` the set of release 4.1 or 5.1 in
 ``build/ovd_compact/handoff`` or ``build/ovd_lp/handoff``. Earlier releases
 are collected at their release commits, release 1.1 into
 ``build/handoff_1_1`` and release 1.2 into ``build/handoff_1_2``.
@@ -389,13 +389,18 @@ Views          First line names
 ``views/4.0``  release 4.0, outline 73.656 x 257.796 um, commit ``fb03f1c``
 ``views/5.0``  release 5.0, outline 73.656 x 257.796 um, SRAMs 4 ``fakeram_256x128``
                and 1 ``fakeram7_64x256``, commit ``1fc54f0``
+``views/3.1``  release 3.1, outline 83.592 x 292.572 um, SRAMs 8 ``fakeram_256x64``
+               and 1 ``fakeram7_64x256``, commit ``c78ebfd``
+``views/4.1``  release 4.1, outline 73.656 x 257.796 um, SRAMs 8 ``fakeram_256x64``
+               and 1 ``fakeram7_64x256``, commit ``f30447a``
+``views/5.1``  release 5.1, outline 73.656 x 257.796 um, SRAMs 4 ``fakeram_256x128``
+               and 1 ``fakeram7_64x256``, commit ``c78ebfd``
 =============  ====================================================================
 
-``views/3.0`` is again byte-equal to the views that release 3.0 handed
-off. Release 4.0 had committed them with a header that named the release
-and the outline, and the full-size finished DEF still rebuilds byte-equal
-to release 3.0's. The hand-off manifest names the release, the outline and,
-from release 5.0, the SRAM set in the same way.
+``views/3.0`` is byte-equal to the views that release 3.0 handed off.
+Release 4.0 had committed them with a header that named the release and the
+outline. The hand-off manifest names the release, the outline and, from
+release 5.0, the SRAM set in the same way.
 
 6 Measured figures
 ==================
@@ -954,3 +959,72 @@ block's drop, as in section 4.
 section 5 for the derivative's layout, with the stand-alone constraints of
 both grades, and its manifest names release 5.0, the outline and the SRAM
 set. The committed constraints are those of release 4.0.
+
+12 Releases 3.1, 4.1 and 5.1
+============================
+
+Releases 3.1, 4.1 and 5.1 replace releases 3.0, 4.0 and 5.0 with one
+change of behaviour. The AXI4-Lite readys fall at the first ``clk_axi``
+edge at or after E0, one ``clk_axi`` edge earlier than before
+(doc/interface.rst, section 7.1), so no access is accepted into logic that
+is in reset. The restart order of section 3.2 is unchanged. A start offered
+in the first ``clk_axi`` cycle after a reset of one cycle now waits for the
+readys and is then served, where release 3.0, 4.0 or 5.0 could refuse it.
+``REVISION`` stays 1 in INFO, so software cannot tell the releases apart.
+
+12.1 Changed and kept
+---------------------
+
+What the three releases change against the release before is given in the
+following table.
+
+==================================  ====================================================
+Item                                Releases 3.1, 4.1 and 5.1
+==================================  ====================================================
+GDS                                 new layout of each block
+LEF                                 outline and pins equal to the release before,
+                                    obstructions differ
+Liberty views                       new, in ``views/3.1``, ``views/4.1`` and
+                                    ``views/5.1``, one set for both grades each
+netlists (``ovd.v``, ``ovd_pg.v``)  new
+SPEF                                new, one extraction for every corner and grade
+stand-alone SDC                     new, written from the same committed constraints
+clock insertion delay and power     new figures (section 12.2)
+==================================  ====================================================
+
+The outline, pins, supply straps, modes, clocks, committed constraints,
+register map and abutment of each block are kept.
+
+12.2 Clock latency and power
+----------------------------
+
+The figures of the release run 24 that a chip budgets against are given in
+the following table, at 1.2 GHz and SS unless stated. Power and IR drop are
+estimates.
+
+=====================================  ==============  ==============  ==============
+Figure                                 Release 3.1     Release 4.1     Release 5.1
+=====================================  ==============  ==============  ==============
+latest ``clk`` arrival, SS and FF      303.6, 192.8    308.6, 199.8    267.7, 170.7
+                                       ps              ps              ps
+latest ``clk_axi`` arrival             291.0 ps        283.5 ps        266.9 ps
+skew of ``clk``                        27.4 ps         37.6 ps         16.2 ps
+port register spread, SS and FF        16.0, 7.2 ps    24.5, 18.4 ps   7.5, 4.6 ps
+abutment of two copies, hold at FF     +45.1 ps        +48.6 ps        +53.6 ps
+power at the workload                  63.20 mW        63.24 mW        49.48 mW
+static IR drop, worst rail             0.64%           0.86%           0.64%
+=====================================  ==============  ==============  ==============
+
+The abutment hold bounds the difference between the ``clk`` arrivals of two
+neighbours that the chip may allow. For release 3.1 it is 45.1 ps, against
+50.1 ps for release 3.0. A chip that balanced its clock to release 3.0, 4.0
+or 5.0 must time again with the new views.
+
+12.3 Hand-off
+-------------
+
+``make handoff`` writes the hand-off set of release 3.1 in
+``build/handoff``, and with ``BLOCK=ovd_compact`` or ``BLOCK=ovd_lp`` that
+of release 4.1 or 5.1 in the derivative's build folder, after
+``make signoff``. Each manifest names the release, the outline and the SRAM
+set.

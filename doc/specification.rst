@@ -22,12 +22,12 @@ with its AXI4-Lite port at 600 MHz (section 1.3). The RTL is SystemVerilog
 and every record is bit-exact against the reference model in ``model/``.
 
 The design is built as three blocks, each hardened as a single level. The
-full-size block of release 3.0 and the compact derivative of release 4.0
-share one RTL and one synthesized netlist with nine SRAM macros, which the
-compact derivative lays out again in a smaller outline (section 15). The
-low-power derivative of release 5.0 keeps the compact outline and pins and
-holds its slab in four wider SRAM macros, with RTL of its own for the slab
-(section 16).
+full-size block (releases 3.0 and 3.1) and the compact derivative (releases
+4.0 and 4.1) share one RTL and one synthesized netlist with nine SRAM
+macros, which the compact derivative lays out again in a smaller outline
+(section 15). The low-power derivative (releases 5.0 and 5.1) keeps the
+compact outline and pins and holds its slab in four wider SRAM macros, with
+RTL of its own for the slab (section 16).
 
 The ports and registers are specified in doc/interface.rst, and the rules for
 building the array of five instances in doc/integration.rst.
@@ -137,22 +137,29 @@ Release 4.0 is the compact derivative of release 3.0 (section 15). It lays
 out release 3.0's synthesized netlist again in an outline of 73.656 x
 257.796 um from 65% starting utilization, with the pins on release 1.2's
 edges and layers and in its order, and the one layout is signed off at both
-speed grades. The full-size block stays release 3.0.
+speed grades.
 
 Release 5.0 is the low-power derivative of release 4.0 (section 16). Its
 slab holds the same three rows in four ``fakeram_256x128`` macros in place
 of eight ``fakeram_256x64``, with RTL of its own for the slab, and it keeps
 release 4.0's function, ports, modes, clocks, constraints files, outline and
 pins, so a chip takes it in place of release 4.0. The one layout is signed
-off at both speed grades. The full-size block stays release 3.0 and the
-compact derivative release 4.0.
+off at both speed grades.
+
+Releases 3.1, 4.1 and 5.1 take one change of the AXI4-Lite slave into the
+full-size block, the compact derivative and the low-power derivative. Its
+readys now fall at the first ``clk_axi`` edge at or after E0 (section 6.1),
+where they had fallen one ``clk_axi`` edge later, after the core logic had
+entered reset. Each block is synthesized and laid out again at its outline
+and pins, and signed off at both speed grades. ``REVISION`` stays 1.
 
 Each release is built from a checkout of its release commit with ``make
 signoff`` and ``make handoff`` (``RELEASE=1.1`` or ``RELEASE=1.2`` at the two
 later commits, ``BLOCK=ovd_compact`` or ``BLOCK=ovd_lp`` for the hand-off
 set of a derivative). The release run of each release is recorded in
-``runs/`` under the release's name (``runs/release_4.0.rst``). The release
-commits, release runs and committed views are given in the following table.
+``runs/`` under the release's name (``runs/release_4.0.rst``), and releases
+3.1, 4.1 and 5.1 share ``runs/release_3.1.rst``. The release commits,
+release runs and committed views are given in the following table.
 
 =======  ======================  ==========================================  =====================  ===============
 Release  Commit                  Change                                      Release run            Views
@@ -164,14 +171,17 @@ Release  Commit                  Change                                      Rel
 3.0      ``4558087``             1.2 GHz speed grade, same footprint         run 18                 ``views/3.0``
 4.0      ``82de428``             compact outline, both speed grades          run 20                 ``views/4.0``
 5.0      ``ccf60b5``             four 256 x 128 slab banks, compact outline  run 22                 ``views/5.0``
+3.1      ``ce8534c``             AXI4-Lite ready repair on release 3.0       run 24                 ``views/3.1``
+4.1      ``ce8534c``             the same on release 4.0                     run 24                 ``views/4.1``
+5.1      ``ce8534c``             the same on release 5.0                     run 24                 ``views/5.1``
 =======  ======================  ==========================================  =====================  ===============
 
 Up to release 1.2 the sources in ``rtl/`` and ``tb/`` were those of release
 1.0, and the RTL and testbench of release 1.1 were a patch applied to a copy
 of them. Commit ``2b74485`` folded that patch into ``rtl/`` and ``tb/``, which
 now hold release 1.1's RTL and testbench. Main builds the latest release of
-each block: release 3.0 of the full-size block, release 4.0 of the compact
-derivative and release 5.0 of the low-power derivative.
+each block: release 3.1 of the full-size block, release 4.1 of the compact
+derivative and release 5.1 of the low-power derivative.
 The views of the earlier releases stay in ``views/`` as they were released.
 
 1.3 Speed grades
@@ -1359,9 +1369,9 @@ its own name. The top module and the macro keep the name ``ovd``, since a
 chip takes one outline or the other. The views and the hand-off manifest
 therefore name the outline and the release.
 
-The full-size block stays release 3.0, with the configurations
-``ovd_1200`` and ``ovd``, and it still builds at the head of the
-repository. The RTL and synthesis are shared and stay as released.
+The full-size block keeps the configurations ``ovd_1200`` and ``ovd``, and
+it builds at the head of the repository beside the derivative. The two
+blocks share the RTL and the synthesized netlist.
 
 15.1 Block settings
 -------------------
@@ -1370,8 +1380,7 @@ The two blocks share every stage script. Each block keeps the settings that
 set its layout apart in ``flow/blocks/BLOCK``, where the shared scripts read
 them, and builds its layout in a folder of its own (``build`` for ``ovd``
 and ``build/ovd_compact`` for ``ovd_compact``). The full-size block's
-settings are release 3.0's values, so its floorplan and finished DEF
-rebuild byte-equal to release 3.0. The settings are given by stage in the
+settings are release 3.0's values. The settings are given by stage in the
 following table.
 
 ==========  ==================  ==========================  ==========================
@@ -1538,7 +1547,7 @@ at SS (doc/design_review.rst, section 7). The derivative's ECO stage
 therefore times hold at every corner at which sign-off does, and it loads
 one mode in each session, so that the port budgets take their
 reference register in the mode that is timed. The full-size block keeps
-its released ECO stage, which remains a listed weakness of release 3.0. The
+release 3.0's ECO stage, which remains a listed weakness. The
 corners and modes of both are given in the following table.
 
 ==============================  ==========================  ==========================
@@ -1601,8 +1610,8 @@ The one layout is signed off at 1.2 GHz as ``ovd_lp_1200`` and at 1.066 GHz
 as ``ovd_lp``, and each configuration includes a locked limits file of its
 own name. The top module and the macro keep the name ``ovd``. The views and
 the hand-off manifest therefore name the release, the outline and the SRAM
-set. The full-size block stays release 3.0 and the compact derivative
-release 4.0, and both still build at the head of the repository.
+set. The full-size block and the compact derivative build at the head of
+the repository beside it.
 
 16.1 Memories
 -------------
@@ -1664,8 +1673,7 @@ none                         ``rtl/lp/ovd_halo_pair.sv``  kept even voxel of one
 
 The derivative therefore has a synthesized netlist of its own, and its own
 coverage, mutants and equivalence proofs. The full-size and compact blocks
-keep ``design.json`` and release 4.0's synthesized netlist, so their
-finished DEFs rebuild byte-equal to releases 3.0 and 4.0.
+keep ``design.json`` and their shared synthesized netlist.
 
 16.3 Halo pair write
 --------------------
