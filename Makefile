@@ -11,7 +11,11 @@ TOP := ovd
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-LAYOUT_THREADS ?= $(THREADS)
+# The layout runs at a fixed count of 8 router threads, at which the
+# committed views and the release layouts were made, whatever THREADS
+# gives synthesis, simulation and sign-off, so that a run repeats them at
+# the count they were made at.
+LAYOUT_THREADS ?= 8
 export THREADS LAYOUT_THREADS
 
 # One layout serves both speed grades. It is synthesized and closed at
@@ -321,18 +325,25 @@ OWN_CHECK_ARGS = SCAN_NETLIST=$(LAYOUT_DIR)/$(TOP).v TIES_NETLIST=$(LAYOUT_DIR)/
     ABUTMENT_LIB_SS=$(COMMITTED_VIEWS)/ovd_ss.lib ABUTMENT_LIB_FF=$(COMMITTED_VIEWS)/ovd_ff.lib \
     $${spef_ss:+VIEW_SPEF_SS=$$spef_ss} $${spef_tt:+VIEW_SPEF_TT=$$spef_tt} $${spef_ff:+VIEW_SPEF_FF=$$spef_ff}
 
+# Each block's sign-off summary, which signoff-block writes
+SIGNOFF_SUMMARIES := $(foreach block,$(BLOCKS),$(BLOCK_BUILD_$(block))/signoff_summary_$(block).txt)
+
 # Every block, the full-size block first: the full-size and compact blocks
 # from one synthesis, the low-power derivative from its own. Each block's
 # layout, views, sign-offs and own checks run on after a failure of
 # another.
 signoff:
 	@status=0; \
+	mkdir -p $(BUILD); \
+	rm -f $(SIGNOFF_SUMMARIES); \
 	git rev-parse --short HEAD > $(BUILD)/commit.txt; \
 	for block in $(BLOCKS); do \
 	    $(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
 	done; \
-	for block in $(BLOCKS); do \
-	    echo "--- $$block"; cat $(BUILD)/$$( [[ $$block = ovd ]] || echo $$block/ )signoff_summary_$$block.txt; \
+	for summary in $(SIGNOFF_SUMMARIES); do \
+	    block=$${summary##*/signoff_summary_}; block=$${block%.txt}; \
+	    echo "--- $$block"; \
+	    if [[ -f $$summary ]]; then cat $$summary; else echo "FAIL $$block stopped before its sign-off"; fi; \
 	done | tee $(BUILD)/signoff_summary.txt; \
 	exit $$status
 
