@@ -163,18 +163,24 @@ goes on after a failed step:
   the joined-input check, placement with the floorplan check, the equivalence
   proof and early sign-off of its two configurations
 
-`make signoff` synthesizes the shared netlist and the low-power derivative's,
-and builds the three blocks to GDS from an empty build folder at the 1.2 GHz
-grade, in `build`, `build/ovd_compact` and `build/ovd_lp`. For each block it
+`make signoff`, which needs no option and no build folder in a clean
+checkout, synthesizes the shared netlist and the low-power derivative's, and
+builds the three blocks to GDS at the 1.2 GHz grade, in `build`,
+`build/ovd_compact` and `build/ovd_lp`. For each block it
 writes the Liberty views from sign-off's extraction, runs the whole sign-off
 of its two configurations (six in all) and runs the project's own checks of
 clocks, abutment, views, SLVT share, scan shift, floorplan, routed proof,
 pins, joined inputs and hold cells, and the four-state reset check on each
-RTL.
+RTL. It prints each block's summary and exits 0 only where every
+sign-off and check of the three blocks passed. `runs/signoff.csv` holds
+sign-off's recorded figures of its six configurations; the rows of releases
+1.1 and 1.2 are in that file at their release commits, `2b199b6` and
+`03ed887`, from which those releases build.
 `BLOCK=ovd_compact` or `BLOCK=ovd_lp` on make's command line points every
-layout rule at a derivative. Run the layout with `LAYOUT_THREADS=8`, at which
-the committed views were written. A later change to a routed block goes in as
-a change list, `make signoff ECO_CHANGES=FILE` (doc/integration.rst, section
+layout rule at a derivative. The layout runs at 8 router threads
+(`LAYOUT_THREADS`), at which the committed views were written, whatever
+`THREADS` (4 unless given) sets for synthesis, simulation and sign-off. A
+later change to a routed block goes in as a change list, `make signoff ECO_CHANGES=FILE` (doc/integration.rst, section
 7). The one change list in the tree, `tests/cases/eco/remove_hold_buffers.tcl`,
 names hold buffers of the layout of commit `cc18487` and runs only there
 (`runs/eco_demo.rst`), outside the build and CI. Releases 3.1, 4.1 and 5.1
