@@ -29,3 +29,4 @@ run23,2026-12-24,2c391c4 (layout sources of c78ebfd),working build folder,make s
 run23,2026-12-24,2c391c4 (layout sources of c78ebfd),working build folder,make signoff with --record (low-power block),0.0125,0,0.0131,0,0,40282 placed (790 hold cells),5921.3,ovd_lp_1200 PASS (30) and ovd_lp PASS (30) with --record; 13 own checks pass
 run23,2026-12-24,acfabd8 (layout sources of f30447a),working build folder,make signoff-block of ovd_compact with --record,0.0007,0,0.0126,0,0,40843 placed (1287 hold cells),5921.0,ovd_compact_1200 PASS (30) and ovd_compact PASS (30) with --record; 12 own checks pass
 run24,2026-12-24,ce8534c (releases 3.1 4.1 and 5.1),build folder run24 from a clean clone,make signoff of the three blocks with --release then handoff of the three,0.0007,0,0.0082,0,0,40255 / 40843 / 40282 placed (723 / 1287 / 790 hold cells),5889.8 / 5921.0 / 5921.3,all six configurations PASS (31 each) with --release; 41 own checks pass; finished DEFs equal to run 23; three hand-off sets written
+run25,2026-12-25,174cfdb (releases 3.1 4.1 and 5.1 with the sign-off rule that makes its build folder),clean clone with no build folder,make signoff with no options (THREADS 4 and LAYOUT_THREADS 8) then handoff of the three,0.0007,0,0.0082,0,0,40255 / 40843 / 40282 placed (723 / 1287 / 790 hold cells),5889.8 / 5921.0 / 5921.3,all six configurations PASS (31 each); 41 own checks pass; every recorded figure equal to runs/signoff.csv; finished DEFs equal to run 24

@@ -37,8 +37,16 @@ sampled (doc/specification.rst, section 6.1). In the release run run24
 (`make signoff` from a clean checkout of commit `ce8534c` with an empty
 build folder, each sign-off with `--release`) sign-off gave SIGNOFF PASS for
 all six configurations, and all 41 own checks of the three blocks passed.
-The commits after `ce8534c` change only records and documents. Releases
-3.0, 4.0 and 5.0 are recorded in `runs/` and their views stay in `views/`.
+The commits after `ce8534c` change records, documents and the Makefile's
+sign-off rule, which now makes the build folder itself and lays out at 8
+router threads unless told otherwise; a clean checkout of `ce8534c` needs
+`mkdir build` before `make signoff`. The run run25, `make signoff` with no
+options from a clean checkout of commit `174cfdb` with no build folder,
+exited 0: sign-off gave SIGNOFF PASS for all six configurations, all 41 own
+checks passed, every recorded figure equalled `runs/signoff.csv`, and the
+three finished layouts equalled run24's byte for byte
+(`runs/clean_checkout.rst`). Releases 3.0, 4.0 and 5.0 are recorded in
+`runs/` and their views stay in `views/`.
 
 The targets are given against the measured results of run24 in the
 following table (`runs/release_3.1.rst`). Each figure is at 1.2 GHz, with
@@ -226,4 +234,4 @@ OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
 | `scripts/` | build scripts and the diagnosis scripts of the records in `runs/` |
 | `handoff/` | stand-alone hand-off constraints and their check |
 | `tools/` | tool-specific scripts and make includes |
-| `runs/` | table and records of the layout runs |
+| `runs/` | table and records of the layout runs, and sign-off's recorded figures of the six configurations in `runs/signoff.csv` |
