@@ -187,9 +187,11 @@ sign-off's recorded figures of its six configurations; the rows of releases
 `BLOCK=ovd_compact` or `BLOCK=ovd_lp` on make's command line points every
 layout rule at a derivative. The layout runs at 8 router threads
 (`LAYOUT_THREADS`), at which the committed views were written, whatever
-`THREADS` (4 unless given) sets for synthesis, simulation and sign-off. A
-later change to a routed block goes in as a change list, `make signoff ECO_CHANGES=FILE` (doc/integration.rst, section
-7). The one change list in the tree, `tests/cases/eco/remove_hold_buffers.tcl`,
+`THREADS` (4 unless given) sets for synthesis, simulation and sign-off. With
+no options, `make signoff` took 184 minutes in run25 (20 to 24 minutes for
+each whole sign-off). A later change to a routed block goes in as a change
+list, `make signoff ECO_CHANGES=FILE` (doc/integration.rst, section 7). The
+one change list in the tree, `tests/cases/eco/remove_hold_buffers.tcl`,
 names hold buffers of the layout of commit `cc18487` and runs only there
 (`runs/eco_demo.rst`), outside the build and CI. Releases 3.1, 4.1 and 5.1
 were laid out again and need no change list.
